@@ -190,7 +190,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in $::env(SCAN_CELLS)} {
     incr scan_flops
-  } elseif {[regexp {^sg13g2_(df|dl|sdl)} $master]} {
+  } elseif {[regexp {^sg13g2_(df|dl|sdl)} $master] &&
+            !($master eq $::env(SCAN_LOCKUP_CELL) && [string match scan_lockup_* [$inst getName]])} {
     lappend problems "[$inst getName] is a plain $master"
   }
 }
@@ -199,14 +200,46 @@ if {$scan_flops == 0} {
 }
 verdict scan_flops $problems "($scan_flops scan flops)"
 
-# ROUTING LAYERS
+# SCAN CHAINS
+# Every scan flop sits on a chain from its input pad to its output pad, and the chains differ in length by at most
+# one register.
+source flow/scan_trace.tcl
 set problems {}
-set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
-set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-if {"$lowest-$highest" ne $::env(ROUTING_LAYERS)} {
-  lappend problems "signal layers $lowest-$highest, not $::env(ROUTING_LAYERS)"
+set lengths {}
+set traced 0
+foreach entry [trace_chains] {
+  lassign $entry chain start registers latches inversions
+  if {$start ne "u_pad_scan_in_$chain" || $inversions % 2} {
+    lappend problems "chain $chain leads back to '$start' with $inversions inversions"
+  }
+  lappend lengths $registers
+  incr traced $registers
 }
-verdict routing_layers $problems "($lowest-$highest)"
+if {[llength $lengths] != $::env(SCAN_CHAINS)} {
+  lappend problems "[llength $lengths] chains, $::env(SCAN_CHAINS) expected"
+} elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  lappend problems "chain lengths $lengths differ by more than one"
+}
+if {$traced != $scan_flops} {
+  lappend problems "the chains hold $traced of $scan_flops scan flops"
+}
+verdict scan_chains $problems "(lengths $lengths)"
+
+# ROUTING LAYERS
+# The flow's signal layers must end at the top layer that the specification allows.
+set problems {}
+set handle [open signoff/$::env(DESIGN).limits.toml]
+set limits [read $handle]
+close $handle
+if {![regexp -line {^top_layer\s*=\s*"([^"]+)"} $limits -> allowed]} {
+  lappend problems "no top_layer in the limits"
+  set allowed ""
+}
+set highest [lindex [split $::env(ROUTING_LAYERS) -] end]
+if {$highest ne $allowed} {
+  lappend problems "signal layers $::env(ROUTING_LAYERS) end on $highest, the specification allows $allowed"
+}
+verdict routing_layers $problems "($::env(ROUTING_LAYERS), top layer $allowed)"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

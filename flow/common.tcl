@@ -149,12 +149,15 @@ proc union_area {boxes} {
 }
 
 # Utilization counts standard cells over the core less the SRAMs with their halos and less the keep-out, which are
-# exactly the placement blockages. Returns cell area, free area, their ratio and the number of blockages.
+# exactly the hard placement blockages. Returns cell area, free area, their ratio and the number of blockages.
 proc placement_utilization {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set blocked {}
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
     set box [$blockage getBBox]
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }

@@ -85,7 +85,7 @@ CORE_AREA := $(CORE_X0) $(CORE_Y0) $(call calc, $(CORE_X0) + $(CORE_WIDTH)) $(ca
 
 # FLOORPLAN
 ROUTING_LAYERS = Metal2-Metal5
-ROUTING_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ROUTING_ADJUSTMENT = Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15   # 0.65 and 0.5 left 1,367 overflow
 KEEPOUT_SIZE := $(call ceil_to, $(CORE_WIDTH) / 5, 0.005)
 KEEPOUT_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 STACK_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(KIT_REF)/sg13g2_sram/lef/$(STATE_SRAM).lef)
@@ -95,6 +95,7 @@ MACRO_PIN_HALO = 4
 MACRO_SPACING = 20
 PROFILE_SPACING = 20
 BAND_UTILIZATION = 0.53
+CONTROL_UTILIZATION = 0.27           # global route of the 0.53 band overflowed around it
 BAND_MIN_HEIGHT = 60
 LANE_PATTERN = u_core.g_lane\[%d\].u_lane.*
 CONTROL_PATTERNS = u_core.u_tach_model.* u_core.u_turnaround.* u_core.u_spi_slave.* u_core.u_registers.* \
@@ -111,7 +112,7 @@ STRAP_PITCH = 90                 # 14.5 mV worst drop at 171 mW, 1.25 times the 
 BAND_STRAP_PITCH = 30
 KEEPOUT_STRAP_MARGIN = 15
 MACRO_STRAP_WIDTH = 2
-MACRO_STRAP_PITCH = 14
+MACRO_STRAP_PITCH = 28
 
 # PLACEMENT
 PLACE_DENSITY = 0.60
@@ -124,8 +125,14 @@ DERATE_EARLY = 0.95
 DERATE_LATE = 1.05
 IMAGE_WIDTH = 2000
 SCAN_STITCH_TCL =
+ZONE_BUFFER = sg13g2_buf_2
+TREE_BUFFER = sg13g2_buf_4
+TREE_FANOUT = 8
+TREE_MIN_FANOUT = 64
+CLOCK_PINS = CLK A_CLK A_BIST_CLK GATE_N
 
 # CHECK
+SCAN_CHAINS = 6
 SCAN_CELLS = sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
 UTILIZATION_MIN = 0.30
 UTILIZATION_MAX = 0.60

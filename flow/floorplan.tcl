@@ -25,11 +25,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-set_routing_layers -signal $::env(ROUTING_LAYERS)
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
 # NETLIST CLEANUP
 set abc_buffers {}
 foreach cell $::env(BUFFER_CELLS) {
@@ -163,8 +158,27 @@ place_bondpad -bond $::env(BOND_PAD) u_pad_* -offset $bond_offset
 place_io_terminals u_pad_*/pad
 remove_io_rows
 
+# The terminals come out as two abutting boxes on TopMetal2, one on the pad cell's edge and one on its bond pad, and
+# the detailed router refuses a port with two pins (DRT-0302). Only the bond pad's pin is kept.
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set ranked {}
+  foreach pin $pins {
+    set box [$pin getBBox]
+    lappend ranked [list [expr {double([$box dx]) * [$box dy]}] $pin]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 1 end] {
+    odb::dbBPin_destroy [lindex $entry 1]
+  }
+}
+
 # BAND SIZES
-# Each band is sized from the cells that will live in it, at BAND_UTILIZATION of the full core width.
+# Each band is sized from the cells that will live in it, at BAND_UTILIZATION of the full core width. The control
+# band is sized at CONTROL_UTILIZATION, lower, because every net of its cells must leave it sideways between the
+# profile SRAMs and the lowest state row.
 proc cell_area {patterns} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -220,7 +234,7 @@ if {[llength $stack] != 4} {
 
 set patterns(control) [concat $::env(CONTROL_PATTERNS) u_core.u_profile_bank_*]
 set lane_area(control) [cell_area $patterns(control)]
-set height [expr {max($lane_area(control) / ($::env(BAND_UTILIZATION) * $core_width), $::env(BAND_MIN_HEIGHT))}]
+set height [expr {max($lane_area(control) / ($::env(CONTROL_UTILIZATION) * $core_width), $::env(BAND_MIN_HEIGHT))}]
 set control_height [expr {ceil($height / $row_height) * $row_height}]
 
 # MACRO STACK
@@ -326,8 +340,8 @@ foreach layer_name $::env(KEEPOUT_LAYERS) {
 cut_rows
 
 # BAND REGIONS
-# The cells of each lane and of the control logic are grouped with their bands, which the placement stage reads. A
-# band that reaches the keep-out stops at its west edge.
+# The cells of each lane and of the control logic are grouped with their bands, for the power grid and for the
+# placement report. A band that reaches the keep-out stops at its west edge.
 proc make_group {name boxes patterns} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -372,12 +386,36 @@ foreach lane $lanes {
   lassign [make_group lane_$lane $boxes $patterns($lane)] group_members($lane) group_width($lane)
 }
 
+# STACK CHANNELS
+# Between two SRAM rows and above the top row, the stack's width is kept free of cells by soft blockages. A cell
+# there would have nets to the columns or to another band that can only cross a macro row, where Metal2 to Metal4 are
+# blocked. Only the SRAM pins and the capture registers that the placement stage puts at them stay inside. Soft
+# blockages bind the global placer alone and stay out of the utilization.
+set stack_x0 [expr {[$core xMin] + [um [expr {$::env(STACK_X0) - $::env(MACRO_HALO)}]]}]
+set stack_x1 [expr {[$core xMin] + [um [expr {$::env(STACK_X0) + $state_width + $::env(MACRO_HALO)}]]}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(STATE_SRAM)} {
+    lappend rows [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  }
+}
+set rows [lsort -integer -index 0 $rows]
+set channels 0
+for {set index 0} {$index < [llength $rows]} {incr index} {
+  set bottom [lindex $rows $index 1]
+  set top [expr {$index + 1 < [llength $rows] ? [lindex $rows [expr {$index + 1}] 0] : [$core yMax]}]
+  if {$top > $bottom} {
+    [odb::dbBlockage_create $block $stack_x0 $bottom $stack_x1 $top] setSoft
+    incr channels
+  }
+}
+
 # REPORT
 set report [open $stage_dir/floorplan.rpt w]
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um at (%.3f, %.3f)" [to_um [$die dx]] [to_um [$die dy]] \
   $core_width [to_um [$core dy]] [to_um [$core xMin]] [to_um [$core yMin]]]
-puts $report [format "keep-out %.3f um square, north margin %.2f um, scan flops %d" $::env(KEEPOUT_SIZE) \
-  $north_margin $scan_flops]
+puts $report [format "keep-out %.3f um square, north margin %.2f um, scan flops %d, stack channels %d" \
+  $::env(KEEPOUT_SIZE) $north_margin $scan_flops $channels]
 puts $report [format "%-8s %10s %8s %-12s %10s %10s %8s" group area_um2 cells srams y0_um height_um util]
 puts $report [format "%-8s %10.0f %8d %-12s %10.2f %10.2f %8.3f" control $lane_area(control) $group_members(control) \
   profile $control_y0 $control_height [expr {$lane_area(control) / ($group_width(control) * $control_height)}]]

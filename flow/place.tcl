@@ -36,6 +36,62 @@ foreach group [$block getGroups] {
   odb::dbRegion_destroy $region
 }
 
+# STACK ZONES
+# The SRAM rows cut the stack's width into zones: the control band below the lowest state row, the channels between
+# rows and the margin above the top one. A net whose pins lie in two zones could only be routed across a macro row.
+set core [$block getCoreArea]
+set stack_x0 [expr {[$core xMax]}]
+set stack_x1 [expr {[$core xMin]}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list $::env(STATE_SRAM) $::env(PROFILE_SRAM)]} {
+    set box [$inst getBBox]
+    lappend rows [list [$box yMin] [$box yMax]]
+    if {[[$inst getMaster] getName] eq $::env(STATE_SRAM)} {
+      set stack_x0 [expr {min($stack_x0, [$box xMin] - [um $::env(MACRO_HALO)])}]
+      set stack_x1 [expr {max($stack_x1, [$box xMax] + [um $::env(MACRO_HALO)])}]
+    }
+  }
+}
+set rows [lsort -unique -integer -index 0 $rows]
+set zones {}
+for {set index 0} {$index < [llength $rows]} {incr index} {
+  set bottom [lindex $rows $index 1]
+  set top [expr {$index + 1 < [llength $rows] ? [lindex $rows [expr {$index + 1}] 0] : [$core yMax]}]
+  if {$top > $bottom} {
+    lappend zones [list $stack_x0 $bottom $stack_x1 $top]
+  }
+}
+if {[llength $zones] != 9} {
+  fail "[llength $zones] zones between the SRAM rows, 9 expected"
+}
+
+# An SRAM pin counts at the macro's pin edge, so that it falls in the zone it faces.
+proc iterm_xy {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+    return [list [lindex [$iterm getAvgXY] 1] $y]
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc zone_of {iterm} {
+  global zones
+  lassign [iterm_xy $iterm] x y
+  set index 0
+  foreach zone $zones {
+    lassign $zone x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    incr index
+  }
+  return ""
+}
+
 # GLOBAL PLACEMENT
 set placement_args [list -density $::env(PLACE_DENSITY)]
 if {$::env(TIMING_DRIVEN)} {
@@ -43,13 +99,298 @@ if {$::env(TIMING_DRIVEN)} {
 }
 
 # The lanes are not fenced into their bands. Spread over two bands each, a lane's pipeline stretched across an SRAM
-# pair and missed 7.30 ns by 9 ns, while the placer left to itself puts each pipeline in the west column beside its
-# bands and the contexts between their SRAMs.
+# pair and missed 7.30 ns by 9 ns, while the placer left to itself puts each pipeline in the column beside its SRAMs.
 global_placement {*}$placement_args
+
+# CAPTURE REGISTERS
+# The SRAM's read access leaves about 2 ns of the cycle, so the register behind each data output goes to the pin
+# edge, one row out from the pin, with the gate in front of it that holds its value. Legalization then spreads them
+# along the edge.
+proc move_to_pin {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$x - $width / 2}] $y
+}
+
+set captured 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins_up [expr {[$inst getOrient] eq "MX"}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [iterm_xy $iterm] pin_x pin_y
+    set row [um $::env(ROW_HEIGHT)]
+    set near [expr {$pins_up ? [$box yMax] + [um $::env(MACRO_PIN_HALO)] : [$box yMin] - [um $::env(MACRO_PIN_HALO)] - $row}]
+    set far [expr {$pins_up ? $near + $row : $near - $row}]
+    foreach load [$net getITerms] {
+      set gate [$load getInst]
+      if {$gate eq $inst} {
+        continue
+      }
+      if {[$gate findITerm CLK] ne "NULL"} {
+        move_to_pin $gate $pin_x $near
+        incr captured
+        continue
+      }
+      move_to_pin $gate $pin_x $near
+      foreach output [$gate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach next [[$output getNet] getITerms] {
+          if {[[$next getMTerm] getName] eq "D" && [[$next getInst] findITerm CLK] ne "NULL"} {
+            move_to_pin [$next getInst] $pin_x $far
+            incr captured
+          }
+        }
+      }
+    }
+  }
+}
+puts "capture registers at SRAM pins: $captured"
 
 if {$::env(SCAN_STITCH_TCL) ne ""} {
   source $::env(SCAN_STITCH_TCL)
 }
+
+# FANOUT TREES
+# Nets with more than TREE_MIN_FANOUT loads, the resets and enables, get a buffer tree by recursive bisection of their
+# loads' places before repair. Fanout repair under the kit's limit of 8 strung them into chains of a dozen buffers,
+# each feeding seven registers, which missed recovery by a nanosecond after the clock tree.
+set tree_master [[ord::get_db] findMaster $::env(TREE_BUFFER)]
+set tree_count 0
+
+proc bisect {loads parts} {
+  if {$parts <= 1 || [llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [iterm_xy $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach load $loads {
+    lappend keyed [list [lindex [iterm_xy $load] $axis] $load]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
+    [bisect [lrange $sorted $half end] [expr {$parts / 2}]]]
+}
+
+proc build_tree {net loads} {
+  global tree_master tree_count block
+  if {[llength $loads] <= $::env(TREE_FANOUT)} {
+    return
+  }
+  set parts 1
+  while {$parts < $::env(TREE_FANOUT) && $parts * $::env(TREE_FANOUT) < [llength $loads]} {
+    set parts [expr {$parts * 2}]
+  }
+  foreach group [bisect $loads $parts] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+      lassign [iterm_xy $load] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name fanout_tree_$tree_count
+    incr tree_count
+    set buffer [odb::dbInst_create $block $tree_master $name]
+    $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach load $group {
+      $load disconnect
+      $load connect $branch
+    }
+    build_tree $branch $group
+  }
+}
+
+# The placer's own buffering strings the largest nets into chains, so their buffers are taken out first.
+proc buffered_loads {net buffers_name} {
+  upvar $buffers_name buffers
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $::env(BUFFER_CELLS)} {
+      lappend buffers [$inst getName]
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        set loads [concat $loads [buffered_loads $output buffers]]
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set collapsed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in $::env(BUFFER_CELLS)} {
+    continue
+  }
+  set buffers {}
+  set loads [buffered_loads $net buffers]
+  if {[llength $buffers] > 0 && [llength $loads] > $::env(TREE_MIN_FANOUT)} {
+    set collapsed [concat $collapsed $buffers]
+  }
+}
+if {[llength $collapsed] > 0} {
+  remove_buffers {*}$collapsed
+}
+puts "buffers taken off the largest nets: [llength $collapsed]"
+
+set tree_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] <= $::env(TREE_MIN_FANOUT)} {
+    continue
+  }
+  set loads {}
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in $::env(CLOCK_PINS)} {
+      set clocked 1
+    }
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$clocked || [llength $loads] <= $::env(TREE_MIN_FANOUT)} {
+    continue
+  }
+  build_tree $net $loads
+  incr tree_nets
+}
+puts "fanout trees: $tree_count buffers on $tree_nets nets"
+
+# ZONE PORTS
+# A net with pins in two zones gets a buffer beside each zone that holds its loads, on the side that faces its
+# driver, and one beside the driver's own zone for every pin outside it. The columns then carry every vertical run.
+# Clock nets are left to the tree builder.
+set port_master [[ord::get_db] findMaster $::env(ZONE_BUFFER)]
+set port_count 0
+set port_nets 0
+
+proc new_port {zone side net} {
+  global port_master port_count zones block
+  lassign [lindex $zones $zone] x0 y0 x1 y1
+  set name zone_port_$port_count
+  incr port_count
+  set buffer [odb::dbInst_create $block $port_master $name]
+  set width [$port_master getWidth]
+  set x [expr {$side eq "west" ? $x0 - [um 2] - $width : $x1 + [um 2]}]
+  $buffer setLocation $x [expr {($y0 + $y1) / 2}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  return $buffer
+}
+
+# A zone beside the keep-out has no column to its east, so its ports all go west.
+proc side_toward {zone x} {
+  global zones
+  lassign [lindex $zones $zone] x0 y0 x1 y1
+  lassign [keepout_box] keepout_x0 keepout_y0
+  if {$y1 > $keepout_y0} {
+    return west
+  }
+  return [expr {$x < ($x0 + $x1) / 2 ? "west" : "east"}]
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in $::env(CLOCK_PINS)} {
+      set clocked 1
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$clocked || $driver eq ""} {
+    continue
+  }
+  set driver_zone [zone_of $driver]
+  set inside {}
+  set outside {}
+  foreach load $loads {
+    set zone [zone_of $load]
+    if {$zone eq ""} {
+      lappend outside $load
+    } else {
+      dict lappend inside $zone $load
+    }
+  }
+  set touched [dict keys $inside]
+  if {$driver_zone ne "" && $driver_zone ni $touched} {
+    lappend touched $driver_zone
+  }
+  if {[llength $touched] < 2} {
+    continue
+  }
+  incr port_nets
+
+  lassign [iterm_xy $driver] driver_x driver_y
+  dict for {zone zone_loads} $inside {
+    if {$zone eq $driver_zone} {
+      continue
+    }
+    set buffer [new_port $zone [side_toward $zone $driver_x] $net]
+    foreach load $zone_loads {
+      $load disconnect
+      $load connect [[$buffer findITerm X] getNet]
+    }
+    lappend outside [$buffer findITerm A]
+  }
+
+  if {$driver_zone ne "" && [llength $outside] > 0} {
+    set sum 0.0
+    foreach iterm $outside {
+      set sum [expr {$sum + [lindex [iterm_xy $iterm] 0]}]
+    }
+    set buffer [new_port $driver_zone [side_toward $driver_zone [expr {$sum / [llength $outside]}]] $net]
+    foreach iterm $outside {
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm X] getNet]
+    }
+  }
+}
+puts "zone ports: $port_count buffers on $port_nets nets"
+supply_connections
 
 # DESIGN REPAIR
 estimate_parasitics -placement

@@ -108,6 +108,11 @@ modes = ["func", "bist"]
 reason = "the SPI command word and its toggles take the raw pin, because spi_sclk runs only during a transfer and no synchronizer could release them, and the first transfer comes long after the reset"
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, open only while the clock is low"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,202 @@
+# KIT VIEWS, FAST CORNER AND LAYOUT
+LIB_FAST = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+LIB_PADS_FAST = $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+LIB_MACROS_FAST = $(KIT_REF)/sg13g2_sram/lib/$(STATE_SRAM)_fast_1p32V_m55C.lib \
+                  $(KIT_REF)/sg13g2_sram/lib/$(PROFILE_SRAM)_fast_1p32V_m55C.lib
+FAST_VIEWS = $(LIB_FAST) $(LIB_PADS_FAST) $(LIB_MACROS_FAST)
+CELL_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+PAD_GDS = $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+MACRO_GDS = $(KIT_REF)/sg13g2_sram/gds/$(STATE_SRAM).gds $(KIT_REF)/sg13g2_sram/gds/$(PROFILE_SRAM).gds
+KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEAL_RING_SCRIPT = $(KLAYOUT_KIT)/tech/scripts/sealring.py
+RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+export LIB_FAST LIB_PADS_FAST LIB_MACROS_FAST RCX_RULES
+
+.PHONY: cts groute route finish gds views backend
+backend: gds views
+cts: $(BUILD)/cts/cts.odb
+groute: $(BUILD)/groute/groute.odb
+route: $(BUILD)/route/route.odb
+finish: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
+views: $(BUILD)/views/views.done
+
+# SCAN
+# Chains are stitched inside the placement stage. A synchronizer's first stage never ends a chain, because the scan
+# output would then carry an unsynchronized crossing.
+SCAN_STITCH_TCL = flow/scan.tcl
+SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+SCAN_END_EXCLUDE = *sync*.stage*_reg
+PLACE_SETTINGS += SCAN_LOCKUP_CELL SCAN_END_EXCLUDE
+export SCAN_LOCKUP_CELL SCAN_END_EXCLUDE
+
+# CLOCK TREE AND REPAIR
+# Hold repair may use the shortest delay cell only. With the longer ones it put 0.7 ns cells on the lane's PI
+# update, which then missed setup by 0.8 ns.
+BACKEND_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
+                   sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUF_DISTANCE = 100
+CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER = sg13g2_buf_16
+CTS_BALANCE_BUFFER = sg13g2_buf_4
+CTS_BALANCE_MARGIN = 0.05
+CTS_BALANCE_LIMIT = 20
+SRAM_CLOCK_PIN = A_CLK
+SHIFT_SDC = constraints/shift.sdc
+SETUP_MARGIN = 0.0
+HOLD_MARGIN = 0.04
+# Repair is capped per pass, so that paths which buffering and sizing cannot close do not hold the run for hours.
+REPAIR_SETUP_ARGS = -max_iterations 30
+REPAIR_HOLD_ARGS =
+CTS_SETTINGS = $(COMMON_SETTINGS) SDC SETUP_UNCERTAINTY DERATE_EARLY DERATE_LATE WIRE_RC_TCL LIB_FAST LIB_PADS_FAST \
+               LIB_MACROS_FAST BACKEND_DONT_USE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS \
+               CTS_ROOT_BUFFER CTS_BALANCE_BUFFER CTS_BALANCE_MARGIN CTS_BALANCE_LIMIT SRAM_CLOCK_PIN SHIFT_SDC \
+               SETUP_MARGIN HOLD_MARGIN REPAIR_SETUP_ARGS REPAIR_HOLD_ARGS
+export PLACE_ODB = $(BUILD)/place/place.odb
+export BACKEND_DONT_USE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER
+export CTS_BALANCE_BUFFER CTS_BALANCE_MARGIN CTS_BALANCE_LIMIT SRAM_CLOCK_PIN SHIFT_SDC
+export SETUP_MARGIN HOLD_MARGIN REPAIR_SETUP_ARGS REPAIR_HOLD_ARGS
+
+# The tree and the functional repair come first. Shift-mode hold is repaired in a second session, because each
+# session can hold only one set of constraints.
+$(BUILD)/cts/inputs.sha: FORCE $(BUILD)/place/place.odb
+	$(call stamp,$(BUILD)/place/place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/shift_hold.tcl flow/common.tcl \
+	  $(KIT_VIEWS) $(FAST_VIEWS),$(CTS_SETTINGS))
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) $(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || \
+	  { tail -30 $(@D)/cts.log; exit 1; }; \
+	STAGE_DIR=$(@D) $(OPENROAD) flow/shift_hold.tcl > $(@D)/shift_hold.log 2>&1 || \
+	  { tail -30 $(@D)/shift_hold.log; exit 1; }; \
+	echo "cts: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+	$(call check_log,$(@D)/cts.log)
+	$(call check_log,$(@D)/shift_hold.log)
+	@cat $(@D)/cts.rpt
+
+# GLOBAL ROUTE
+ROUTE_REPAIR = 1
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_ITERATIONS = 5
+ANTENNA_MARGIN = 20
+DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+GROUTE_SETTINGS = $(CTS_SETTINGS) ROUTING_LAYERS ROUTING_ADJUSTMENT ROUTE_REPAIR ANTENNA_DIODE ANTENNA_ITERATIONS \
+                  ANTENNA_MARGIN DECAP_CELLS
+export CTS_ODB = $(BUILD)/cts/cts.odb
+export ROUTE_REPAIR ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN DECAP_CELLS
+
+$(BUILD)/groute/inputs.sha: FORCE $(BUILD)/cts/cts.odb
+	$(call stamp,$(BUILD)/cts/cts.odb $(SDC) flow/groute.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS),$(GROUTE_SETTINGS))
+
+$(BUILD)/groute/groute.odb: $(BUILD)/groute/inputs.sha
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) $(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 || \
+	  { tail -30 $(@D)/groute.log; exit 1; }; \
+	echo "groute: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+	$(call check_log,$(@D)/groute.log)
+	@cat $(@D)/groute.rpt
+
+# DETAILED ROUTE
+ANTENNA_ROUNDS = 3
+ROUTE_SETTINGS = $(GROUTE_SETTINGS) ANTENNA_ROUNDS RCX_RULES ROUTE_THREADS
+export GROUTE_ODB = $(BUILD)/groute/groute.odb
+export GROUTE_REPORT = $(BUILD)/groute/groute.rpt
+export ANTENNA_ROUNDS
+
+$(BUILD)/route/inputs.sha: FORCE $(BUILD)/groute/groute.odb
+	$(call stamp,$(BUILD)/groute/groute.odb $(SDC) flow/route.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \
+	  $(RCX_RULES),$(ROUTE_SETTINGS))
+
+# Detailed routing takes most of the run, so the stage gets more threads. Its result depends on the count.
+ROUTE_THREADS = 8
+$(BUILD)/route/route.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) $(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || \
+	  { tail -30 $(@D)/route.log; exit 1; }; \
+	echo "route: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+	$(call check_log,$(@D)/route.log)
+	@cat $(@D)/route.rpt
+
+# FILL AND FINAL DATABASE
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+FILL_CONFIG = $(PLATFORM_DIR)/fill.json
+FINISH_SETTINGS = $(COMMON_SETTINGS) FILL_CELLS FILL_CONFIG SCAN_LOCKUP_CELL IMAGE_WIDTH
+export ROUTE_ODB = $(BUILD)/route/route.odb
+export FILL_CELLS FILL_CONFIG
+
+$(BUILD)/final/inputs.sha: FORCE $(BUILD)/route/route.odb
+	$(call stamp,$(BUILD)/route/route.odb flow/finish.tcl flow/common.tcl $(FILL_CONFIG) $(KIT_VIEWS),$(FINISH_SETTINGS))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) $(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 || \
+	  { tail -30 $(@D)/finish.log; exit 1; }; \
+	echo "finish: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+	$(call check_log,$(@D)/finish.log)
+	@cat $(@D)/finish.rpt
+
+# GDS
+# The seal ring comes from the kit's generator, which needs the kit's KLayout setup and runs alone. Its width
+# argument runs along y. The SRAMs' bit-cell kit holds a few cells that are empty by design.
+GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+GDS_SETTINGS = DESIGN CELL_GDS PAD_GDS MACRO_GDS KLAYOUT_TECH LAYER_MAP SEAL_OFFSET DIE_AREA KEEPOUT_SIZE GDS_ALLOW_EMPTY
+GDS_FILES = $(CELL_GDS) $(PAD_GDS) $(MACRO_GDS)
+
+$(BUILD)/final/gds.sha: FORCE $(BUILD)/final/$(DESIGN).odb
+	$(call stamp,$(BUILD)/final/$(DESIGN).def flow/gds.py $(GDS_FILES) $(KLAYOUT_TECH) $(LAYER_MAP) \
+	  $(SEAL_RING_SCRIPT),$(GDS_SETTINGS))
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
+	@start=$$(date +%s); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(SEAL_RING_SCRIPT) \
+	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) -rd output=$(@D)/sealring.gds \
+	  > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }; \
+	klayout -zz -r flow/gds.py -rd design=$(DESIGN) -rd def_file=$(@D)/$(DESIGN).def \
+	  -rd tech_file=$(KLAYOUT_TECH) -rd map_file=$(LAYER_MAP) -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(PAD_LEFS) \
+	  $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" -rd seal_file=$(@D)/sealring.gds -rd seal_offset=$(SEAL_OFFSET) \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd keepout="$$(awk '/^keep-out box/ { print $$3, $$4, $$5, $$6 }' $(@D)/finish.rpt)" \
+	  -rd out_file=$@.tmp >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; rm -f $@.tmp; exit 1; }; \
+	mv $@.tmp $@; \
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(@D)/gds_runtime.txt
+
+# VIEWS
+# Each corner's Liberty and SPEF come from a session of its own. The first corner's session also writes the
+# abstract and the netlist.
+VIEW_CORNERS = slow fast
+VIEW_LIBS_slow = $(LIB_SLOW) $(LIB_PADS_SLOW) $(LIB_MACROS_SLOW)
+VIEW_LIBS_fast = $(FAST_VIEWS)
+VIEW_SDC = constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+VIEW_SETTINGS = $(COMMON_SETTINGS) SDC SETUP_UNCERTAINTY DERATE_EARLY DERATE_LATE WIRE_RC_TCL VIEW_CORNERS \
+                VIEW_LIBS_slow VIEW_LIBS_fast RCX_RULES
+export FINAL_ODB = $(BUILD)/final/$(DESIGN).odb
+export VIEW_CORNERS
+
+$(BUILD)/views/inputs.sha: FORCE $(BUILD)/final/$(DESIGN).odb
+	$(call stamp,$(BUILD)/final/$(DESIGN).odb $(VIEW_SDC) flow/views.tcl flow/common.tcl $(KIT_VIEWS) \
+	  $(FAST_VIEWS) $(RCX_RULES),$(VIEW_SETTINGS))
+
+$(BUILD)/views/views.done: $(BUILD)/views/inputs.sha
+	@start=$$(date +%s); \
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) libs="$(VIEW_LIBS_slow)";; fast) libs="$(VIEW_LIBS_fast)";; esac; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" STAGE_DIR=$(@D) $(OPENROAD) flow/views.tcl > $(@D)/$$corner.log 2>&1 || \
+	    { tail -30 $(@D)/$$corner.log; exit 1; }; \
+	done; \
+	echo "views: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+	$(call check_log,$(@D)/slow.log)
+	$(call check_log,$(@D)/fast.log)
+	cp $(VIEW_SDC) $(@D)/
+	@touch $@
+
+# SIGN-OFF
+# The sign-off command and the project's own checks, on a layout rebuilt from the sources. Only SIGNOFF PASS with every
+# own check passing counts as signed off.
+.PHONY: signoff
+signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/views.done
+	BUILD=$(BUILD) DESIGN=$(DESIGN) bash flow/signoff.sh
