@@ -44,7 +44,9 @@ CTS_BUF_DISTANCE = 100
 CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_BALANCE_BUFFER = sg13g2_buf_4
-CTS_BALANCE_MARGIN = 0.05
+# The SRAMs are left up to CTS_BALANCE_MARGIN ahead of the registers, because their read path binds while their
+# address and data inputs have about 5 ns to spare.
+CTS_BALANCE_MARGIN = 0.30
 CTS_BALANCE_LIMIT = 20
 SRAM_CLOCK_PIN = A_CLK
 SHIFT_SDC = constraints/shift.sdc
@@ -80,19 +82,23 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	@cat $(@D)/cts.rpt
 
 # GLOBAL ROUTE
+# The routing stages get more threads than the others. Their results depend on the count.
+ROUTE_THREADS = 8
 ROUTE_REPAIR = 1
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN = 20
 DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 GROUTE_SETTINGS = $(CTS_SETTINGS) ROUTING_LAYERS ROUTING_ADJUSTMENT ROUTE_REPAIR ANTENNA_DIODE ANTENNA_ITERATIONS \
-                  ANTENNA_MARGIN DECAP_CELLS
+                  ANTENNA_MARGIN DECAP_CELLS ROUTE_THREADS
 export CTS_ODB = $(BUILD)/cts/cts.odb
 export ROUTE_REPAIR ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN DECAP_CELLS
 
 $(BUILD)/groute/inputs.sha: FORCE $(BUILD)/cts/cts.odb
 	$(call stamp,$(BUILD)/cts/cts.odb $(SDC) flow/groute.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS),$(GROUTE_SETTINGS))
 
+# Pin access and the incremental routes after each repair run on the routing stages' thread count.
+$(BUILD)/groute/groute.odb: THREADS = $(ROUTE_THREADS)
 $(BUILD)/groute/groute.odb: $(BUILD)/groute/inputs.sha
 	@start=$$(date +%s); \
 	STAGE_DIR=$(@D) $(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 || \
@@ -103,7 +109,7 @@ $(BUILD)/groute/groute.odb: $(BUILD)/groute/inputs.sha
 
 # DETAILED ROUTE
 ANTENNA_ROUNDS = 3
-ROUTE_SETTINGS = $(GROUTE_SETTINGS) ANTENNA_ROUNDS RCX_RULES ROUTE_THREADS
+ROUTE_SETTINGS = $(GROUTE_SETTINGS) ANTENNA_ROUNDS RCX_RULES
 export GROUTE_ODB = $(BUILD)/groute/groute.odb
 export GROUTE_REPORT = $(BUILD)/groute/groute.rpt
 export ANTENNA_ROUNDS
@@ -112,8 +118,6 @@ $(BUILD)/route/inputs.sha: FORCE $(BUILD)/groute/groute.odb
 	$(call stamp,$(BUILD)/groute/groute.odb $(SDC) flow/route.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \
 	  $(RCX_RULES),$(ROUTE_SETTINGS))
 
-# Detailed routing takes most of the run, so the stage gets more threads. Its result depends on the count.
-ROUTE_THREADS = 8
 $(BUILD)/route/route.odb: THREADS = $(ROUTE_THREADS)
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	@start=$$(date +%s); \

@@ -104,11 +104,37 @@ global_placement {*}$placement_args
 
 # CAPTURE REGISTERS
 # The SRAM's read access leaves about 2 ns of the cycle, so the register behind each data output goes to the pin
-# edge, one row out from the pin, with the gate in front of it that holds its value. Legalization then spreads them
-# along the edge.
+# edge, one row out from the pin, with the gates in front of it that hold its value. Legalization then spreads them
+# along the edge. Gates left behind in another zone would get zone ports on this path.
 proc move_to_pin {inst x y} {
   set width [[$inst getMaster] getWidth]
   $inst setLocation [expr {$x - $width / 2}] $y
+}
+
+proc follow_to_register {net x near far depth} {
+  global captured
+  foreach load [$net getITerms] {
+    set gate [$load getInst]
+    if {![$load isInputSignal] || [[$gate getMaster] isBlock]} {
+      continue
+    }
+    if {[$gate findITerm CLK] ne "NULL"} {
+      if {[[$load getMTerm] getName] eq "D"} {
+        move_to_pin $gate $x $far
+        incr captured
+      }
+      continue
+    }
+    if {$depth == 0} {
+      continue
+    }
+    move_to_pin $gate $x $near
+    foreach output [$gate getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        follow_to_register [$output getNet] $x $near $far [expr {$depth - 1}]
+      }
+    }
+  }
 }
 
 set captured 0
@@ -118,37 +144,12 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set pins_up [expr {[$inst getOrient] eq "MX"}]
+  set row [um $::env(ROW_HEIGHT)]
+  set near [expr {$pins_up ? [$box yMax] + [um $::env(MACRO_PIN_HALO)] : [$box yMin] - [um $::env(MACRO_PIN_HALO)] - $row}]
+  set far [expr {$pins_up ? $near + $row : $near - $row}]
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    lassign [iterm_xy $iterm] pin_x pin_y
-    set row [um $::env(ROW_HEIGHT)]
-    set near [expr {$pins_up ? [$box yMax] + [um $::env(MACRO_PIN_HALO)] : [$box yMin] - [um $::env(MACRO_PIN_HALO)] - $row}]
-    set far [expr {$pins_up ? $near + $row : $near - $row}]
-    foreach load [$net getITerms] {
-      set gate [$load getInst]
-      if {$gate eq $inst} {
-        continue
-      }
-      if {[$gate findITerm CLK] ne "NULL"} {
-        move_to_pin $gate $pin_x $near
-        incr captured
-        continue
-      }
-      move_to_pin $gate $pin_x $near
-      foreach output [$gate getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-          continue
-        }
-        foreach next [[$output getNet] getITerms] {
-          if {[[$next getMTerm] getName] eq "D" && [[$next getInst] findITerm CLK] ne "NULL"} {
-            move_to_pin [$next getInst] $pin_x $far
-            incr captured
-          }
-        }
-      }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      follow_to_register [$iterm getNet] [lindex [iterm_xy $iterm] 0] $near $far 2
     }
   }
 }

@@ -1,0 +1,128 @@
+source flow/common.tcl
+
+set stage_dir $::env(STAGE_DIR)
+
+# TIMING VIEWS
+# Setup is repaired at the slow corner and hold at the fast one, in one session.
+define_corners slow fast
+foreach lib [concat $::env(LIB_SLOW) $::env(LIB_PADS_SLOW) $::env(LIB_MACROS_SLOW)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(LIB_FAST) $::env(LIB_PADS_FAST) $::env(LIB_MACROS_FAST)] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(PLACE_ODB)
+read_constraints
+set_dont_use $::env(BACKEND_DONT_USE)
+
+# CLOCK TREE
+# The kit's Liberty limits every pin to a fanout of 8, clock pins too, so leaf clusters hold at most 8 sinks and the
+# trunk gets a buffer every CTS_BUF_DISTANCE.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -repair_clock_nets
+detailed_placement
+
+# PORT BUDGETS
+# Port delays count from the registers' mean clock arrival, so the SDC is read again once the tree stands. test_mode
+# is held low before that read, so that the mean is taken over the functional clock trees.
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports test_mode]
+set ::clock_tree_built 1
+read_constraints
+
+# With both corners in one session, the generated clocks mix the two corners' latencies up to their source pins.
+# det_data then misses setup by up to 1 ns, where the slow corner alone gives 3.9 ns to spare, and the registers
+# behind the clock gate miss hold by 1.5 to 5 ns. Repair would spend itself on these, so they are checked one corner
+# at a time instead.
+set_false_path -to [get_ports {det_data[*]}]
+set_false_path -hold -to [get_clocks det_launch]
+
+# MACRO TREE BALANCE
+# The tree builder gives the SRAMs and the clock gate a tree of their own, which reached them about 1.4 ns ahead of
+# the registers without being balanced. Buffers go in front of that tree, one at a time, until the SRAM clock pins
+# come within CTS_BALANCE_MARGIN of the registers' mean arrival at the slow corner.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins [get_pins [$inst getName]/$::env(SRAM_CLOCK_PIN)]
+  }
+}
+
+proc sram_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk slow]}]
+  }
+  return [sta::time_sta_ui [expr {$total / [llength $pins]}]]
+}
+
+set root_pins {}
+set root_location {}
+foreach iterm [[[[$block findInst u_pad_clk] findITerm p2c] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [string match clkbuf_regs_* [$inst getName]]} {
+    continue
+  }
+  lappend root_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  set root_location [lmap value [$inst getLocation] {to_um $value}]
+}
+set register_mean [mean_clock_arrival clk slow]
+set balance_buffers 0
+while {$balance_buffers < $::env(CTS_BALANCE_LIMIT) && [llength $root_pins] > 0 &&
+       $register_mean - [sram_arrival $sram_pins] > $::env(CTS_BALANCE_MARGIN)} {
+  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins $root_pins -location $root_location \
+    -buffer_name clock_balance_$balance_buffers
+  estimate_parasitics -placement
+  incr balance_buffers
+}
+set balance_summary [format "registers' mean clock arrival %.3f ns, SRAMs' %.3f ns, %d balance buffers" \
+  $register_mean [sram_arrival $sram_pins] $balance_buffers]
+puts $balance_summary
+
+proc slack_summary {} {
+  return [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+set tree_summary [slack_summary]
+puts "after the tree: $tree_summary"
+report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/tree_setup.rpt
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} result]} {
+  fail "illegal placement: $result"
+}
+supply_connections
+
+# REPORT
+estimate_parasitics -placement
+set repair_summary [slack_summary]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $stage_dir/setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $stage_dir/hold.rpt
+report_checks -path_delay max -group_path_count 1 -format end > $stage_dir/groups.rpt
+report_clock_skew > $stage_dir/skew.rpt
+
+set buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    incr buffers
+  }
+}
+set report [open $stage_dir/cts.rpt w]
+puts $report "after the tree: $tree_summary"
+puts $report "after repair:   $repair_summary (test_mode low, placement parasitics, both corners)"
+puts $report "clock buffers: $buffers"
+puts $report $balance_summary
+close $report
+
+write_db $stage_dir/func.odb
