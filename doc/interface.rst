@@ -414,6 +414,15 @@ Indirect SRAM accesses during BIST are refused and set STATUS[7].
 The test ends with STATUS[0] low and STATUS[1] high, and with STATUS[2] and BIST_FAILn showing any failure.
 BIST leaves test patterns in every SRAM, so firmware reloads the profiles and per-wrap words afterwards.
 
+Scan
+----
+
+Every flop is on one of six chains, ``scan_in[n]`` to ``scan_out[n]``, of 922 to 924 shift cycles each.
+The flow that stitches them writes the exact length of every chain in its report.
+For shift, the tester holds ``test_mode`` and ``scan_en`` high, ``rst_n`` high and ``spi_cs_n`` low, and clocks ``clk`` at up to 20 MHz.
+``rst_n`` reaches every flop directly in test mode, and ``spi_cs_n`` high clears the SPI bit counter and shift register, so either one would clear part of a chain while it shifts.
+The falling-edge flop that makes ``det_clk`` heads its chain and adds no shift cycle.
+
 Conflicting requests
 --------------------
 

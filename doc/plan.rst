@@ -400,18 +400,50 @@ The core ring takes 20 um inside the pads, which leaves a core of 1,459.68 x 1,8
 At the 53% starting utilization the free core would hold 861,000 um2 of cells, a third more than the design needs, so the outline is pad-limited and the placed design stands at 39.9%.
 The specification's 53% is therefore not reached, and the miss is listed.
 
-The SRAMs form a stack in the middle of the core, 784.48 um wide, from x = 337.44 um of the core.
+The SRAMs form a stack 784.48 um wide, from x = 216.96 um of the core, so that its east edge stands 166 um west of the keep-out.
 From south to north:
 
-- The two profile SRAMs side by side on the south edge, pins up (MX), facing the control band (94.5 um).
-- Four bands of 98 to 102 um between pairs of state SRAMs. With two lanes, lane 0 faces the SRAMs of channels 0 and 4 and of channels 2 and 6, lane 1 those of channels 1 and 5 and of channels 3 and 7. The SRAM below a band has its pins up (MX) and the one above it pins down (R0), and SRAMs of neighbouring bands sit back to back 20 um apart.
-- A north margin of 165 um.
+- The two profile SRAMs side by side on the south edge, pins up (MX), facing the control band.
+- The control band, 181.4 um, sized for the control logic at 27% of the core width. Every net of its cells leaves it sideways, between the profile SRAMs and the lowest state row, so it gets twice the height that 53% would give.
+- Four channels of 98 to 102 um between pairs of state SRAMs. With two lanes, lane 0 uses the SRAMs of channels 0 and 4 and of channels 2 and 6, lane 1 those of channels 1 and 5 and of channels 3 and 7. The SRAM below a channel has its pins up (MX) and the one above it pins down (R0), and SRAMs of neighbouring channels sit back to back 20 um apart.
+- A north margin of 78 um.
 
-Each band is sized for its lane's cells at 53%, but the lanes are placed without fences.
-Fenced over two bands, a lane's pipeline stretched across an SRAM pair and missed the clock by 9 ns, while the placer left alone puts each pipeline in the west column beside its bands and the context registers between their SRAMs, so the wide state buses never cross a macro.
-The west column (337 um) takes the capture flops at the ADC pads, the FIFO, dispatch and the velocity loop.
-The east column (337 um) takes deskew and the output packer at the detector pads, below the keep-out.
+Metal2 and Metal4 are blocked over every SRAM, so a net can only cross a macro row on Metal5 and only horizontally.
+Inside the stack's width the channels and the north margin therefore carry soft placement blockages, and the global placer puts no cell there.
+The only pins left inside are the SRAM pins and the capture registers behind each SRAM data output, which the placement stage moves to the pin edge after global placement together with the gates in front of them, because the read access leaves about 2 ns of the cycle.
+When only the first gate moved, the second one stayed in a column, and the zone ports put two buffers (0.66 ns) on the read path.
+Every other cell sits in the two columns beside the stack or in the control band, and the state words reach their SRAMs through the channels, which run the full width of the stack.
+A net with pins in two zones of the stack (the control band, a channel or the north margin) gets a buffer beside each zone, on the side facing its driver, so that its vertical runs lie in a column.
+The north-east keep-out walls off the east end of the top channel, whose buffers all sit at its west end.
+With the stack centred, only 46 um were left between it and the keep-out, and the global route of that placement did not converge there: the SRAM pins of the top channel drew their drivers into the east column just below the keep-out, and every such net squeezed through that gap.
+The stack therefore stands 166 um west of the keep-out, which leaves a corridor of 146 um beside the top channel.
+
+Without the blockages the placer spread the lanes over the channels, and 1,010 nets had pins on both sides of a macro row.
+A global route of that placement left 6,278 overflow, two thirds of it over the SRAMs.
+With the blockages and a control band sized at 53%, the overflow moved into the control band; at 27% it fell to a few hundred, at the stack's east edge.
+
+The west column (197 um between the core edge and the SRAM halos) takes the capture flops at the ADC pads, the FIFO, dispatch and the velocity loop.
+The east column (438 um) takes deskew and the output packer at the detector pads, below the keep-out, and the placer spreads the lane pipelines over both columns.
 The keep-out is a 291.94 um square in the core's north-east corner, one fifth of the core width, with placement and routing blockages on Metal1 to TopMetal2 and no power grid.
+
+Scan, clock trees and routing
+----------------------------
+
+Every flop becomes its scan twin at the floorplan, before the power grid, and the chains are stitched after global placement.
+Six chains of 923 or 924 flops are ordered by place in strips of ten rows, with the falling-edge ``det_clk`` flop at the head of its chain, a ``sg13g2_dllrq_1`` lockup latch wherever a chain passes from one clock tree to another, and no chain ending on a synchronizer's first stage.
+
+Nets with more than 64 loads (the resets, ``scan_en`` and the BIST background select) get a buffer tree by recursive bisection of their loads' places before repair.
+Fanout repair under the kit's fanout limit of 8 had strung the lane resets into chains of a dozen buffers.
+
+The ``clk`` tree has leaf clusters of at most 8 sinks within 60 um and a trunk buffer every 100 um.
+The tree builder gives the SRAM clock pins and the ``det_data`` clock gate a branch of their own, which arrived about 1.4 ns ahead of the registers, so buffers are added in front of that branch until its mean arrival is at most 0.3 ns ahead of the registers'.
+The SRAMs keep that lead because their read path binds, while their address and data inputs have several nanoseconds to spare.
+``adc_clk`` and ``spi_sclk`` get their own small trees.
+The SDC is read again once the trees stand, so that port budgets count from the registers' mean clock arrival.
+Setup is repaired at the slow corner and hold at the fast corner, with only the shortest delay cell allowed, and shift-mode hold is repaired in a session of its own.
+
+Signals route on Metal2 to Metal5, with the global router's capacity reduced by half on Metal2, by 35% on Metal3 and by 15% on Metal4 and Metal5 to leave room for pin access.
+Antenna diodes go in after global routing, decap cells in the gaps before detailed routing, and plain fill cells after it.
 
 Power and drop budget
 ---------------------

@@ -88,11 +88,10 @@ ROUTE_REPAIR = 1
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN = 20
-DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 GROUTE_SETTINGS = $(CTS_SETTINGS) ROUTING_LAYERS ROUTING_ADJUSTMENT ROUTE_REPAIR ANTENNA_DIODE ANTENNA_ITERATIONS \
-                  ANTENNA_MARGIN DECAP_CELLS ROUTE_THREADS
+                  ANTENNA_MARGIN ROUTE_THREADS
 export CTS_ODB = $(BUILD)/cts/cts.odb
-export ROUTE_REPAIR ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN DECAP_CELLS
+export ROUTE_REPAIR ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
 
 $(BUILD)/groute/inputs.sha: FORCE $(BUILD)/cts/cts.odb
 	$(call stamp,$(BUILD)/cts/cts.odb $(SDC) flow/groute.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS),$(GROUTE_SETTINGS))
@@ -109,10 +108,12 @@ $(BUILD)/groute/groute.odb: $(BUILD)/groute/inputs.sha
 
 # DETAILED ROUTE
 ANTENNA_ROUNDS = 3
-ROUTE_SETTINGS = $(GROUTE_SETTINGS) ANTENNA_ROUNDS RCX_RULES
+DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+DECAP_GAP_FILL = sg13g2_fill_2 sg13g2_fill_1
+ROUTE_SETTINGS = $(GROUTE_SETTINGS) ANTENNA_ROUNDS DECAP_CELLS DECAP_GAP_FILL RCX_RULES
 export GROUTE_ODB = $(BUILD)/groute/groute.odb
 export GROUTE_REPORT = $(BUILD)/groute/groute.rpt
-export ANTENNA_ROUNDS
+export ANTENNA_ROUNDS DECAP_CELLS DECAP_GAP_FILL
 
 $(BUILD)/route/inputs.sha: FORCE $(BUILD)/groute/groute.odb
 	$(call stamp,$(BUILD)/groute/groute.odb $(SDC) flow/route.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \
@@ -149,7 +150,7 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 # The seal ring comes from the kit's generator, which needs the kit's KLayout setup and runs alone. Its width
 # argument runs along y. The SRAMs' bit-cell kit holds a few cells that are empty by design.
 GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-GDS_SETTINGS = DESIGN CELL_GDS PAD_GDS MACRO_GDS KLAYOUT_TECH LAYER_MAP SEAL_OFFSET DIE_AREA KEEPOUT_SIZE GDS_ALLOW_EMPTY
+GDS_SETTINGS = DESIGN CELL_GDS PAD_GDS MACRO_GDS KLAYOUT_TECH LAYER_MAP DIE_AREA KEEPOUT_SIZE GDS_ALLOW_EMPTY
 GDS_FILES = $(CELL_GDS) $(PAD_GDS) $(MACRO_GDS)
 
 $(BUILD)/final/gds.sha: FORCE $(BUILD)/final/$(DESIGN).odb
@@ -163,7 +164,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
 	  > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }; \
 	klayout -zz -r flow/gds.py -rd design=$(DESIGN) -rd def_file=$(@D)/$(DESIGN).def \
 	  -rd tech_file=$(KLAYOUT_TECH) -rd map_file=$(LAYER_MAP) -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(PAD_LEFS) \
-	  $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" -rd seal_file=$(@D)/sealring.gds -rd seal_offset=$(SEAL_OFFSET) \
+	  $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" -rd seal_file=$(@D)/sealring.gds \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd keepout="$$(awk '/^keep-out box/ { print $$3, $$4, $$5, $$6 }' $(@D)/finish.rpt)" \
 	  -rd out_file=$@.tmp >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; rm -f $@.tmp; exit 1; }; \
 	mv $@.tmp $@; \

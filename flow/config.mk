@@ -85,11 +85,14 @@ CORE_AREA := $(CORE_X0) $(CORE_Y0) $(call calc, $(CORE_X0) + $(CORE_WIDTH)) $(ca
 
 # FLOORPLAN
 ROUTING_LAYERS = Metal2-Metal5
-ROUTING_ADJUSTMENT = Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15   # 0.65 and 0.5 left 1,367 overflow
+ROUTING_ADJUSTMENT = Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1
 KEEPOUT_SIZE := $(call ceil_to, $(CORE_WIDTH) / 5, 0.005)
 KEEPOUT_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 STACK_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(KIT_REF)/sg13g2_sram/lef/$(STATE_SRAM).lef)
-STACK_X0 := $(call floor_to, ($(CORE_WIDTH) - $(STACK_WIDTH)) / 2, $(SITE_WIDTH))
+# The top channel ends beside the keep-out, so the stack stands STACK_EAST_GAP west of it. With the stack centred, the
+# 46 um left there could not carry the nets between the top channel and the east column.
+STACK_EAST_GAP = 166
+STACK_X0 := $(call floor_to, $(CORE_WIDTH) - $(KEEPOUT_SIZE) - $(STACK_EAST_GAP) - $(STACK_WIDTH), $(SITE_WIDTH))
 MACRO_HALO = 20
 MACRO_PIN_HALO = 4
 MACRO_SPACING = 20
