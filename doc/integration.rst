@@ -7,9 +7,30 @@ These notes list what comes with it and what the package, board and tester must 
 Views
 -----
 
-The hand-off views are written from the routed database: the GDS with pad ring, seal ring and fill, a LEF abstract with the bond pads, the final netlist, SPEF and Liberty per corner, and the three mode constraints.
-The flow reaches placement so far, so of these only the constraints exist (``constraints/func.sdc``, ``bist.sdc``, ``shift.sdc``).
-The placed database, with its pad ring, SRAM stack and power grid, is ``build/trc_chip/place/place.odb`` after ``make place``.
+The hand-off views are written from the routed database by ``make views`` into ``build/trc_chip/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS with pad ring, seal ring and fill
+     - ``build/trc_chip/final/trc_chip.gds`` (``make gds``)
+   * - Abstract
+     - ``trc_chip.lef``
+   * - Netlist, without fill cells and bond pads
+     - ``trc_chip.v``
+   * - Parasitics, one file per corner
+     - ``trc_chip_slow.spef``, ``trc_chip_fast.spef``
+   * - Timing model, one file per corner
+     - ``trc_chip_slow.lib``, ``trc_chip_fast.lib``
+   * - Constraints by mode
+     - ``func.sdc``, ``bist.sdc``, ``shift.sdc``
+
+Each corner's parasitics and timing model come from a session of its own, so the fast model never takes the slow corner's delays.
+The extraction rules of the PDK hold one nominal corner, so both SPEF files carry the same resistances and capacitances.
+The timing models describe functional operation only.
+The design is not signed off yet, and the README lists what is still open.
 
 Supplies
 --------
@@ -47,7 +68,7 @@ Clocks and modes
      - 20 MHz
 
 In test mode ``clk`` also clocks the ADC and SPI domains, and the reset synchronizers pass ``rst_n`` straight through.
-Six scan chains will run from ``scan_in[n]`` to ``scan_out[n]``; every flop is a scan flop after the floorplan stage, and the chains are stitched in a later stage, so ``scan_out`` is low until then.
+Six scan chains run from ``scan_in[n]`` to ``scan_out[n]``, as the interface specification gives under Scan.
 
 Board
 -----

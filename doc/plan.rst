@@ -442,8 +442,9 @@ The SRAMs keep that lead because their read path binds, while their address and 
 The SDC is read again once the trees stand, so that port budgets count from the registers' mean clock arrival.
 Setup is repaired at the slow corner and hold at the fast corner, with only the shortest delay cell allowed, and shift-mode hold is repaired in a session of its own.
 
-Signals route on Metal2 to Metal5, with the global router's capacity reduced by half on Metal2, by 35% on Metal3 and by 15% on Metal4 and Metal5 to leave room for pin access.
-Antenna diodes go in after global routing, decap cells in the gaps before detailed routing, and plain fill cells after it.
+Signals route on Metal2 to Metal5, with the global router's capacity reduced by 30% on Metal2, by 20% on Metal3 and by 10% on Metal4 and Metal5 to leave room for pin access.
+Antenna diodes go in after global routing and decap cells in the gaps before detailed routing, with plain fill only in gaps narrower than the smallest decap cell.
+Metal fill follows detailed routing, and front-end fill and the seal ring are added when the GDS is written.
 
 Power and drop budget
 ---------------------

@@ -68,6 +68,37 @@ Area is standard-cell area without SRAMs and pads.
      - 
      - 
      - Clock tree and global route trial
+   * - scan chains, stack channels, zone ports
+     - 50bee01
+     - place
+     - -1.244 (clk -0.18)
+     - -19.3
+     - -0.503
+     - 
+     - 
+     - 711,221
+     - Stack channels kept free of cells
+   * - capture gates at the pin edge, SRAMs 0.3 ns ahead
+     - 66815d7
+     - global route, not converged
+     - -0.193 (after the tree, both corners)
+     - -1.41
+     - -0.012
+     - not converged in 30 minutes
+     - 
+     - 711,426
+     - First pass to GDS
+   * - stack 166 um west of the keep-out
+     - 1d1164d
+     - global route
+     - -1.438 (global route, both corners)
+     - -253.5
+     - -0.145
+     - 0
+     - 
+     - 724,319
+     - First pass to GDS
 
+Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.
 The overflow of the fenced run came from a two-iteration global route outside the flow.

@@ -1,5 +1,6 @@
 include = "signoff/trc_chip.limits.toml"
 design = "design.json"
+patience = 4                   # the whole chip in one level, about 50,000 cells with pads and SRAMs
 
 [files]
 synth = "build/trc_chip/synth/trc_chip.v"

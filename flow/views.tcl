@@ -1,0 +1,48 @@
+source flow/common.tcl
+
+set view_dir $::env(STAGE_DIR)
+set corner $::env(VIEW_CORNER)
+set design $::env(DESIGN)
+
+# TIMING VIEWS
+# One corner per session. With two loaded, the fast model takes the slow corner's clock-to-output.
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(FINAL_ODB)
+
+# The views describe functional operation, as sign-off reads it.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_constraints
+
+# PARASITICS
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $view_dir/${design}_$corner.spef
+
+# SLACK AT THIS CORNER
+set report [open $view_dir/$corner.rpt w]
+puts $report [format "%s corner, extracted: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $report
+report_checks -path_delay max -group_path_count 5 -format end > $view_dir/${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $view_dir/${corner}_hold.rpt
+
+# LIBERTY
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+
+# ABSTRACT AND NETLIST
+if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
+  write_abstract_lef $view_dir/$design.lef
+  # Fill cells and the bond pads, which are cover cells, have no logic and no simulation model.
+  set physical_masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {([$master isFiller] || [$master getType] eq "COVER") && [$master getName] ni $physical_masters} {
+      lappend physical_masters [$master getName]
+    }
+  }
+  write_verilog -remove_cells $physical_masters $view_dir/$design.v
+}
