@@ -1,0 +1,129 @@
+import re
+import sys
+
+import pya
+
+# Settings come from klayout -rd as globals.
+design = globals()["design"]
+lef_files = globals()["lef_files"].split()
+gds_files = globals()["gds_files"].split()
+allow_empty = re.compile(globals()["allow_empty"])
+keepout = [float(value) for value in globals()["keepout"].split()]
+if len(keepout) != 4:
+    print(f"[ERROR GDS] the keep-out box has {len(keepout)} numbers, not four")
+    sys.exit(1)
+
+# DEF AND CELLS
+# LEF paths are given whole, so the result does not depend on the folder of the DEF.
+technology = pya.Technology()
+technology.load(globals()["tech_file"])
+options = technology.load_layout_options
+options.lefdef_config.map_file = globals()["map_file"]
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(globals()["def_file"], options)
+top_index = layout.cell(design).cell_index()
+
+# Cells drawn from LEF are emptied and filled again from the kit's GDS. Vias and the cell that the reader makes for
+# the DEF's metal fill stay as the DEF gave them.
+def_fill = f"{design}_DEF_FILL"
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and cell.name != def_fill and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in gds_files:
+    layout.read(path)
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+top = merged.create_cell(design)
+top.copy_tree(layout.cell(design))
+
+problems = []
+for cell in merged.each_cell():
+    if cell.is_empty() and not allow_empty.fullmatch(cell.name):
+        problems.append(f"cell {cell.name} has no layout in the kit's GDS")
+
+# SEAL RING
+seal = pya.Layout()
+seal.read(globals()["seal_file"])
+ring = merged.create_cell(seal.top_cell().name)
+ring.copy_tree(seal.top_cell())
+top.insert(pya.CellInstArray(ring.cell_index(), pya.Trans()))
+
+seal_hole = pya.Region(ring.begin_shapes_rec(merged.layer(39, 0))).merged().holes()
+if seal_hole.is_empty():
+    problems.append("the seal ring has no closed EdgeSeal ring")
+
+# The DEF's die area comes in on the boundary layer of the top cell.
+die = pya.Region(top.shapes(merged.layer(189, 4))).bbox()
+if ring.bbox() != die:
+    problems.append(f"the seal ring spans {ring.dbbox()}, the die area {die.to_dtype(merged.dbu)}")
+
+# FILL AREA
+# Fill keeps 1.1 um from the keep-out and from every instance with front-end layers, the largest of the kit's fill
+# spacings to drawn Activ, GatPoly, contacts and well edges. Bond pads have no front-end layers, so GatPoly fill also
+# goes under them, while Activ fill keeps the recommended 11.2 um from pad openings (Pad.d1R). The area ends 4.9 um
+# inside the seal ring (Seal.b).
+dbu = merged.dbu
+
+
+def box(x0, y0, x1, y1):
+    return pya.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu))
+
+
+def grow(region, distance):
+    return region.sized(round(distance / dbu))
+
+
+front_end = [merged.layer(number, datatype) for number, datatype in (
+    (1, 0), (1, 23), (5, 0), (5, 23),  # Activ, GatPoly and their nofill marks
+    (6, 0), (7, 0), (7, 21), (14, 0),  # Cont, nSD, nSD:block, pSD
+    (26, 0), (28, 0), (31, 0), (32, 0), (44, 0), (46, 21))]  # TRANS, SalBlock, NWell, nBuLay, ThickGateOx, PWell:block
+blocking = {}
+outlines = pya.Region()
+for instance in top.each_inst():
+    index = instance.cell_index
+    if index not in blocking:
+        blocking[index] = index != ring.cell_index() and any(
+            not instance.cell.begin_shapes_rec(layer).at_end() for layer in front_end)
+    if blocking[index]:
+        outlines.insert(instance.bbox())
+
+free = grow(seal_hole, -4.9)
+free -= grow(outlines, 1.1)
+free -= grow(pya.Region(box(*keepout)), 1.1)
+pad_keepout = grow(pya.Region(top.begin_shapes_rec(merged.layer(41, 0))), 11.2)
+
+# ACTIV AND GATPOLY FILL
+# Activ fill and GatPoly fill never overlap, so the fill forms no device. Each pass fills what the passes before it
+# left, 1.1 um away from their shapes. Within a pass the pitch leaves the kit's minimum fill spacings (0.42 um for
+# Activ, 0.8 um for GatPoly) and 1.1 um between the two layers.
+passes = [
+    ("FILL_MIXED", [(0.0, 0.0, 4.9, 8.9)], [(6.0, 0.0, 9.0, 8.9)], 10.1, 9.7),
+    ("FILL_ACTIV", [(0.0, 0.0, 1.9, 1.9)], [], 2.32, 2.32),
+    ("FILL_POLY", [], [(0.0, 0.0, 4.9, 4.9)], 5.7, 5.7),
+    ("FILL_POLY_SMALL", [], [(0.0, 0.0, 1.4, 1.4)], 2.2, 2.2),
+]
+for name, activ, poly, pitch_x, pitch_y in passes:
+    cell = merged.create_cell(f"{design}_{name}")
+    for layer, shapes in ((1, activ), (5, poly)):
+        for shape in shapes:
+            cell.shapes(merged.layer(layer, 22)).insert(box(*shape))
+    area = free - pad_keepout if activ else free
+    top.fill_region(area, cell.cell_index(), cell.bbox(), pya.Vector(round(pitch_x / dbu), 0),
+                    pya.Vector(0, round(pitch_y / dbu)), pya.Point(0, 0))
+    placed = pya.Region()
+    for parent in cell.each_parent_inst():
+        placed.insert(parent.child_inst().bbox())
+    free -= grow(placed, 1.1)
+
+# OUTPUT
+save = pya.SaveLayoutOptions()
+save.write_context_info = False
+merged.write(globals()["out_file"], save)
+
+for problem in problems:
+    print(f"[ERROR GDS] {problem}")
+sys.exit(1 if problems else 0)
