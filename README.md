@@ -4,7 +4,7 @@ trc_chip is the eight-track timing-recovery chip of a serpentine tape drive, bui
 It takes two 6-bit ADC samples per 100 MHz `adc_clk` cycle, recovers symbol timing on every track with an interpolator, a Mueller-Muller detector and a PI loop per track and a shared velocity loop, swaps each wrap's loop state in ten SRAM macros at every turnaround, and sends retimed samples to the detector chip on an 18-bit bus with a forwarded 68.5 MHz clock.
 The core runs at 137 MHz (7.30 ns) with two timing lanes, inside a 71-pad ring.
 
-![Placed design](doc/placed.png)
+![Placed design of commit 1d1164d](doc/placed.png)
 
 The specification is the plan with its interface specification, and the design review and the integration notes stand beside them in [doc/](doc/).
 The table of runs and the run records are in [runs/](runs/).
@@ -12,22 +12,27 @@ The table of runs and the run records are in [runs/](runs/).
 ## Status
 
 The design is **not signed off**.
-The RTL passes its testbench, coverage and mutant bars, and the flow reaches a placed database that meets the trial timing bar in the core clock group.
-A first clock-tree trial met hold and came within 0.93 ns of setup at placement parasitics, but global routing did not converge around the SRAM stack (run record "Clock tree and global route trial"), so there is no routed database, GDS or full sign-off run yet, and RTL freeze is not declared.
+The RTL is frozen at commit 0d50088 and passes its testbench, coverage and mutant bars.
+The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
+The flow runs from RTL through scan stitching, the clock trees and a global route with no overflow, but the first detailed route did not reach a clean database within its run (run record "First pass to GDS"), so there is no routed database, GDS or full sign-off run yet.
 Known misses stand in the pending list under [signoff/](signoff/).
-Every figure below names the commit and run that made it; figures from placement rest on estimated parasitics.
+Every figure below names the commit and run that made it; figures before detailed routing rest on estimated parasitics.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | clk group WNS -0.05 ns after placement, estimated parasitics | `make place`, commit 97498c8 |
+| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS -1.438 ns, TNS -253.5 ns after global route and repair, global-route parasitics, both corners | `make groute`, commit 1d1164d |
+| Hold | 50 ps at the fast corner | WNS -0.145 ns after global route and repair, both corners | `make groute`, commit 1d1164d |
 | Retimed samples | at least 198 MS/s (locked goal) | 200.81 MS/s | `+test=sustained`, commit 0d50088 |
 | Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 32,288 cells without buffers and ties | `make synth`, commit 97498c8 |
 | Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | 42,566 cells, size check passes | `make size`, commit 376bc28 |
 | Coverage | 90% lines and branches | passes (3 of 3 items) | `make function` in CI, commit c59f7d4 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make function` in CI, commit c59f7d4 |
-| Starting utilization | 53% | 39.9% (pad-limited core, listed in pending) | `make check`, commit 97498c8 |
+| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | `tests/latency`, commit 87ee1dc |
+| Starting utilization | 53% | 44.6% (pad-limited core, listed in pending) | `make check`, commit 1d1164d |
+| Virus power | at least 1.3 x the sustained standard-cell power | 0.980 x, placed netlist with ideal clocks (estimate, listed in pending) | `tests/power`, commit 50bee01 |
+| Scan | six chains, every flop | 923 to 924 flops in each chain | `make check`, commit 1d1164d |
 | Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make floorplan` |
 | Static IR drop | 24 mV at 1.25 x virus power | not yet measured by sign-off | |
 | Timing in every mode, DRC, LVS | signed off | not yet run | |
@@ -36,22 +41,40 @@ Every figure below names the commit and run that made it; figures from placement
 
 ```
 make synth floorplan pdn place   # RTL to placed database under build/trc_chip
-make check                       # floorplan and scan targets on the placed database
+make cts groute route finish     # clock trees, global route, detailed route, fill
+make gds views                   # GDS with pad ring, seal ring and fill; LEF, Liberty, netlist, SPEF and SDC
+make check                       # floorplan and scan targets on a database (CHECK_ODB, default the placement)
+make signoff                     # everything above, then the sign-off command and the project's own checks
 make ci                          # the CI checks: model, sign-off bench, coverage, mutants and size, placement, early sign-off, four-state simulation
 make model                       # regenerates tests/cases from the reference model
 ```
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 `build/` should be a link to a folder outside the checkout (for example under /var/cache), so that a clean run starts empty.
+Each stage writes its database and reports under `build/trc_chip/STAGE` and reruns only when the content of its inputs or settings changes.
+`make signoff` takes several hours; the routing stages run on 8 threads and the others on 4.
+
+The project's own checks, which `make signoff` runs after the sign-off command:
+
+| Check | Script | What it holds |
+|---|---|---|
+| scan | `tests/scan/run.sh` | a shift simulation through all six chains of the final netlist (Icarus) |
+| xprop | `tests/xprop/run.sh` | no control output unknown after reset, four-state simulation of the netlist (Icarus) |
+| power | `tests/power/run.sh` | the virus draws at least 1.3 times the sustained workload's standard-cell power, final netlist with extracted parasitics |
+| ports | `tests/ports/run.sh` | skew and insertion delay at the ADC, detector and SPI port registers |
+| latency | `tests/latency/run.sh` | the 9-cycle and 7-cycle latency budgets on the RTL |
+| utilization | `make check` | utilization of the core less SRAMs, halos and keep-out, and the floorplan and scan targets |
+
+Each has a `selftest.sh` beside it (the utilization check excepted, which was seen to fail on wrong settings) that shows it failing on bad inputs.
 
 ## Tools
 
 | Tool | Use |
 |---|---|
 | Yosys with read_slang | synthesis |
-| OpenROAD | floorplan, power grid, placement and later stages |
-| Verilator, Icarus Verilog | testbench, four-state simulation of the netlist |
-| KLayout | layout picture and GDS |
+| OpenROAD | floorplan, power grid, placement, clock trees, routing, fill and views |
+| Verilator, Icarus Verilog | testbench, power workloads on the netlist, scan shift and four-state simulation |
+| KLayout | GDS, seal ring and front-end fill |
 | `signoff` | the project's sign-off, configured under [signoff/](signoff/) with its open items |
 | Python 3 with NumPy | reference model and test-case generator |
 
