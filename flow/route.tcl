@@ -55,13 +55,17 @@ if {[catch {check_placement -verbose} result]} {
 # DETAILED ROUTE
 # The guides of the global route are stored in the database.
 set_routing_layers -signal $::env(ROUTING_LAYERS)
-detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+set route_args [list -output_drc $stage_dir/drc.rpt -verbose 1]
+if {$::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
 
 # Each round of diodes reruns the router on the nets that it touched.
 for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
   supply_connections
-  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+  detailed_route {*}$route_args
 }
 check_antennas -report_file $stage_dir/antenna.rpt
 set antenna_nets [count_lines $stage_dir/antenna.rpt {^Net: }]
