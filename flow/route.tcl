@@ -71,8 +71,9 @@ check_antennas -report_file $stage_dir/antenna.rpt
 set antenna_nets [count_lines $stage_dir/antenna.rpt {^Net: }]
 set markers [count_lines $stage_dir/drc.rpt {^\s*violation type}]
 
-# The database is written before extraction, which drops the router's patches.
-write_db $stage_dir/route.odb
+# The database is written before extraction, which drops the router's patches. It takes its final name only once the
+# reports are written, so that a failure in them leaves it for inspection, since make deletes a failed target.
+write_db $stage_dir/route.unchecked.odb
 
 # EXTRACTED TIMING
 # The platform's rules hold one nominal corner, so both timing corners read the same extraction.
@@ -88,16 +89,11 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >
 report_checks -path_delay max -group_path_count 1 -format end > $stage_dir/groups.rpt
 
 # REPORT
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    set wire_length [expr {$wire_length + [[$net getWire] getLength]}]
-  }
-}
 set report [open $stage_dir/route.rpt w]
-puts $report "after global route: $global_summary (global route parasitics)"
-puts $report "after repair:       $repaired_summary (global route parasitics)"
+set global_report [open $::env(GROUTE_REPORT)]
+puts -nonewline $report [read $global_report]
+close $global_report
 puts $report "after routing:      $routed_summary (extracted, nominal RC)"
-puts $report "overflowing edges $overflow, router markers $markers, antenna nets $antenna_nets"
-puts $report [format "signal wire length %.0f um" [to_um $wire_length]]
+puts $report "router markers $markers, antenna nets $antenna_nets"
 close $report
+file rename -force $stage_dir/route.unchecked.odb $stage_dir/route.odb
