@@ -77,6 +77,38 @@ A zone port is meant for nets that cross a row of SRAMs, and this one sits on a 
 The first try of the stage stopped when the decap cells were placed (DPL-0002, a gap of 338 sites beside a profile SRAM's halo), because ``filler_placement`` must close every gap and the decap cells are 4 and 8 sites wide.
 Gaps narrower than a decap cell now take plain fill, and the decap cells open the detailed-route stage instead, so that a failure there leaves the global route's database standing.
 
+Detailed route
+--------------
+
+The full detailed route of the global route above (commit 1d1164d, 8 threads) left 31,456 violations after its first iteration, most of them on Metal2::
+
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Metal Spacing        0      0   5032      0    152      0    143      0    185
+    Recheck            100      0   4273      0   2180      0   1361      0   1103
+    Short                0     60  12200     88   2739      6    596      8   1219
+
+The next iteration brought them to 17,151, and each took about 25 minutes, so the run was stopped.
+The global route had used 31% of Metal2's capacity after the 0.3 adjustment, and the first iteration laid 1,158 mm of Metal2, more than fits beside the cell pins.
+A global route with 0.45, 0.25, 0.1 and 0.1 moved 15% of the Metal2 demand to the layers above and ended after 50 iterations (653 s) with 3 overflowing edges on Metal3 at x = 1250 um, y = 450 to 600 um, beside profile SRAM 1.
+That setting, with those three edges cleared, is the next step.
+
+For this pass the detailed route stops after its first repair iteration and the antenna rounds are skipped (``DETAILED_ROUTE_END_ITERATION = 1``, ``ANTENNA_ROUNDS = 0``), so that fill, the GDS and the sign-off could run on a routed database, dirty as it is.
+
+That run (commit a151057) ended the detailed route as expected, with 17,151 router markers, 15,088 entries in the router's report and 97 nets over the antenna ratio.
+Its extracted timing, on wires that still short and detour, gave these group slacks (both corners, nominal RC)::
+
+    asynchronous    0.19 (MET)
+    adc_clk         1.23 (MET)
+    clk            -2.37 (VIOLATED)
+    det_launch      1.15 (MET)
+    spi_sclk        0.17 (MET)
+
+The tightest recovery path runs from the clk reset synchronizer through two zone ports and four levels of a fanout tree to an SRAM capture register (6.3 ns from the synchronizer to the reset pin), so the reset trees need the same look as the zone ports on the NCO loop.
+The stage then stopped in its report, which summed a wire length that is not a number and named the other stage's figures, and make deleted ``route.odb`` as the target of a failed recipe.
+So this session ends with no routed database, GDS or sign-off run.
+The report now takes the global-route stage's figures from its report and leaves the wire length to the router's log, and the database keeps a temporary name until the reports are written.
+A run of the stage with the router and extraction stubbed out then completed on the same global-route database, decap placement included (80,181 decap and fill cells).
+
 RTL freeze and outline
 ----------------------
 

@@ -98,6 +98,16 @@ Area is standard-cell area without SRAMs and pads.
      - 
      - 724,319
      - First pass to GDS
+   * - detailed route stopped after its first repair iteration
+     - a151057
+     - detailed route, database lost in the report
+     - -2.37 (extracted, dirty routing, both corners)
+     - 
+     - 
+     - 0
+     - 17,151 router markers
+     - 724,319
+     - First pass to GDS
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.

@@ -1,0 +1,80 @@
+source flow/common.tcl
+
+set stage_dir $::env(STAGE_DIR)
+read_design_db $::env(ROUTE_ODB)
+set block [ord::get_db_block]
+
+# FILL CELLS
+# Plain fill only. Decap cells placed after routing can break Metal1 spacing to the wires above them.
+filler_placement $::env(FILL_CELLS)
+supply_connections
+if {[catch {check_placement -verbose} result]} {
+  fail "illegal placement after fill: $result"
+}
+
+# METAL FILL
+density_fill -rules $::env(FILL_CONFIG)
+
+# The keep-out must stay empty of every shape, fill included.
+lassign [keepout_box] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set removed 0
+foreach fill [$block getFills] {
+  set box [$fill getRect]
+  if {[$box xMin] < $keepout_x1 && [$box xMax] > $keepout_x0 && [$box yMin] < $keepout_y1 && [$box yMax] > $keepout_y0} {
+    odb::dbFill_destroy $fill
+    incr removed
+  }
+}
+
+# SCAN CHAIN TRACE
+# A broken or inverted link shows here rather than on the tester.
+source flow/scan_trace.tcl
+set chain_lines {}
+set traced 0
+foreach entry [trace_chains] {
+  lassign $entry chain start registers latches inversions
+  if {$start ne "u_pad_scan_in_$chain" || $inversions % 2} {
+    fail "scan chain $chain leads back to '$start' with $inversions inversions"
+  }
+  incr traced $registers
+  lappend chain_lines "scan chain $chain: $registers registers, $latches lockup latches"
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+if {$traced != $scan_flops} {
+  fail "the scan chains hold $traced of $scan_flops scan flops"
+}
+
+# REPORT
+set fill_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    incr fill_cells
+  }
+}
+foreach fill [$block getFills] {
+  set layer [[$fill getTechLayer] getName]
+  if {![info exists fill_shapes($layer)]} {
+    set fill_shapes($layer) 0
+  }
+  incr fill_shapes($layer)
+}
+set report [open $stage_dir/finish.rpt w]
+puts $report "fill cells $fill_cells, fill shapes removed from the keep-out $removed"
+puts $report [format "keep-out box %.3f %.3f %.3f %.3f" [to_um $keepout_x0] [to_um $keepout_y0] [to_um $keepout_x1] \
+  [to_um $keepout_y1]]
+puts $report [join $chain_lines "\n"]
+foreach layer [lsort [array names fill_shapes]] {
+  puts $report "fill shapes on $layer: $fill_shapes($layer)"
+}
+close $report
+
+# OUTPUTS
+write_db $stage_dir/$::env(DESIGN).odb
+write_def $stage_dir/$::env(DESIGN).def
+save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $stage_dir/$::env(DESIGN).png

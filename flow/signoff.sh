@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+build=${BUILD:-build/trc_chip}
+design=${DESIGN:-trc_chip}
+out=$build/own
+netlist=$build/views/$design.v
+spef=$build/views/${design}_slow.spef
+odb=$build/final/$design.odb
+mkdir -p "$out"
+
+# Each check runs whatever the others gave, and the verdicts are summed at the end.
+declare -A verdict
+run_check() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" > "$out/$name.log" 2>&1; then
+    verdict[$name]=pass
+  else
+    verdict[$name]=FAIL
+  fi
+  tail -3 "$out/$name.log"
+}
+
+# SIGN-OFF COMMAND
+run_check signoff signoff run signoff/$design.toml --out "$build/signoff" --record
+verdict[signoff]=$(grep -o 'SIGNOFF [A-Z]*' "$out/signoff.log" | tail -1)
+[ "${verdict[signoff]}" != "SIGNOFF PASS" ] || verdict[signoff]=pass
+
+# OWN CHECKS
+run_check scan bash tests/scan/run.sh "$netlist" "$out/scan" "$build/final/finish.rpt"
+run_check xprop bash tests/xprop/run.sh "$netlist" "$out/xprop"
+run_check power bash tests/power/run.sh "$netlist" "$spef" "$out/power"
+run_check ports bash tests/ports/run.sh "$odb" "$spef" "$out/ports"
+run_check latency bash tests/latency/run.sh "$out/latency"
+run_check utilization make -s check CHECK_ODB="$odb"
+
+# SUMMARY
+status=0
+for name in signoff scan xprop power ports latency utilization; do
+  printf '%-12s %s\n' "$name" "${verdict[$name]}"
+  [ "${verdict[$name]}" = pass ] || status=1
+done
+exit $status

@@ -14,7 +14,8 @@ The table of runs and the run records are in [runs/](runs/).
 The design is **not signed off**.
 The RTL is frozen at commit 0d50088 and passes its testbench, coverage and mutant bars.
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
-The flow runs from RTL through scan stitching, the clock trees and a global route with no overflow, but the first detailed route did not reach a clean database within its run (run record "First pass to GDS"), so there is no routed database, GDS or full sign-off run yet.
+The flow runs from RTL through scan stitching, the clock trees and a global route with no overflow.
+The full detailed route needed about 25 minutes an iteration and still had 17,151 router markers after its second, so the first pass stops it there. That run's database was then lost to a fault in the stage's report, which is fixed (run record "First pass to GDS"). There is no routed database, GDS or full sign-off run yet.
 Known misses stand in the pending list under [signoff/](signoff/).
 Every figure below names the commit and run that made it; figures before detailed routing rest on estimated parasitics.
 
