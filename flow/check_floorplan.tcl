@@ -184,13 +184,14 @@ set problems [macro_problems [list $::env(STATE_SRAM) $::env(PROFILE_SRAM)]]
 verdict macros $problems "(R0 or MX, on the 0.005 um and placement grids, inside the core, no overlap)"
 
 # SCAN FLOPS
+# Delay cells (dlygate) share the latches' prefix and are left out.
 set problems {}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in $::env(SCAN_CELLS)} {
     incr scan_flops
-  } elseif {[regexp {^sg13g2_(df|dl|sdl)} $master] &&
+  } elseif {[regexp {^sg13g2_(df|dl[^y]|sdl)} $master] &&
             !($master eq $::env(SCAN_LOCKUP_CELL) && [string match scan_lockup_* [$inst getName]])} {
     lappend problems "[$inst getName] is a plain $master"
   }
@@ -240,6 +241,43 @@ if {$highest ne $allowed} {
   lappend problems "signal layers $::env(ROUTING_LAYERS) end on $highest, the specification allows $allowed"
 }
 verdict routing_layers $problems "($::env(ROUTING_LAYERS), top layer $allowed)"
+
+# SIGNAL WIRES
+# On a routed database no signal wire or via may reach above the allowed top layer. The ports' pins on the bond pads
+# are TopMetal2 by the pad's own drawing and are not wires, so they are left out here.
+set top_level [expr {[$tech findLayer $allowed] eq "NULL" ? -1 : [[$tech findLayer $allowed] getRoutingLevel]}]
+set problems {}
+set routed 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend problems "[$net getName] on [$layer getName]"
+      break
+    }
+  }
+}
+if {$routed == 0} {
+  puts "SKIP signal_wires (no routed net in $::env(CHECK_ODB))"
+} else {
+  verdict signal_wires $problems "($routed routed nets, top layer $allowed)"
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
