@@ -35,6 +35,43 @@ proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
+# A routed wire as a list of its segments' centre lines, each with its layer. A via counts as a point on its top layer.
+proc wire_segments {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set layer NULL
+  set last {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+      set last {}
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last] == 0} {
+        set last $point
+      }
+      lassign $last x0 y0
+      lassign $point x1 y1
+      lappend segments [list $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] \
+        [expr {max($y0, $y1)}]]
+      set last $point
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA && [llength $last] == 2} {
+      lappend segments [list [[$decoder getTechVia] getTopLayer] {*}$last {*}$last]
+    } elseif {$op == $::odb::dbWireDecoder_VIA && [llength $last] == 2} {
+      lappend segments [list [[$decoder getVia] getTopLayer] {*}$last {*}$last]
+    }
+  }
+  return $segments
+}
+
+set wired_nets {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend wired_nets $net [wire_segments [$net getWire]]
+  }
+}
+
 # UTILIZATION
 lassign [placement_utilization] cell_area free_area utilization blockages
 set unplaced {}
@@ -100,11 +137,13 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [overlaps $box $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} {
-      lappend problems "wire of [$net getName] reaches inside"
+}
+foreach {net segments} $wired_nets {
+  foreach segment $segments {
+    lassign $segment layer x0 y0 x1 y1
+    if {$x0 < $keepout_x1 && $x1 > $keepout_x0 && $y0 < $keepout_y1 && $y1 > $keepout_y0} {
+      lappend problems "wire of [$net getName] inside at ([to_um $x0], [to_um $y0]) on [$layer getName]"
+      break
     }
   }
 }
@@ -248,25 +287,13 @@ verdict routing_layers $problems "($::env(ROUTING_LAYERS), top layer $allowed)"
 set top_level [expr {[$tech findLayer $allowed] eq "NULL" ? -1 : [[$tech findLayer $allowed] getRoutingLevel]}]
 set problems {}
 set routed 0
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
+foreach {net segments} $wired_nets {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
   incr routed
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$op == $::odb::dbWireDecoder_TECH_VIA} {
-      set layer [[$decoder getTechVia] getTopLayer]
-    } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
-      set layer [$decoder getLayer]
-    } else {
-      continue
-    }
+  foreach segment $segments {
+    set layer [lindex $segment 0]
     if {[$layer getRoutingLevel] > $top_level} {
       lappend problems "[$net getName] on [$layer getName]"
       break
