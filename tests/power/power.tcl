@@ -47,7 +47,7 @@ foreach inst [get_cells *] {
   if {$cell eq "NULL"} {
     foreach pin [get_pins -of_objects $inst] {
       set net [get_nets -quiet -of_objects $pin]
-      if {$net eq "" || [get_ports -quiet [get_full_name $net]] ne ""} {
+      if {$net in {"" NULL} || [get_ports -quiet [get_full_name $net]] ne ""} {
         continue
       }
       foreach neighbour [get_pins -of_objects $net] {
@@ -82,8 +82,9 @@ if {$::env(POWER_SPEF) ne ""} {
       continue
     }
     set library [get_name [get_property [get_property [get_cells -of_objects $pin] liberty_cell] library]]
+    # The tree's dummy loads (clkload*) leave their output unconnected, which OpenSTA gives as NULL.
     set net [get_nets -quiet -of_objects $pin]
-    if {$library eq $stdcell_lib && $net ne "" && [llength [get_pins -of_objects $net]] > 1} {
+    if {$library eq $stdcell_lib && $net ni {"" NULL} && [llength [get_pins -of_objects $net]] > 1} {
       incr missing
       puts "no parasitics on the net of $name"
     }
