@@ -107,11 +107,9 @@ $(BUILD)/groute/groute.odb: $(BUILD)/groute/inputs.sha
 	@cat $(@D)/groute.rpt
 
 # DETAILED ROUTE
-# The first pass stops the detailed route after its first repair iteration and skips the antenna rounds, so that the
-# whole sign-off can run on a routed database. The full route left 17,151 violations after that iteration and needed
-# about 25 minutes for each of the next (run record "First pass to GDS"). Empty runs the router to the end.
-DETAILED_ROUTE_END_ITERATION = 1
-ANTENNA_ROUNDS = 0
+# Empty runs the router to its last iteration. A number stops it there, dirty.
+DETAILED_ROUTE_END_ITERATION =
+ANTENNA_ROUNDS = 2
 DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 DECAP_GAP_FILL = sg13g2_fill_2 sg13g2_fill_1
 ROUTE_SETTINGS = $(GROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION ANTENNA_ROUNDS DECAP_CELLS DECAP_GAP_FILL RCX_RULES

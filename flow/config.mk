@@ -118,7 +118,10 @@ MACRO_STRAP_WIDTH = 2
 MACRO_STRAP_PITCH = 28
 
 # PLACEMENT
-PLACE_DENSITY = 0.60
+# The first full route of a 0.60 placement left its markers spread over every column, nearly all Metal2 shorts and
+# spacing at cell pins. A lower density and one free site on the right of each cell leave room for pin access.
+PLACE_DENSITY = 0.55
+PLACE_PADDING = 1
 PLACE_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* \
                  sg13g2_antennanp
 TIMING_DRIVEN = 1

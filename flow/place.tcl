@@ -93,6 +93,7 @@ proc zone_of {iterm} {
 }
 
 # GLOBAL PLACEMENT
+set_placement_padding -global -right $::env(PLACE_PADDING)
 set placement_args [list -density $::env(PLACE_DENSITY)]
 if {$::env(TIMING_DRIVEN)} {
   lappend placement_args -timing_driven
