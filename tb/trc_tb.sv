@@ -1045,9 +1045,10 @@ module trc_tb;
     // STATE WORDS AND REGISTERS
     wrap0 = int'(case_config[0][7:0]);
     reverse0 = case_config[0][8];
+    // The back-to-back turnarounds after the compare load wrap0 + 2 and wrap0 + 3, so those wraps get the case
+    // words as well. An unwritten word loads whatever the SRAM holds.
     for (int c = 0; c < 8; c++) begin
-      sram_write(c, wrap0, case_state[c]);
-      sram_write(c, wrap0 + 1, case_state[8 + c]);
+      for (int k = 0; k < 4; k++) sram_write(c, wrap0 + k, case_state[8 * (k % 2) + c]);
     end
     spi_write(WRAP, case_config[0]);
     wrap_shadow = wrap0;
