@@ -155,7 +155,7 @@ Timing at the pins
      - 18 ns output delay
    * - ``scan_in``, ``scan_en``, ``scan_out``
      - rising ``clk`` at 20 MHz
-     - 10 ns input delay, 10 ns output delay, shift mode only
+     - inputs change from 5 ns after the edge and are valid by 10 ns, outputs are valid 10 ns before the next edge, shift mode only
 
 ``det_data`` changes only on a rising ``clk`` edge that falls half a ``clk`` period after a rising ``det_clk`` edge, so the detector sees a window of half a ``det_clk`` period on each side of its capture edge, less the pad delays.
 

@@ -439,7 +439,7 @@ The ``clk`` tree has leaf clusters of at most 8 sinks within 60 um and a trunk b
 The tree builder gives the SRAM clock pins and the ``det_data`` clock gate a branch of their own, which arrived about 1.4 ns ahead of the registers, so buffers are added in front of that branch until its mean arrival is at most 0.3 ns ahead of the registers'.
 The SRAMs keep that lead because their read path binds, while their address and data inputs have several nanoseconds to spare.
 ``adc_clk`` and ``spi_sclk`` get their own small trees.
-The SDC is read again once the trees stand, so that port budgets count from the registers' mean clock arrival.
+The SDC is read again once the trees stand, so that the clocks propagate. Every port is a pad, so its budget counts from its clock at the pad, as the board sees it, and the insertion delay of each tree is timed against it.
 Setup is repaired at the slow corner and hold at the fast corner, with only the shortest delay cell allowed, and shift-mode hold is repaired in a session of its own.
 
 Signals route on Metal2 to Metal5, with the global router's capacity reduced by 30% on Metal2, by 20% on Metal3 and by 10% on Metal4 and Metal5 to leave room for pin access.

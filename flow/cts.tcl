@@ -24,9 +24,10 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CL
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -repair_clock_nets
 detailed_placement
 
-# PORT BUDGETS
-# Port delays count from the registers' mean clock arrival, so the SDC is read again once the tree stands. test_mode
-# is held low before that read, so that the mean is taken over the functional clock trees.
+# PROPAGATED CLOCKS
+# The SDC is read again once the tree stands, so that every clock propagates. Port delays count from the clocks at
+# their pads and need no tree figure. test_mode is held low before that read, so that the mean arrival below is taken
+# over the functional clock trees.
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports test_mode]
 set ::clock_tree_built 1
@@ -42,7 +43,9 @@ set_false_path -hold -to [get_clocks det_launch]
 # MACRO TREE BALANCE
 # The tree builder gives the SRAMs and the clock gate a tree of their own, which reached them about 1.4 ns ahead of
 # the registers without being balanced. Buffers go in front of that tree, one at a time, until the SRAM clock pins
-# come within CTS_BALANCE_MARGIN of the registers' mean arrival at the slow corner.
+# come within CTS_BALANCE_MARGIN of the registers' mean arrival at the slow corner, as the sign-off command's SDC
+# helpers measure it.
+source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {

@@ -73,7 +73,7 @@ set register_count [llength $registers]
 
 # CHAIN ORDER
 # Inside a chain, registers are grouped by clock tree. Falling-edge registers come first, since a falling-edge
-# register followed by a rising one shifts correctly without a lockup latch.
+# register followed by a rising one shifts correctly without a lockup latch, and the core clock's rising tree last.
 proc end_allowed {entry} {
   foreach pattern $::env(SCAN_END_EXCLUDE) {
     if {[string match $pattern [plain_name [lindex $entry 0]]]} {
@@ -82,6 +82,15 @@ proc end_allowed {entry} {
   }
   return 1
 }
+
+# The scan outputs are timed against clk, so each chain ends on the core clock's own tree. The register before each
+# change of tree feeds a lockup latch, and the last one drives a scan output, so neither may be a synchronizer's first
+# stage, which must feed its second stage alone.
+set core_root [[[$scan_block findInst u_pad_clk] findITerm p2c] getNet]
+if {$core_root eq "NULL"} {
+  fail "the clock pad u_pad_clk drives no net"
+}
+set core_tree [list [$core_root getName] 0]
 
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -97,21 +106,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend tree_members($tree) $entry
   }
-  set ordered {}
-  foreach tree [lsort -integer -decreasing -index 1 $trees] {
-    set ordered [concat $ordered $tree_members($tree)]
-    unset tree_members($tree)
+  if {$core_tree ni $trees} {
+    fail "scan chain $chain has no register on the core clock tree to end it"
   }
+  set others [lsearch -all -inline -exact -not $trees $core_tree]
+  set trees [concat [lsort -integer -decreasing -index 1 $others] [list $core_tree]]
 
-  # A synchronizer's first stage must not drive a scan output, so another register of the last group takes the end.
-  set end [expr {[llength $ordered] - 1}]
-  for {set index $end} {$index >= 0 && ![end_allowed [lindex $ordered $index]]} {incr index -1} {
-  }
-  if {$index < 0 || [lindex $ordered $index 3] ne [lindex $ordered $end 3]} {
-    fail "scan chain $chain has no register that may end it"
-  }
-  if {$index != $end} {
-    set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+  set ordered {}
+  foreach tree $trees {
+    set group $tree_members($tree)
+    unset tree_members($tree)
+    set end [expr {[llength $group] - 1}]
+    for {set index $end} {$index >= 0 && ![end_allowed [lindex $group $index]]} {incr index -1} {
+    }
+    if {$index < 0} {
+      fail "scan chain $chain has no register that may end its group on [lindex $tree 0]"
+    }
+    if {$index != $end} {
+      set group [concat [lreplace $group $index $index] [list [lindex $group $index]]]
+    }
+    set ordered [concat $ordered $group]
   }
   lappend chains $ordered
 }

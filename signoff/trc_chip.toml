@@ -51,13 +51,13 @@ period_ns = 14.60              # clock of the det_data registers, behind the out
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_ns = [0.0, 10.0]         # against clk at 20 MHz, which functional modes cut once the chains are stitched
+input_ns = [5.0, 10.0]         # against clk at 20 MHz, which functional modes cut once the chains are stitched
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]         # the tester drives and samples every pin as it does the scan pins
+input_ns = [5.0, 10.0]         # the tester drives and samples every pin as it does the scan pins
 output_ns = [0.0, 10.0]
 
 [[timing.macro_pin]]

@@ -7,9 +7,9 @@ set -uo pipefail
 skew_limit_adc=${PORTS_SKEW_LIMIT_ADC:-0.10}      # ns, every corner
 skew_limit_det=${PORTS_SKEW_LIMIT_DET:-0.10}
 skew_limit_spi=${PORTS_SKEW_LIMIT_SPI:-0.50}      # 18 ns budgets in a 40 ns period
-# The ADC holds its data only 0.5 ns past the edge, and the SDC counts that from the capture registers' mean arrival,
-# so timing repair never charges the tree's own delay against it. 1.5 ns at the slow corner is about 0.7 ns at the
-# fast one, which the data pad and the flop's negative hold time still cover with no delay added on the data side.
+# The ADC holds its data only 0.5 ns past the edge at its pad, and the tree's delay counts against that, so timing
+# repair adds delay on the data side. 1.5 ns at the slow corner is about 0.7 ns at the fast one, which keeps that
+# delay to a few cells.
 adc_insertion_limit=${PORTS_ADC_INSERTION_LIMIT:-1.5}   # ns, slow corner
 
 odb=${1:?usage: run.sh ODB SPEF WORKDIR (SPEF may be empty)}
