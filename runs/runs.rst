@@ -108,6 +108,26 @@ Area is standard-cell area without SRAMs and pads.
      - 17,151 router markers
      - 724,319
      - First pass to GDS
+   * - capped detailed route, fill, GDS and full sign-off
+     - 84ab7fa
+     - sign-off, SIGNOFF FAIL
+     - -3.15 (sign-off, extracted, dirty routing)
+     - -840.8 (flow, extracted)
+     - -0.09 (sign-off, all corners)
+     - 0
+     - 15,088 router markers, 3,453 M2.b in the deck
+     - 724,319
+     - First full sign-off
+   * - density 0.55, one free site beside each cell
+     - ee29468
+     - global route
+     - -1.395 (global route, both corners)
+     - -69.3
+     - -0.425
+     - 0
+     - 31,211 after the first route iteration
+     - 722,998
+     - First full sign-off
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.

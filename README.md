@@ -4,7 +4,7 @@ trc_chip is the eight-track timing-recovery chip of a serpentine tape drive, bui
 It takes two 6-bit ADC samples per 100 MHz `adc_clk` cycle, recovers symbol timing on every track with an interpolator, a Mueller-Muller detector and a PI loop per track and a shared velocity loop, swaps each wrap's loop state in ten SRAM macros at every turnaround, and sends retimed samples to the detector chip on an 18-bit bus with a forwarded 68.5 MHz clock.
 The core runs at 137 MHz (7.30 ns) with two timing lanes, inside a 71-pad ring.
 
-![Placed design of commit 1d1164d](doc/placed.png)
+![Routed design of commit 84ab7fa](doc/routed.png)
 
 The specification is the plan with its interface specification, and the design review and the integration notes stand beside them in [doc/](doc/).
 The table of runs and the run records are in [runs/](runs/).
@@ -14,17 +14,19 @@ The table of runs and the run records are in [runs/](runs/).
 The design is **not signed off**.
 The RTL is frozen at commit 0d50088 and passes its testbench, coverage and mutant bars.
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
-The flow runs from RTL through scan stitching, the clock trees and a global route with no overflow.
-The full detailed route needed about 25 minutes an iteration and still had 17,151 router markers after its second, so the first pass stops it there. That run's database was then lost to a fault in the stage's report, which is fixed (run record "First pass to GDS"). There is no routed database, GDS or full sign-off run yet.
-Known misses stand in the pending list under [signoff/](signoff/).
+The flow runs from RTL to a GDS with pad ring, seal ring and fill, and the sign-off command has run on it in full (run record "First full sign-off").
+That layout comes from a detailed route stopped after its second iteration, so its routing, LVS, DRC and timing results describe shorts and detours as much as the design.
+The fixes that run called for (port budgets at the pads, chain ends on the clk tree, the testbench's unwritten state words) are in the flow and testbench, but no routed run has measured them yet.
+Known misses stand in the pending list under [signoff/](signoff/), each with its figure.
+One of them is a fault of the command: its routing check counts the ports' pins on the bond pads as wiring above Metal5, and `make check` holds every routed signal wire to Metal5 in its place.
 Every figure below names the commit and run that made it; figures before detailed routing rest on estimated parasitics.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS -1.438 ns, TNS -253.5 ns after global route and repair, global-route parasitics, both corners | `make groute`, commit 1d1164d |
-| Hold | 50 ps at the fast corner | WNS -0.145 ns after global route and repair, both corners | `make groute`, commit 1d1164d |
+| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS -3.15 ns in func and bist, 2,057 endpoints, on the dirty routing (sign-off, extracted) | `signoff run`, commit 84ab7fa |
+| Hold | 50 ps at the fast corner | WNS -0.09 ns, 38 endpoints at the fast corner (sign-off, extracted) | `signoff run`, commit 84ab7fa |
 | Retimed samples | at least 198 MS/s (locked goal) | 200.81 MS/s | `+test=sustained`, commit 0d50088 |
 | Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 32,288 cells without buffers and ties | `make synth`, commit 97498c8 |
 | Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | 42,566 cells, size check passes | `make size`, commit 376bc28 |
@@ -32,11 +34,11 @@ Every figure below names the commit and run that made it; figures before detaile
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make function` in CI, commit c59f7d4 |
 | Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | `tests/latency`, commit 87ee1dc |
 | Starting utilization | 53% | 44.6% (pad-limited core, listed in pending) | `make check`, commit 1d1164d |
-| Virus power | at least 1.3 x the sustained standard-cell power | 0.980 x, placed netlist with ideal clocks (estimate, listed in pending) | `tests/power`, commit 50bee01 |
+| Virus power | at least 1.3 x the sustained standard-cell power | 0.992 x (82.16 against 82.78 mW), final netlist with extracted parasitics (listed in pending) | `tests/power` of commit cefb02c on the final netlist of commit 84ab7fa |
 | Scan | six chains, every flop | 923 to 924 flops in each chain | `make check`, commit 1d1164d |
 | Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make floorplan` |
-| Static IR drop | 24 mV at 1.25 x virus power | not yet measured by sign-off | |
-| Timing in every mode, DRC, LVS | signed off | not yet run | |
+| Static IR drop | 24 mV at 1.25 x virus power | 17.7 mV on VSS and 14.2 mV on VDD at the virus power of 80.4 mW, so 22.1 mV at 1.25 x | `signoff run`, commit 84ab7fa |
+| Timing in every mode, DRC, LVS | signed off | SIGNOFF FAIL: 19 checks pass; gatesim, crossings, routing, antenna, drc, lvs, slack, clocks, electrical and sdc fail (pending list) | `signoff run`, commit 84ab7fa |
 
 ## Use
 
@@ -64,9 +66,9 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | power | `tests/power/run.sh` | the virus draws at least 1.3 times the sustained workload's standard-cell power, final netlist with extracted parasitics |
 | ports | `tests/ports/run.sh` | skew and insertion delay at the ADC, detector and SPI port registers |
 | latency | `tests/latency/run.sh` | the 9-cycle and 7-cycle latency budgets on the RTL |
-| utilization | `make check` | utilization of the core less SRAMs, halos and keep-out, and the floorplan and scan targets |
+| utilization | `make check` | utilization of the core less SRAMs, halos and keep-out, the floorplan and scan targets, and no routed signal wire above Metal5 |
 
-Each has a `selftest.sh` beside it (the utilization check excepted, which was seen to fail on wrong settings) that shows it failing on bad inputs.
+Each has a `selftest.sh` beside it that shows it failing on bad inputs. For `make check`, `tests/floorplan/selftest.sh` adds a wire inside the keep-out and one on TopMetal1 to a routed database; its other items were seen to fail on wrong settings.
 
 ## Tools
 
