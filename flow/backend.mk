@@ -107,8 +107,9 @@ $(BUILD)/groute/groute.odb: $(BUILD)/groute/inputs.sha
 	@cat $(@D)/groute.rpt
 
 # DETAILED ROUTE
-# Empty runs the router to its last iteration. A number stops it there, dirty.
-DETAILED_ROUTE_END_ITERATION =
+# The router cleared all but 4 of 31,211 markers in ten iterations of the spread placement, and then spent each
+# stubborn-tile iteration of 7 to 20 minutes on those 4, so it stops after the tenth. Empty runs it to its last.
+DETAILED_ROUTE_END_ITERATION = 10
 ANTENNA_ROUNDS = 2
 DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 DECAP_GAP_FILL = sg13g2_fill_2 sg13g2_fill_1

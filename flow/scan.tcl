@@ -72,8 +72,9 @@ set registers [lsort -integer -index 1 $registers]
 set register_count [llength $registers]
 
 # CHAIN ORDER
-# Inside a chain, registers are grouped by clock tree. Falling-edge registers come first, since a falling-edge
-# register followed by a rising one shifts correctly without a lockup latch, and the core clock's rising tree last.
+# Inside a chain, registers are grouped by clock tree. Falling-edge registers come before the rising ones, since a
+# falling-edge register followed by a rising one shifts correctly without a lockup latch, and the core clock's rising
+# tree comes last.
 proc end_allowed {entry} {
   foreach pattern $::env(SCAN_END_EXCLUDE) {
     if {[string match $pattern [plain_name [lindex $entry 0]]]} {
@@ -83,9 +84,10 @@ proc end_allowed {entry} {
   return 1
 }
 
-# The scan outputs are timed against clk, so each chain ends on the core clock's own tree. The register before each
-# change of tree feeds a lockup latch, and the last one drives a scan output, so neither may be a synchronizer's first
-# stage, which must feed its second stage alone.
+# The scan ports are timed against clk, so each chain starts and ends on the core clock's own tree. A chain whose first
+# group is another tree is led by one register of the core clock's rising group, and the rest of that group closes it. The register before each change of tree feeds a lockup
+# latch, and the last one drives a scan output, so neither may be a synchronizer's first stage, which must feed its
+# second stage alone.
 set core_root [[[$scan_block findInst u_pad_clk] findITerm p2c] getNet]
 if {$core_root eq "NULL"} {
   fail "the clock pad u_pad_clk drives no net"
@@ -113,6 +115,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set trees [concat [lsort -integer -decreasing -index 1 $others] [list $core_tree]]
 
   set ordered {}
+  set core_group $tree_members($core_tree)
   foreach tree $trees {
     set group $tree_members($tree)
     unset tree_members($tree)
@@ -126,6 +129,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set group [concat [lreplace $group $index $index] [list [lindex $group $index]]]
     }
     set ordered [concat $ordered $group]
+  }
+  if {[lindex $ordered 0 3] ne [lindex $core_tree 0]} {
+    set index [expr {[llength $ordered] - [llength $core_group]}]
+    for {} {$index < [llength $ordered] - 1 && ![end_allowed [lindex $ordered $index]]} {incr index} {
+    }
+    if {$index >= [llength $ordered] - 1} {
+      fail "scan chain $chain has no register of the core clock tree to lead it"
+    }
+    set ordered [concat [list [lindex $ordered $index]] [lreplace $ordered $index $index]]
   }
   lappend chains $ordered
 }
