@@ -78,7 +78,7 @@ Findings and fixes
 ------------------
 
 - Port budgets. The SDC counted every port's budget from the registers' mean clock arrival, the way a block inside a chip is timed. Here every port is a pad, and the check counts from the clock at its pad, so the ADC inputs read 1.71 to 6.21 ns against 0.5 to 5.0 ns, and the shift-mode pins 2.42 to 12.42 ns against 0 to 10 ns. The SDC now names the clock alone. The tree's insertion delay then counts against the ADC's 0.5 ns hold, which the flow repairs with delay cells as the plan foresaw. In shift mode a minimum of 0 ns put 22 delay cells (5.5 ns at the slow corner) on each ADC input to cover the 2.5 ns clk tree in capture cycles, which broke functional setup by 1.0 ns, so shift-mode inputs now change from 5 ns after the edge (the tester timing in the interface specification).
-- Scan chain ends. The chain order grouped registers by clock tree with no rule for which tree comes last, so chain 3 ended on a sample FIFO word (adc_clk) and chain 5 on the SPI shift register (spi_sclk). The core clock's rising tree now comes last, and the register before each change of tree is never a synchronizer's first stage, since a lockup latch there is a second load on that stage. On the placement of the next run chain 3 ends on ``u_dispatch.sample_data[2]_reg`` and chain 5 on the second stage of the write-pointer synchronizer.
+- Scan chain ends. The chain order grouped registers by clock tree with no rule for which tree comes last, so chain 3 ended on a sample FIFO word (adc_clk) and chain 5 on the SPI shift register (spi_sclk). The core clock's rising tree now comes last, and the register before each change of tree is never a synchronizer's first stage, since a lockup latch there is a second load on that stage. That order made chains 3 to 5 start on an adc_clk or spi_sclk register instead, and ``signoff --early`` failed the scan input's path into its SCD pin as an unbounded crossing, so such a chain is now led by one register of the core clock's rising group. On the placement of commit e8b75f8 every chain starts and ends on the clk tree (chain 2 on the falling-edge ``det_clk`` register), chain 5 ends on the second stage of the write-pointer synchronizer, and ``signoff --early`` passes.
 - Gate-level turnaround. The testbench wrote the state words of the first two wraps of the case, and the back-to-back turnarounds after the compare load two more. The RTL's SRAM model starts at zero, so the RTL bench passed, while random starts loaded random integrators there and overflowed the deskew FIFO (STATUS read 0x0048 for 0x0008). Forcing only the integrator field of those words to zero made seeds 1 to 3 pass, and keeping only that field failed them. The testbench now writes all four words, and the case passes on the RTL bench and from seeds 1 to 3 and all ones on both netlists (the sign-off command's logged simulation commands, run by hand).
 - Routing top layer. The check counts the pins of the 55 signal ports, which sit on the bond pads on TopMetal2, as wiring above Metal5. The pads carry them only there, so this is listed as a fault of the command, and ``make check`` now decodes every routed signal wire and holds it to Metal5 (item ``signal_wires``, 48,872 routed nets, none above Metal5).
 
