@@ -82,6 +82,23 @@ Findings and fixes
 - Gate-level turnaround. The testbench wrote the state words of the first two wraps of the case, and the back-to-back turnarounds after the compare load two more. The RTL's SRAM model starts at zero, so the RTL bench passed, while random starts loaded random integrators there and overflowed the deskew FIFO (STATUS read 0x0048 for 0x0008). Forcing only the integrator field of those words to zero made seeds 1 to 3 pass, and keeping only that field failed them. The testbench now writes all four words, and the case passes on the RTL bench and from seeds 1 to 3 and all ones on both netlists (the sign-off command's logged simulation commands, run by hand).
 - Routing top layer. The check counts the pins of the 55 signal ports, which sit on the bond pads on TopMetal2, as wiring above Metal5. The pads carry them only there, so this is listed as a fault of the command, and ``make check`` now decodes every routed signal wire and holds it to Metal5 (item ``signal_wires``, 48,872 routed nets, none above Metal5).
 
+Detailed route of the spread placement
+--------------------------------------
+
+Beside the sign-off run, the placement of commit ee29468 (density 0.55 and one free site right of each cell, for pin access) went to the full detailed route on 8 threads.
+Its global route repaired to WNS -1.395 ns, TNS -69.3 ns and hold -0.425 ns (the capped run's placement: -1.438 ns, -253.5 ns, -0.145 ns).
+The first iteration did not gain from the spreading, since nearly all its markers are Metal2 shorts between the vias of neighbouring nets, which the global route's Metal2 demand sets::
+
+    iteration   0      1      2     3    4    5-6   7-8   9-10  11-16  17-26
+    markers     31,211 15,942 14,726 700  65   53    5     4     3      2
+
+The first three iterations took about 25 minutes each and the next two under 10.
+From the seventh on the router worked guide and stubborn tiles around the last few markers, 1 to 20 minutes an iteration, and the run was stopped after 26 iterations (2 h 45 min) with no database, since the stage writes it only after the router returns.
+The stage now stops the router after its tenth iteration, where this run had 4 markers left.
+
+The next placement (commit e8b75f8, with the port budgets at the pads and the new chain order) reached the global route with no overflow, and its repair ended at WNS -0.489 ns, TNS -66.6 ns and hold +0.040 ns (global-route parasitics, both corners).
+Its detailed route was still running when this record was written.
+
 Own checks
 ----------
 

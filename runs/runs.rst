@@ -120,13 +120,23 @@ Area is standard-cell area without SRAMs and pads.
      - First full sign-off
    * - density 0.55, one free site beside each cell
      - ee29468
-     - global route
+     - detailed route, stopped
      - -1.395 (global route, both corners)
      - -69.3
      - -0.425
      - 0
-     - 31,211 after the first route iteration
+     - 2 after 26 route iterations, stopped
      - 722,998
+     - First full sign-off
+   * - port budgets at the pads, chains on the clk tree
+     - e8b75f8
+     - global route
+     - -0.489 (global route, both corners)
+     - -66.6
+     - +0.040
+     - 0
+     - 
+     - 723,109
      - First full sign-off
 
 Cell area is taken after placement.
