@@ -74,6 +74,10 @@ Each lane should keep its own register, as the plan intends, so that the word fa
 The byte-mask pins of each SRAM are tied high by one tie cell, whose net runs along the pin edge with 2.0 ns of slew at the typical corner.
 Neither is changed yet.
 
+The deck's density rules fail on Metal1 (34.1%) and Metal2 (23.5%) against 35%.
+The fill stage placed 4,324 Metal1 shapes, all of them in the keep-out, where they were removed again, and 19,127 Metal2 shapes, of which 14,867 stayed, because the platform's fill shapes (2 x 5 um, 1 um from other metal) fit no gap between the cells' Metal1 and few between the Metal2 routes.
+Smaller fill shapes, and fill in the band between the core and the pad ring, are the next step.
+
 Findings and fixes
 ------------------
 
