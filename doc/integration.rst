@@ -69,6 +69,7 @@ Clocks and modes
 
 In test mode ``clk`` also clocks the ADC and SPI domains, and the reset synchronizers pass ``rst_n`` straight through.
 Six scan chains run from ``scan_in[n]`` to ``scan_out[n]``, as the interface specification gives under Scan.
+The tester's timing set must change inputs no sooner than 5 ns after the rising edge of ``clk`` at its pad and have them valid by 10 ns, and it strobes outputs in the last 10 ns of the 50 ns period, since shift mode is timed and repaired to that window.
 
 Board
 -----
