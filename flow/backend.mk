@@ -110,7 +110,9 @@ $(BUILD)/groute/groute.odb: $(BUILD)/groute/inputs.sha
 # The router cleared all but 4 of 31,211 markers in ten iterations of the spread placement, and then spent each
 # stubborn-tile iteration of 7 to 20 minutes on those 4, so it stops after the tenth. Empty runs it to its last.
 DETAILED_ROUTE_END_ITERATION = 10
-ANTENNA_ROUNDS = 2
+# The decap cells fill every gap in the rows before the route, so diodes after it find no room (DPL-0036 on the
+# first round). Diodes go in at the global route only, until the rounds make room for them.
+ANTENNA_ROUNDS = 0
 DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 DECAP_GAP_FILL = sg13g2_fill_2 sg13g2_fill_1
 ROUTE_SETTINGS = $(GROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION ANTENNA_ROUNDS DECAP_CELLS DECAP_GAP_FILL RCX_RULES

@@ -61,6 +61,9 @@ if {$::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
 }
 detailed_route {*}$route_args
 
+# A failure in the antenna rounds or the reports below leaves the detailed route here, since it takes over an hour.
+write_db $stage_dir/route.detailed.odb
+
 # Each round of diodes reruns the router on the nets that it touched.
 for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
