@@ -101,7 +101,18 @@ From the seventh on the router worked guide and stubborn tiles around the last f
 The stage now stops the router after its tenth iteration, where this run had 4 markers left.
 
 The next placement (commit e8b75f8, with the port budgets at the pads and the new chain order) reached the global route with no overflow, and its repair ended at WNS -0.489 ns, TNS -66.6 ns and hold +0.040 ns (global-route parasitics, both corners).
-Its detailed route was still running when this record was written.
+Its detailed route reached 0 markers in its ninth iteration, 82 minutes on 8 threads::
+
+    iteration   0      1      2      3    4   5   6   7-8  9
+    markers     29,668 14,609 13,557 527  76  55  20  12   0
+
+The first antenna round then stopped the stage, since ``repair_antennas`` found no room for its diodes in rows that the decap cells had filled::
+
+    [ERROR DPL-0036] Detailed placement failed.
+    Error: route.tcl, 69 DPL-0036
+
+The stage wrote its database only after the rounds, so the clean route was lost.
+It now writes the routed database right after the router, and the antenna rounds stay off until they make room for the diodes, so only the global route's diodes go in.
 
 Own checks
 ----------

@@ -130,12 +130,12 @@ Area is standard-cell area without SRAMs and pads.
      - First full sign-off
    * - port budgets at the pads, chains on the clk tree
      - e8b75f8
-     - global route
+     - detailed route, 0 markers; database lost in the antenna round
      - -0.489 (global route, both corners)
      - -66.6
      - +0.040
      - 0
-     - 
+     - 0 after 9 route iterations
      - 723,109
      - First full sign-off
 

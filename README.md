@@ -16,7 +16,7 @@ The RTL is frozen at commit 0d50088 and passes its testbench, coverage and mutan
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
 The flow runs from RTL to a GDS with pad ring, seal ring and fill, and the sign-off command has run on it in full (run record "First full sign-off").
 That layout comes from a detailed route stopped after its second iteration, so its routing, LVS, DRC and timing results describe shorts and detours as much as the design.
-The fixes that run called for (port budgets at the pads, chain ends on the clk tree, the testbench's unwritten state words) are in the flow and testbench, but no routed run has measured them yet. With them, the global route of commit e8b75f8 has no overflow and repairs to setup WNS -0.489 ns and hold +0.040 ns (global-route parasitics).
+The fixes that run called for (port budgets at the pads, chain ends on the clk tree, the testbench's unwritten state words) are in the flow and testbench, but no routed run has measured them yet. With them, the global route of commit e8b75f8 has no overflow and repairs to setup WNS -0.489 ns and hold +0.040 ns (global-route parasitics), and its detailed route reached 0 router markers in nine iterations, but the stage then stopped in its antenna round and lost the database; the stage now keeps it.
 Known misses stand in the pending list under [signoff/](signoff/), each with its figure.
 One of them is a fault of the command: its routing check counts the ports' pins on the bond pads as wiring above Metal5, and `make check` holds every routed signal wire to Metal5 in its place.
 Every figure below names the commit and run that made it; figures before detailed routing rest on estimated parasitics.
