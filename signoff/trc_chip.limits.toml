@@ -30,8 +30,9 @@ value = "ir_drop_mv * 1.25"
 max = 24.0
 
 # LAYERS AND FILL
+# Every metal is available, and the ports sit on the bond pads on TopMetal2.
 [routing]
-top_layer = "Metal5"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -100,6 +101,13 @@ output_ns = [0.0, 18.0]
 [[timing.port]]
 name = "*"
 load_ff = 10000                # board load on every output
+
+# OUTLINE
+# Fixed at RTL freeze: the pad-limited die of 2,140 x 2,540 um, set by the
+# north and east pad rows; the 53% starting utilization would need less.
+[[goal]]
+figure = "die_area_um2"
+max = 5436000.0
 
 # THROUGHPUT
 [[goal]]
