@@ -26,6 +26,23 @@ hierarchy -check -top $::env(DESIGN)
 # Pads whose core side is unused yet (scan_in before stitching) would be swept away as dead logic.
 setattr -set keep 1 {t:sg13g2_IOPad*}
 
+# REGISTER MERGES
+# Equal registers inside one module are merged here and listed, since the list of the later passes is not printed.
+yosys proc
+opt_expr
+opt_clean
+tee -q -o $out_dir/merge.log debug opt_merge
+set handle [open $out_dir/merges.rpt w]
+set merges 0
+foreach line [split [exec cat $out_dir/merge.log] "\n"] {
+  if {[regexp {Removing \$\w*dff\w* cell `([^']+)' from module `([^']+)'} $line -> cell module]} {
+    puts $handle "$module [string map {$driver$ {}} $cell]"
+    incr merges
+  }
+}
+puts $handle "registers merged: $merges"
+close $handle
+
 # GENERIC SYNTHESIS
 synth -top $::env(DESIGN) -run :fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN) -run fine:check {*}$::env(SYNTH_ARGS)
@@ -38,7 +55,14 @@ splitnets
 opt_clean -purge
 yosys rename -wire -suffix _reg {t:$_*FF*}
 flatten
+
+# Registers of different instances keep apart even when they hold equal values, so that each lane has its own
+# frequency word and reseed register, and each unit its own reset copy.
+set flops {t:$_*DFF* t:$_*DLATCH*}
+setattr -set keep 1 {*}$flops
 opt -purge
+setattr -unset keep {*}$flops
+opt_clean -purge
 
 # FLOPS
 dfflibmap -liberty $lib_slow {*}$dont_use_args
