@@ -15,11 +15,12 @@ RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 export LIB_FAST LIB_PADS_FAST LIB_MACROS_FAST RCX_RULES
 
-.PHONY: cts groute route finish gds views backend
+.PHONY: cts groute route eco finish gds views backend
 backend: gds views
 cts: $(BUILD)/cts/cts.odb
 groute: $(BUILD)/groute/groute.odb
 route: $(BUILD)/route/route.odb
+eco: $(BUILD)/eco/eco.odb
 finish: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 views: $(BUILD)/views/views.done
@@ -45,8 +46,9 @@ CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_BALANCE_BUFFER = sg13g2_buf_4
 # The SRAMs are left up to CTS_BALANCE_MARGIN ahead of the registers, because their read path binds while their
-# address and data inputs have about 5 ns to spare.
-CTS_BALANCE_MARGIN = 0.30
+# address and data inputs have about 5 ns to spare. Their data inputs need 0.3 to 0.6 ns of hold at the fast corner,
+# and at 0.30 ns ahead 1,503 of the placement's 2,569 hold delay cells went in front of A_DIN.
+CTS_BALANCE_MARGIN = 0.60
 CTS_BALANCE_LIMIT = 20
 SRAM_CLOCK_PIN = A_CLK
 SHIFT_SDC = constraints/shift.sdc
@@ -109,20 +111,17 @@ $(BUILD)/groute/groute.odb: $(BUILD)/groute/inputs.sha
 # DETAILED ROUTE
 # The router cleared all but 4 of 31,211 markers in ten iterations of the spread placement, and then spent each
 # stubborn-tile iteration of 7 to 20 minutes on those 4, so it stops after the tenth. Empty runs it to its last.
+# A route with markers left fails the stage.
 DETAILED_ROUTE_END_ITERATION = 10
-# The decap cells fill every gap in the rows before the route, so diodes after it find no room (DPL-0036 on the
-# first round). Diodes go in at the global route only, until the rounds make room for them.
-ANTENNA_ROUNDS = 0
 DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 DECAP_GAP_FILL = sg13g2_fill_2 sg13g2_fill_1
-ROUTE_SETTINGS = $(GROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION ANTENNA_ROUNDS DECAP_CELLS DECAP_GAP_FILL RCX_RULES
+ROUTE_SETTINGS = $(COMMON_SETTINGS) ROUTING_LAYERS DETAILED_ROUTE_END_ITERATION DECAP_CELLS DECAP_GAP_FILL
 export GROUTE_ODB = $(BUILD)/groute/groute.odb
 export GROUTE_REPORT = $(BUILD)/groute/groute.rpt
-export DETAILED_ROUTE_END_ITERATION ANTENNA_ROUNDS DECAP_CELLS DECAP_GAP_FILL
+export DETAILED_ROUTE_END_ITERATION DECAP_CELLS DECAP_GAP_FILL
 
 $(BUILD)/route/inputs.sha: FORCE $(BUILD)/groute/groute.odb
-	$(call stamp,$(BUILD)/groute/groute.odb $(SDC) flow/route.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \
-	  $(RCX_RULES),$(ROUTE_SETTINGS))
+	$(call stamp,$(BUILD)/groute/groute.odb flow/route.tcl flow/common.tcl $(KIT_VIEWS),$(ROUTE_SETTINGS))
 
 $(BUILD)/route/route.odb: THREADS = $(ROUTE_THREADS)
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
@@ -133,15 +132,40 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	$(call check_log,$(@D)/route.log)
 	@cat $(@D)/route.rpt
 
+# ANTENNAS AND TIMING ECO ON THE ROUTED DATABASE
+# Each antenna round takes the decaps out beside the pins named by the checker, up to ANTENNA_CLEARANCE um to either
+# side and one row up and down, which leaves room for a diode. Each ECO pass repairs on extracted parasitics and
+# reroutes the nets of new and resized cells.
+ANTENNA_ROUNDS = 3
+ANTENNA_CLEARANCE = 4
+ECO_PASSES = 2
+ECO_SETTINGS = $(CTS_SETTINGS) ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS ANTENNA_CLEARANCE \
+               ECO_PASSES DETAILED_ROUTE_END_ITERATION RCX_RULES
+export ROUTE_ODB = $(BUILD)/route/route.odb
+export ANTENNA_ROUNDS ANTENNA_CLEARANCE ECO_PASSES
+
+$(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/route.odb
+	$(call stamp,$(BUILD)/route/route.odb $(SDC) flow/eco.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \
+	  $(RCX_RULES),$(ECO_SETTINGS))
+
+$(BUILD)/eco/eco.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || \
+	  { tail -30 $(@D)/eco.log; exit 1; }; \
+	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+	$(call check_log,$(@D)/eco.log)
+	@cat $(@D)/eco.rpt
+
 # FILL AND FINAL DATABASE
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 FILL_CONFIG = $(PLATFORM_DIR)/fill.json
 FINISH_SETTINGS = $(COMMON_SETTINGS) FILL_CELLS FILL_CONFIG SCAN_LOCKUP_CELL IMAGE_WIDTH
-export ROUTE_ODB = $(BUILD)/route/route.odb
+export ECO_ODB = $(BUILD)/eco/eco.odb
 export FILL_CELLS FILL_CONFIG
 
-$(BUILD)/final/inputs.sha: FORCE $(BUILD)/route/route.odb
-	$(call stamp,$(BUILD)/route/route.odb flow/finish.tcl flow/common.tcl $(FILL_CONFIG) $(KIT_VIEWS),$(FINISH_SETTINGS))
+$(BUILD)/final/inputs.sha: FORCE $(BUILD)/eco/eco.odb
+	$(call stamp,$(BUILD)/eco/eco.odb flow/finish.tcl flow/common.tcl $(FILL_CONFIG) $(KIT_VIEWS),$(FINISH_SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	@start=$$(date +%s); \

@@ -110,6 +110,18 @@ proc keepout_box {} {
   return [list [expr {[$core xMax] - $size}] [expr {[$core yMax] - $size}] [$core xMax] [$core yMax]]
 }
 
+# Overflow, router markers and antenna nets are counted in the tools' reports. A missing report counts as none,
+# since the global router writes its report only when it finds congestion.
+proc count_lines {file pattern} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [llength [regexp -all -inline -line $pattern [read $handle]]]
+  close $handle
+  return $count
+}
+
 proc fail {message} {
   puts "\[ERROR FLOW\] $message"
   exit 1

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set stage_dir $::env(STAGE_DIR)
-read_design_db $::env(ROUTE_ODB)
+read_design_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
 # FILL CELLS

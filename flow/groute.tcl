@@ -30,18 +30,6 @@ proc slack_summary {} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Overflow, router markers and antenna nets are counted in the tools' reports. A missing report counts as none,
-# since the global router writes its report only when it finds congestion.
-proc count_lines {file pattern} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set handle [open $file]
-  set count [llength [regexp -all -inline -line $pattern [read $handle]]]
-  close $handle
-  return $count
-}
-
 # GLOBAL ROUTE
 # TopMetal1 and TopMetal2 carry supply only. The adjustments keep Metal2 and Metal3 free enough for pin access,
 # which shortens detailed routing more than it lengthens wires.

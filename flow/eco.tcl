@@ -1,0 +1,184 @@
+source flow/common.tcl
+
+set stage_dir $::env(STAGE_DIR)
+
+# TIMING VIEWS
+define_corners slow fast
+foreach lib [concat $::env(LIB_SLOW) $::env(LIB_PADS_SLOW) $::env(LIB_MACROS_SLOW)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(LIB_FAST) $::env(LIB_PADS_FAST) $::env(LIB_MACROS_FAST)] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ROUTE_ODB)
+set_case_analysis 0 [get_ports test_mode]
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $::env(BACKEND_DONT_USE)
+set block [ord::get_db_block]
+
+# With both corners in one session, the generated clocks mix the two corners' latencies up to their source pins, so
+# det_data and the registers behind the output clock gate are judged one corner at a time by the sign-off.
+set_false_path -to [get_ports {det_data[*]}]
+set_false_path -hold -to [get_clocks det_launch]
+
+proc slack_summary {} {
+  return [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+proc extracted_timing {name} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(STAGE_DIR)/$name.spef
+  read_spef -corner slow $::env(STAGE_DIR)/$name.spef
+  read_spef -corner fast $::env(STAGE_DIR)/$name.spef
+  return [slack_summary]
+}
+
+set route_args [list -output_drc $stage_dir/drc.rpt -verbose 1]
+if {$::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+
+# Every instance's master, so that the nets of new and resized cells can be found after a repair.
+proc masters {} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set result [$inst getName] [[$inst getMaster] getName]
+  }
+  return $result
+}
+
+# The wires of the nets on changed cells are taken out and routed again.
+proc reroute_changed {before route_args} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  return [dict size $nets]
+}
+
+# ANTENNA REPAIR
+# The decap cells close every gap in the rows before the route, so a diode finds room only where the decaps beside
+# the pin that needs it are taken out. The router then connects the diodes, and the finish stage fills what they
+# leave with plain fill.
+proc clear_decaps {report_file reach} {
+  set block [ord::get_db_block]
+  set handle [open $report_file]
+  set pins [regexp -all -inline -line {^\s*Pin:\s+(\S+)/\S+} [read $handle]]
+  close $handle
+  set sinks {}
+  foreach {match inst_name} $pins {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      lappend sinks $inst
+    }
+  }
+  set decaps {}
+  foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]]} {
+      lappend decaps $inst
+    }
+  }
+  set margin [um $reach]
+  set row_height [um $::env(ROW_HEIGHT)]
+  set removed 0
+  foreach decap $decaps {
+    set box [$decap getBBox]
+    foreach sink $sinks {
+      set sink_box [$sink getBBox]
+      if {[$box xMax] > [$sink_box xMin] - $margin && [$box xMin] < [$sink_box xMax] + $margin &&
+          [$box yMax] > [$sink_box yMin] - $row_height && [$box yMin] < [$sink_box yMax] + $row_height} {
+        odb::dbInst_destroy $decap
+        incr removed
+        break
+      }
+    }
+  }
+  return [list [llength $sinks] $removed]
+}
+
+set antenna_log {}
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
+  set nets [check_antennas -report_file $stage_dir/antenna_round$round.rpt]
+  if {$nets == 0} {
+    break
+  }
+  lassign [clear_decaps $stage_dir/antenna_round$round.rpt $::env(ANTENNA_CLEARANCE)] sinks removed
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+  supply_connections
+  if {[catch {check_placement -verbose} result]} {
+    fail "illegal placement after antenna round $round: $result"
+  }
+  detailed_route {*}$route_args
+  lappend antenna_log "antenna round $round: $nets nets, $sinks pins, $removed decap cells removed"
+}
+set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
+
+# TIMING ECO
+# Repair on the extracted parasitics of the routed design, then reroute only the nets of new and resized cells.
+set routed_summary [extracted_timing routed]
+set eco_log {}
+for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  if {$setup >= 0.0 && $hold >= [sta::time_ui_sta $::env(HOLD_MARGIN)]} {
+    break
+  }
+  set before [masters]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
+  detailed_placement
+  supply_connections
+  if {[catch {check_placement -verbose} result]} {
+    fail "illegal placement after ECO pass $pass: $result"
+  }
+  set rerouted [reroute_changed $before $route_args]
+  set summary [extracted_timing eco$pass]
+  lappend eco_log "ECO pass $pass: $rerouted nets rerouted, $summary"
+}
+
+set markers [count_lines $stage_dir/drc.rpt {^\s*violation type}]
+set final_summary [extracted_timing eco]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $stage_dir/setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $stage_dir/hold.rpt
+report_checks -path_delay max -group_path_count 1 -format end > $stage_dir/groups.rpt
+
+# REPORT
+write_db $stage_dir/eco.unchecked.odb
+set report [open $stage_dir/eco.rpt w]
+puts $report "after routing:      $routed_summary (extracted, nominal RC)"
+foreach line [concat $antenna_log $eco_log] {
+  puts $report $line
+}
+puts $report "after ECO:          $final_summary (extracted, nominal RC)"
+puts $report "router markers $markers, antenna nets $antenna_nets"
+close $report
+if {$markers > 0} {
+  fail "$markers router markers after the ECO routes"
+}
+file rename -force $stage_dir/eco.unchecked.odb $stage_dir/eco.odb
