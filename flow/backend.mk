@@ -133,16 +133,16 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	@cat $(@D)/route.rpt
 
 # ANTENNAS AND TIMING ECO ON THE ROUTED DATABASE
-# Each antenna round takes the decaps out beside the pins named by the checker, up to ANTENNA_CLEARANCE um to either
-# side and one row up and down, which leaves room for a diode. Each ECO pass repairs on extracted parasitics and
-# reroutes the nets of new and resized cells.
+# Each antenna round takes the decaps out beside the pins named by the checker, up to DECAP_CLEARANCE um to either
+# side and one row up and down, which leaves room for a diode. Each ECO pass repairs on extracted parasitics, clears
+# decaps in the same way around new and resized cells, and reroutes their nets.
 ANTENNA_ROUNDS = 3
-ANTENNA_CLEARANCE = 4
+DECAP_CLEARANCE = 4
 ECO_PASSES = 2
-ECO_SETTINGS = $(CTS_SETTINGS) ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS ANTENNA_CLEARANCE \
+ECO_SETTINGS = $(CTS_SETTINGS) ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS DECAP_CLEARANCE \
                ECO_PASSES DETAILED_ROUTE_END_ITERATION RCX_RULES
 export ROUTE_ODB = $(BUILD)/route/route.odb
-export ANTENNA_ROUNDS ANTENNA_CLEARANCE ECO_PASSES
+export ANTENNA_ROUNDS DECAP_CLEARANCE ECO_PASSES
 
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/route.odb
 	$(call stamp,$(BUILD)/route/route.odb $(SDC) flow/eco.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \

@@ -43,22 +43,85 @@ if {$::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
 }
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 
-# Every instance's master, so that the nets of new and resized cells can be found after a repair.
-proc masters {} {
+# Every instance's master and location, so that new, resized and moved cells can be found after a repair.
+proc snapshot {} {
   set result {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set result [$inst getName] [[$inst getMaster] getName]
+    dict set result [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   return $result
 }
 
-# The wires of the nets on changed cells are taken out and routed again.
-proc reroute_changed {before route_args} {
+proc changed_insts {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Decap cells fill every gap, so new and resized cells get room by taking out the decaps that they overlap or come
+# within reach of. Fillers are never wired, so nothing is rerouted for them.
+proc clear_decaps_near {insts reach} {
   set block [ord::get_db_block]
+  set margin [um $reach]
+  set row_height [um $::env(ROW_HEIGHT)]
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $row_height}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $row_height}]]
+  }
+  set removed 0
+  foreach decap [$block getInsts] {
+    if {![string match DECAP_* [$decap getName]]} {
+      continue
+    }
+    set box [$decap getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $decap
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
+}
+
+# Only new and resized cells move in legalization. The cells that it moves anyway and the changed ones have their
+# wires taken out, and the router connects them again.
+proc legalize_and_reroute {before route_args} {
+  set block [ord::get_db_block]
+  set changed [changed_insts $before]
+  set removed [clear_decaps_near $changed $::env(DECAP_CLEARANCE)]
+  set changed_names {}
+  foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  supply_connections
+  if {[catch {check_placement -verbose} result]} {
+    fail "illegal placement after repair: $result"
+  }
   set nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -76,7 +139,7 @@ proc reroute_changed {before route_args} {
   }
   global_route -end_incremental
   detailed_route {*}$route_args
-  return [dict size $nets]
+  return [list [llength $changed] $removed [dict size $nets]]
 }
 
 # ANTENNA REPAIR
@@ -125,7 +188,7 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
   if {$nets == 0} {
     break
   }
-  lassign [clear_decaps $stage_dir/antenna_round$round.rpt $::env(ANTENNA_CLEARANCE)] sinks removed
+  lassign [clear_decaps $stage_dir/antenna_round$round.rpt $::env(DECAP_CLEARANCE)] sinks removed
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
   supply_connections
   if {[catch {check_placement -verbose} result]} {
@@ -146,19 +209,14 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   if {$setup >= 0.0 && $hold >= [sta::time_ui_sta $::env(HOLD_MARGIN)]} {
     break
   }
-  set before [masters]
+  set before [snapshot]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
-  detailed_placement
-  supply_connections
-  if {[catch {check_placement -verbose} result]} {
-    fail "illegal placement after ECO pass $pass: $result"
-  }
-  set rerouted [reroute_changed $before $route_args]
+  lassign [legalize_and_reroute $before $route_args] changed removed rerouted
   set summary [extracted_timing eco$pass]
-  lappend eco_log "ECO pass $pass: $rerouted nets rerouted, $summary"
+  lappend eco_log "ECO pass $pass: $changed cells new or resized, $removed decap cells removed, $rerouted nets rerouted, $summary"
 }
 
 set markers [count_lines $stage_dir/drc.rpt {^\s*violation type}]
