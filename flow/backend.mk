@@ -176,19 +176,20 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
 	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(@D)/gds_runtime.txt
 
 # VIEWS
-# Each corner's Liberty and SPEF come from a session of its own. The first corner's session also writes the
-# abstract and the netlist.
+# Each corner's Liberty, SPEF and SDF come from a session of its own. The first corner's session also writes the
+# abstract and both netlists.
 VIEW_CORNERS = slow fast
 VIEW_LIBS_slow = $(LIB_SLOW) $(LIB_PADS_SLOW) $(LIB_MACROS_SLOW)
 VIEW_LIBS_fast = $(FAST_VIEWS)
 VIEW_SDC = constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+VIEW_SCRIPTS = flow/views.tcl flow/common.tcl
 VIEW_SETTINGS = $(COMMON_SETTINGS) SDC SETUP_UNCERTAINTY DERATE_EARLY DERATE_LATE WIRE_RC_TCL VIEW_CORNERS \
                 VIEW_LIBS_slow VIEW_LIBS_fast RCX_RULES
 export FINAL_ODB = $(BUILD)/final/$(DESIGN).odb
 export VIEW_CORNERS
 
 $(BUILD)/views/inputs.sha: FORCE $(BUILD)/final/$(DESIGN).odb
-	$(call stamp,$(BUILD)/final/$(DESIGN).odb $(VIEW_SDC) flow/views.tcl flow/common.tcl $(KIT_VIEWS) \
+	$(call stamp,$(BUILD)/final/$(DESIGN).odb $(VIEW_SDC) $(VIEW_SCRIPTS) $(KIT_VIEWS) \
 	  $(FAST_VIEWS) $(RCX_RULES),$(VIEW_SETTINGS))
 
 $(BUILD)/views/views.done: $(BUILD)/views/inputs.sha

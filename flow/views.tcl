@@ -20,6 +20,8 @@ read_constraints
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $view_dir/${design}_$corner.spef
+# The extraction does not annotate the timer, so the SPEF is read back before the slack and the delays are taken.
+read_spef $view_dir/${design}_$corner.spef
 
 # SLACK AT THIS CORNER
 set report [open $view_dir/$corner.rpt w]
@@ -30,8 +32,9 @@ close $report
 report_checks -path_delay max -group_path_count 5 -format end > $view_dir/${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $view_dir/${corner}_hold.rpt
 
-# LIBERTY
+# LIBERTY AND DELAYS
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+write_sdf -no_timestamp $view_dir/${design}_$corner.sdf
 
 # ABSTRACT AND NETLIST
 if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
@@ -45,4 +48,5 @@ if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
     }
   }
   write_verilog -remove_cells $physical_masters $view_dir/$design.v
+  write_verilog -include_pwr_gnd -remove_cells $physical_masters $view_dir/$design.pg.v
 }
