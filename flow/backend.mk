@@ -177,14 +177,14 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
 
 # VIEWS
 # Each corner's Liberty, SPEF and SDF come from a session of its own. The first corner's session also writes the
-# abstract and both netlists.
+# abstract, both netlists and the pad list, from which the pad table is generated.
 VIEW_CORNERS = slow fast
 VIEW_LIBS_slow = $(LIB_SLOW) $(LIB_PADS_SLOW) $(LIB_MACROS_SLOW)
 VIEW_LIBS_fast = $(FAST_VIEWS)
 VIEW_SDC = constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
-VIEW_SCRIPTS = flow/views.tcl flow/common.tcl
+VIEW_SCRIPTS = flow/views.tcl flow/common.tcl flow/pad_list.tcl flow/pad_table.py
 VIEW_SETTINGS = $(COMMON_SETTINGS) SDC SETUP_UNCERTAINTY DERATE_EARLY DERATE_LATE WIRE_RC_TCL VIEW_CORNERS \
-                VIEW_LIBS_slow VIEW_LIBS_fast RCX_RULES
+                VIEW_LIBS_slow VIEW_LIBS_fast RCX_RULES PADS_WEST PADS_EAST PADS_SOUTH PADS_NORTH
 export FINAL_ODB = $(BUILD)/final/$(DESIGN).odb
 export VIEW_CORNERS
 
@@ -202,6 +202,7 @@ $(BUILD)/views/views.done: $(BUILD)/views/inputs.sha
 	echo "views: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 	$(call check_log,$(@D)/slow.log)
 	$(call check_log,$(@D)/fast.log)
+	python3 flow/pad_table.py $(@D)/$(DESIGN)_pads.csv $(@D)/$(DESIGN)_pads.rst
 	cp $(VIEW_SDC) $(@D)/
 	@touch $@
 
