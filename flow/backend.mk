@@ -177,19 +177,22 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
 
 # VIEWS
 # Each corner's Liberty, SPEF and SDF come from a session of its own. The first corner's session also writes the
-# abstract, both netlists and the pad list, from which the pad table is generated.
+# abstract, both netlists, the pad list and the scan chain list, from which the two tables are generated.
 VIEW_CORNERS = slow fast
 VIEW_LIBS_slow = $(LIB_SLOW) $(LIB_PADS_SLOW) $(LIB_MACROS_SLOW)
 VIEW_LIBS_fast = $(FAST_VIEWS)
 VIEW_SDC = constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
-VIEW_SCRIPTS = flow/views.tcl flow/common.tcl flow/pad_list.tcl flow/pad_table.py
+VIEW_SCRIPTS = flow/views.tcl flow/common.tcl flow/pad_list.tcl flow/scan_list.tcl flow/scan_trace.tcl \
+               flow/pad_table.py flow/scan_description.py
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 VIEW_SETTINGS = $(COMMON_SETTINGS) SDC SETUP_UNCERTAINTY DERATE_EARLY DERATE_LATE WIRE_RC_TCL VIEW_CORNERS \
-                VIEW_LIBS_slow VIEW_LIBS_fast RCX_RULES PADS_WEST PADS_EAST PADS_SOUTH PADS_NORTH
+                VIEW_LIBS_slow VIEW_LIBS_fast RCX_RULES PADS_WEST PADS_EAST PADS_SOUTH PADS_NORTH TIE_HIGH TIE_LOW \
+                SCAN_LOCKUP_CELL
 export FINAL_ODB = $(BUILD)/final/$(DESIGN).odb
 export VIEW_CORNERS
 
 $(BUILD)/views/inputs.sha: FORCE $(BUILD)/final/$(DESIGN).odb
-	$(call stamp,$(BUILD)/final/$(DESIGN).odb $(VIEW_SDC) $(VIEW_SCRIPTS) $(KIT_VIEWS) \
+	$(call stamp,$(BUILD)/final/$(DESIGN).odb $(VIEW_SDC) $(VIEW_SCRIPTS) $(SIGNOFF_CONFIG) $(KIT_VIEWS) \
 	  $(FAST_VIEWS) $(RCX_RULES),$(VIEW_SETTINGS))
 
 $(BUILD)/views/views.done: $(BUILD)/views/inputs.sha
@@ -203,6 +206,8 @@ $(BUILD)/views/views.done: $(BUILD)/views/inputs.sha
 	$(call check_log,$(@D)/slow.log)
 	$(call check_log,$(@D)/fast.log)
 	python3 flow/pad_table.py $(@D)/$(DESIGN)_pads.csv $(@D)/$(DESIGN)_pads.rst
+	python3 flow/scan_description.py $(@D)/$(DESIGN)_scan.csv constraints/shift.sdc $(SIGNOFF_CONFIG) \
+	  $(@D)/$(DESIGN)_scan.rst
 	cp $(VIEW_SDC) $(@D)/
 	@touch $@
 

@@ -50,6 +50,7 @@ if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
   write_verilog -remove_cells $physical_masters $view_dir/$design.v
   write_verilog -include_pwr_gnd -remove_cells $physical_masters $view_dir/$design.pg.v
 
-  # PADS
+  # PADS AND SCAN CHAINS
   source flow/pad_list.tcl
+  source flow/scan_list.tcl
 }
