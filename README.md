@@ -45,7 +45,7 @@ Every figure below names the commit and run that made it; figures before detaile
 ```
 make synth floorplan pdn place   # RTL to placed database under build/trc_chip
 make cts groute route finish     # clock trees, global route, detailed route, fill
-make gds views                   # GDS with pad ring, seal ring and fill; LEF, Liberty, netlist, SPEF and SDC
+make gds views                   # GDS with pad ring, seal ring and fill; LEF, Liberty, netlists, SPEF, SDF, SDC, pad list, scan chains
 make check                       # floorplan and scan targets on a database (CHECK_ODB, default the placement)
 make signoff                     # everything above, then the sign-off command and the project's own checks
 make ci                          # the CI checks: model, sign-off bench, coverage, mutants and size, placement, early sign-off, four-state simulation
