@@ -127,7 +127,7 @@ The right-hand column is filled from the run record of the final run.
      -
 
 The views stage of commit 33ce25c ran on the final database of commit 84ab7fa in 248 s on 3 threads.
-Its own slack reports (func mode, extracted) read:
+Its own slack reports (func mode, extracted) read as below. They are the flow's view of that database, and the sign-off command's figures in the table above are the ones that count.
 
 .. list-table::
    :header-rows: 1

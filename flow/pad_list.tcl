@@ -1,8 +1,6 @@
-# Sourced by the views stage. Writes one line per pad cell with its bond pad's centre, for the bonding diagram.
+# PAD CELLS AND BOND PADS
 set pad_block [ord::get_db_block]
 set die [$pad_block getDieArea]
-
-# PAD CELLS AND BOND PADS
 set pad_cells {}
 set bond_pads {}
 foreach inst [$pad_block getInsts] {

@@ -1,4 +1,3 @@
-# Sourced by the views stage. Lists every scan chain cell by cell as the netlist connects it, from scan_in to scan_out.
 source flow/scan_trace.tcl
 set scan_block [ord::get_db_block]
 
