@@ -1,4 +1,4 @@
-// March C- controller driving the BIST ports of all ten SRAMs in parallel.
+// March C- controller broadcasting to the BIST collars of all ten SRAMs.
 module trc_mbist (
   input  logic       clk,
   input  logic       rst_clk_n,
@@ -24,6 +24,7 @@ module trc_mbist (
     Enter,
     Run,
     Leave,
+    Drain,
     Exit,
     Finish
   } state_t;
@@ -118,8 +119,14 @@ module trc_mbist (
         end
 
         Leave: begin
-          state   <= Exit;
+          state   <= Drain;
           bist_en <= 1'b0;
+        end
+
+        // The last compare happens in the collars one cycle later than the controller's
+        // check, so done waits one cycle for it.
+        Drain: begin
+          state <= Exit;
         end
 
         Exit: begin
@@ -140,8 +147,9 @@ module trc_mbist (
   end
 
   // READ CHECK PIPELINE
-  // The wrapper delivers read data two cycles after the request, so the expected value and
-  // address follow the read through two stages before the collars compare.
+  // The wrapper delivers read data two cycles after the request reaches the SRAM, so the expected
+  // value and address follow the read through two stages here. The collars register both the
+  // operation and the check, which keeps them aligned.
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       read_stage         <= 1'b0;

@@ -59,7 +59,12 @@ module trc_profile_bank #(
   logic        wen;
   logic        ren;
   logic [7:0]  addr;
-  logic [31:0] bist_din;
+  logic        sram_bist_en;
+  logic        sram_bist_men;
+  logic        sram_bist_wen;
+  logic        sram_bist_ren;
+  logic [7:0]  sram_bist_addr;
+  logic [31:0] sram_bist_din;
 
   // BUS STAGE
   assign selected = bus_valid && bus_select == INDEX;
@@ -134,12 +139,12 @@ module trc_profile_bank #(
     .ren       (ren),
     .addr      (addr),
     .din       (staging),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
+    .bist_en   (sram_bist_en),
+    .bist_men  (sram_bist_men),
+    .bist_wen  (sram_bist_wen),
+    .bist_ren  (sram_bist_ren),
+    .bist_addr (sram_bist_addr),
+    .bist_din  (sram_bist_din),
     .dout_q    (read_word)
   );
 
@@ -147,17 +152,27 @@ module trc_profile_bank #(
   trc_mbist_collar #(
     .WIDTH (32)
   ) u_collar (
-    .clk           (clk),
-    .rst_clk_n     (rst_clk_n),
-    .clear         (bist_clear),
-    .bist_invert   (bist_invert),
-    .bist_din      (bist_din),
-    .check         (check),
-    .check_invert  (check_invert),
-    .check_address (check_address),
-    .dout          (read_word),
-    .fail          (bist_fail),
-    .fail_address  (bist_fail_address)
+    .clk            (clk),
+    .rst_clk_n      (rst_clk_n),
+    .clear          (bist_clear),
+    .bist_en        (bist_en),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_invert    (bist_invert),
+    .check          (check),
+    .check_invert   (check_invert),
+    .check_address  (check_address),
+    .sram_bist_en   (sram_bist_en),
+    .sram_bist_men  (sram_bist_men),
+    .sram_bist_wen  (sram_bist_wen),
+    .sram_bist_ren  (sram_bist_ren),
+    .sram_bist_addr (sram_bist_addr),
+    .sram_bist_din  (sram_bist_din),
+    .dout           (read_word),
+    .fail           (bist_fail),
+    .fail_address   (bist_fail_address)
   );
 
 endmodule
