@@ -2,6 +2,7 @@
 module trc_mbist (
   input  logic       clk,
   input  logic       rst_clk_n,
+  input  logic       scan_en,
   input  logic       start_request,
   input  logic       datapath_reset_request,
   output logic       busy,
@@ -30,6 +31,8 @@ module trc_mbist (
   } state_t;
 
   state_t     state;
+  logic       clock_enable;
+  logic       gated_clk;
   logic [2:0] element;       // March element, 6 once every element is done
   logic [7:0] count;
   logic       second;        // write half of a read-write element
@@ -52,9 +55,21 @@ module trc_mbist (
   assign descending    = element == 3'd3 || element == 3'd4;
   assign issue_read    = element_read & ~second;
 
+  // CLOCK GATE
+  // The start request opens the gate for the edge that takes it, and a refusal keeps it open one
+  // more edge to end its pulse.
+  assign clock_enable = start_request | busy | refused;
+
+  trc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // SEQUENCER
   // A_BIST_EN changes only with both enables low in the cycle before and after.
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  always_ff @(posedge gated_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       state       <= Idle;
       busy        <= 1'b0;
@@ -150,7 +165,7 @@ module trc_mbist (
   // The wrapper delivers read data two cycles after the request reaches the SRAM, so the expected
   // value and address follow the read through two stages here. The collars register both the
   // operation and the check, which keeps them aligned.
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  always_ff @(posedge gated_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       read_stage         <= 1'b0;
       read_stage_invert  <= 1'b0;
@@ -167,5 +182,12 @@ module trc_mbist (
       check_address      <= read_stage_address;
     end
   end
+
+  // A closed gate never holds back a change
+  a_gate_idle: assert property (@(posedge clk) disable iff (!rst_clk_n)
+    clock_enable ||
+    (state == Idle && !busy && !done && !refused && !clear && !bist_en && !bist_men && !read_stage && !check &&
+     read_stage_invert == bist_invert && check_invert == read_stage_invert &&
+     read_stage_address == bist_addr && check_address == read_stage_address));
 
 endmodule

@@ -4,6 +4,8 @@ module trc_mbist_collar #(
 ) (
   input  logic             clk,
   input  logic             rst_clk_n,
+  input  logic             scan_en,
+  input  logic             busy,
   input  logic             clear,
   input  logic             bist_en,
   input  logic             bist_men,
@@ -25,6 +27,7 @@ module trc_mbist_collar #(
   output logic [7:0]       fail_address
 );
 
+  logic       gated_clk;
   logic       clear_stage;
   logic       invert_stage;
   logic       check_stage;
@@ -32,11 +35,20 @@ module trc_mbist_collar #(
   logic [7:0] check_address_stage;
   logic       mismatch;
 
+  // CLOCK GATE
+  // Busy covers the clear pulse and stays high until every stage below is idle again.
+  trc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // BROADCAST STAGE
   // The controller sits in the control band, up to the full core height away, so its operation and
   // check strobes are registered here beside the macro. The SRAM sees each operation one cycle after
   // the controller issues it, and the check follows one cycle behind the controller's to match.
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  always_ff @(posedge gated_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       clear_stage         <= 1'b0;
       sram_bist_en        <= 1'b0;
@@ -69,7 +81,7 @@ module trc_mbist_collar #(
   // dout is the wrapper's capture register, so the compare starts from a flop and not from the macro.
   assign mismatch = check_stage && dout != {WIDTH{check_invert_stage}};
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  always_ff @(posedge gated_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       fail         <= 1'b0;
       fail_address <= '0;
@@ -81,5 +93,11 @@ module trc_mbist_collar #(
       fail_address <= check_address_stage;
     end
   end
+
+  // A closed gate never holds back a change
+  a_gate_idle: assert property (@(posedge clk) disable iff (!rst_clk_n)
+    busy || ({clear, bist_en, bist_men, bist_wen, bist_ren, bist_addr, bist_invert, check, check_invert, check_address} ==
+             {clear_stage, sram_bist_en, sram_bist_men, sram_bist_wen, sram_bist_ren, sram_bist_addr, invert_stage,
+              check_stage, check_invert_stage, check_address_stage}));
 
 endmodule

@@ -23,6 +23,7 @@ module trc_state_bank #(
   output logic        access_done,
 
   // BIST
+  input  logic        scan_en,
   input  logic        bist_busy,
   input  logic        bist_clear,
   input  logic        bist_en,
@@ -139,6 +140,8 @@ module trc_state_bank #(
   ) u_collar (
     .clk            (clk),
     .rst_clk_n      (rst_clk_n),
+    .scan_en        (scan_en),
+    .busy           (bist_busy),
     .clear          (bist_clear),
     .bist_en        (bist_en),
     .bist_men       (bist_men),
