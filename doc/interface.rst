@@ -412,6 +412,7 @@ Setting it with the datapath reset clear does nothing but set STATUS[8].
 While BIST runs it holds the datapath in reset, whatever CONTROL[1] says, until one idle cycle after every SRAM has left BIST mode.
 Indirect SRAM accesses during BIST are refused and set STATUS[7].
 The test ends with STATUS[0] low and STATUS[1] high, and with STATUS[2] and BIST_FAILn showing any failure.
+STATUS[0] is set one core cycle after the CONTROL write that starts the test, and 2,566 core cycles later (18.7 us at 137 MHz) it clears in the same cycle as STATUS[1] is set.
 BIST leaves test patterns in every SRAM, so firmware reloads the profiles and per-wrap words afterwards.
 
 Scan

@@ -293,6 +293,45 @@ The direction changes only while every channel is held and every earlier sample 
 The packer fills three slots every ``det_clk`` cycle as the interface specification describes.
 The output registers are clocked by a clock gate that is open every other ``clk`` cycle, and ``det_clk`` is the divider's state re-registered on the falling edge of ``clk``.
 
+Memory BIST
+-----------
+
+The BIST controller sits in the control band and runs March C- on all ten SRAMs at once through their BIST ports, one access per cycle: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0.
+That is 2,560 accesses per SRAM.
+The controller broadcasts the operation (``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``), the address, the background select, a clear pulse and the check strobe with its expected value and address.
+Each SRAM's collar registers all of them before they reach the macro's BIST port or its comparator, and generates the solid background and compares the read word locally.
+
+At the first routed sign-off the broadcast address and data nets, which ran from the controller straight to the macro pins, were the worst paths at global route (-1.39 ns against 7.30 ns at the slow corner) on their way to the top SRAMs.
+The collar is part of its bank's hierarchy, so the floorplan puts its cells in the band of its SRAM, or in the control band for the profile SRAMs, and the broadcast now has one full cycle to cross the core and another from the collar to the macro.
+The compare still starts from the wrapper's capture register, so ``DOUT`` goes straight into a register as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - One read through the BIST pipeline
+   * - 0
+     - controller: operation, address, background select
+   * - 1
+     - collar: stage registers on the SRAM's BIST port; controller: read stage
+   * - 2
+     - SRAM clock edge (read); controller: check strobe, expected value, address
+   * - 3
+     - wrapper: ``DOUT`` capture register; collar: check stage
+   * - 4
+     - collar: fail flag and first failing address
+
+The stage delays every access by one cycle and leaves the order and the data unchanged, so the fail flags and first failing addresses are those the unstaged controller gave.
+``A_BIST_EN`` rises one cycle before the first access reaches the SRAM and falls two cycles after the last, so both enables are low in the cycle before and after each edge.
+The edge that takes the start request sets busy, done follows 2,565 edges later and busy clears on the next edge.
+The wait for done is one cycle longer than without the stage, because the last compare happens one cycle later.
+
+The controller and the collars are clocked through ``trc_clock_gate``.
+The controller's gate opens on a start request and stays open while busy or a refusal pulse is high.
+Each collar's gate is open while busy is high, which covers the clear pulse at the start and the last compare at the end.
+In functional operation the BIST registers therefore see no clock edge, and ``scan_en`` opens every gate for shift.
+An assertion in each module checks that a closed gate never holds back a change.
+
 Clocks and resets
 -----------------
 
@@ -433,7 +472,7 @@ Every flop becomes its scan twin at the floorplan, before the power grid, and th
 Six chains of 923 or 924 flops are ordered by place in strips of ten rows, with the falling-edge ``det_clk`` flop at the head of its chain and a ``sg13g2_dllrq_1`` lockup latch wherever a chain passes from one clock tree to another.
 The scan ports are timed against ``clk``, so every chain starts and ends on a register of the ``clk`` tree, and no synchronizer's first stage feeds a lockup latch or a scan output, since that stage must feed its second stage alone.
 
-Nets with more than 64 loads (the resets, ``scan_en`` and the BIST background select) get a buffer tree by recursive bisection of their loads' places before repair.
+Nets with more than 64 loads (the resets and ``scan_en``) get a buffer tree by recursive bisection of their loads' places before repair.
 Fanout repair under the kit's fanout limit of 8 had strung the lane resets into chains of a dozen buffers.
 
 The ``clk`` tree has leaf clusters of at most 8 sinks within 60 um and a trunk buffer every 100 um.
