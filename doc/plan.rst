@@ -332,6 +332,10 @@ Each collar's gate is open while busy is high, which covers the clear pulse at t
 In functional operation the BIST registers therefore see no clock edge, and ``scan_en`` opens every gate for shift.
 An assertion in each module checks that a closed gate never holds back a change.
 
+The stage takes 24 flops per collar.
+Synthesis of commit bddd32b gave 5,783 flops and 12 clock gates against 5,542 and 1 at commit 762c15a, and 71 fewer buffers, because the background select now fans out to ten collars instead of 576 data pins.
+The cell area grew from 598,101 to 604,355 um2 (1.0%).
+
 Clocks and resets
 -----------------
 
