@@ -26,7 +26,13 @@ module trc_core (
   // CLOCKS AND RESETS
   logic adc_clock;
   logic spi_clock;
-  logic rst_clk_n;
+  logic rst_clk_n;                  // control band: registers, SPI, BIST, tach model, turnaround
+  logic rst_input_n;                // sample FIFO read side and dispatch
+  logic rst_loop_n;                 // velocity loop
+  logic rst_deskew_n;
+  logic rst_output_n;
+  logic [LANES-1:0] rst_lane_n;
+  logic [9:0] rst_bank_n;           // SRAM banks, numbered as in SRAM_SELECT
   logic rst_adc_n;
 
   trc_clock_mux u_adc_clock_mux (
@@ -43,11 +49,13 @@ module trc_core (
     .clk_out (spi_clock)
   );
 
-  trc_reset_sync u_reset_sync_clk (
+  trc_reset_sync #(
+    .COPIES (15 + LANES)
+  ) u_reset_sync_clk (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (rst_clk_n)
+    .rst_out_n ({rst_bank_n, rst_lane_n, rst_output_n, rst_deskew_n, rst_loop_n, rst_input_n, rst_clk_n})
   );
 
   trc_reset_sync u_reset_sync_adc (
@@ -167,7 +175,8 @@ module trc_core (
     .adc_clock         (adc_clock),
     .rst_adc_n         (rst_adc_n),
     .clk               (clk),
-    .rst_clk_n         (rst_clk_n),
+    .rst_clk_n         (rst_input_n),
+    .scan_en           (scan_en),
     .capture_reset     (capture_reset),
     .wr_en             (wr_en),
     .wr_data           (wr_data),
@@ -182,7 +191,8 @@ module trc_core (
     .LANES (LANES)
   ) u_dispatch (
     .clk            (clk),
-    .rst_clk_n      (rst_clk_n),
+    .rst_clk_n      (rst_input_n),
+    .scan_en        (scan_en),
     .clear          (capture_reset),
     .datapath_reset (datapath_reset),
     .rd_empty       (rd_empty),
@@ -205,7 +215,8 @@ module trc_core (
       .SLOTS (SLOTS)
     ) u_lane (
       .clk            (clk),
-      .rst_clk_n      (rst_clk_n),
+      .rst_clk_n      (rst_lane_n[lane]),
+      .scan_en        (scan_en),
       .clear          (datapath_reset),
       .sample_valid   (sample_valid[lane]),
       .sample_data    (sample_data[lane]),
@@ -230,7 +241,8 @@ module trc_core (
     .LANES (LANES)
   ) u_velocity_loop (
     .clk             (clk),
-    .rst_clk_n       (rst_clk_n),
+    .rst_clk_n       (rst_loop_n),
+    .scan_en         (scan_en),
     .clear           (datapath_reset),
     .lane_error      (lane_error),
     .enable          (velocity_enable),
@@ -246,6 +258,7 @@ module trc_core (
   trc_tach_model u_tach_model (
     .clk           (clk),
     .rst_clk_n     (rst_clk_n),
+    .scan_en       (scan_en),
     .clear         (datapath_reset),
     .tach          (tach),
     .direction     (direction),
@@ -262,6 +275,7 @@ module trc_core (
   trc_turnaround u_turnaround (
     .clk          (clk),
     .rst_clk_n    (rst_clk_n),
+    .scan_en      (scan_en),
     .clear        (datapath_reset),
     .wrap_end     (wrap_end),
     .load_request (load_request),
@@ -282,7 +296,8 @@ module trc_core (
     .LANES (LANES)
   ) u_deskew (
     .clk            (clk),
-    .rst_clk_n      (rst_clk_n),
+    .rst_clk_n      (rst_deskew_n),
+    .scan_en        (scan_en),
     .clear          (datapath_reset),
     .direction      (direction),
     .symbol_count   (symbol_count),
@@ -298,7 +313,7 @@ module trc_core (
 
   trc_output u_output (
     .clk         (clk),
-    .rst_clk_n   (rst_clk_n),
+    .rst_clk_n   (rst_output_n),
     .clear       (datapath_reset),
     .scan_en     (scan_en),
     .released    (released),
@@ -318,6 +333,7 @@ module trc_core (
     .rst_n           (rst_n),
     .clk             (clk),
     .rst_clk_n       (rst_clk_n),
+    .scan_en         (scan_en),
     .request_valid   (request_valid),
     .request_read    (request_read),
     .request_address (request_address),
@@ -332,6 +348,7 @@ module trc_core (
   trc_registers u_registers (
     .clk                    (clk),
     .rst_clk_n              (rst_clk_n),
+    .scan_en                (scan_en),
     .request_valid          (request_valid),
     .request_read           (request_read),
     .request_address        (request_address),
@@ -402,7 +419,8 @@ module trc_core (
     .INDEX (4'd0)
   ) u_state_bank_0 (
     .clk               (clk),
-    .rst_clk_n         (rst_clk_n),
+    .rst_clk_n         (rst_bank_n[0]),
+    .scan_en           (scan_en),
     .state_write       (state_write),
     .state_read        (state_read),
     .state_addr        (state_addr),
@@ -435,7 +453,8 @@ module trc_core (
     .INDEX (4'd1)
   ) u_state_bank_1 (
     .clk               (clk),
-    .rst_clk_n         (rst_clk_n),
+    .rst_clk_n         (rst_bank_n[1]),
+    .scan_en           (scan_en),
     .state_write       (state_write),
     .state_read        (state_read),
     .state_addr        (state_addr),
@@ -468,7 +487,8 @@ module trc_core (
     .INDEX (4'd2)
   ) u_state_bank_2 (
     .clk               (clk),
-    .rst_clk_n         (rst_clk_n),
+    .rst_clk_n         (rst_bank_n[2]),
+    .scan_en           (scan_en),
     .state_write       (state_write),
     .state_read        (state_read),
     .state_addr        (state_addr),
@@ -501,7 +521,8 @@ module trc_core (
     .INDEX (4'd3)
   ) u_state_bank_3 (
     .clk               (clk),
-    .rst_clk_n         (rst_clk_n),
+    .rst_clk_n         (rst_bank_n[3]),
+    .scan_en           (scan_en),
     .state_write       (state_write),
     .state_read        (state_read),
     .state_addr        (state_addr),
@@ -534,7 +555,8 @@ module trc_core (
     .INDEX (4'd4)
   ) u_state_bank_4 (
     .clk               (clk),
-    .rst_clk_n         (rst_clk_n),
+    .rst_clk_n         (rst_bank_n[4]),
+    .scan_en           (scan_en),
     .state_write       (state_write),
     .state_read        (state_read),
     .state_addr        (state_addr),
@@ -567,7 +589,8 @@ module trc_core (
     .INDEX (4'd5)
   ) u_state_bank_5 (
     .clk               (clk),
-    .rst_clk_n         (rst_clk_n),
+    .rst_clk_n         (rst_bank_n[5]),
+    .scan_en           (scan_en),
     .state_write       (state_write),
     .state_read        (state_read),
     .state_addr        (state_addr),
@@ -600,7 +623,8 @@ module trc_core (
     .INDEX (4'd6)
   ) u_state_bank_6 (
     .clk               (clk),
-    .rst_clk_n         (rst_clk_n),
+    .rst_clk_n         (rst_bank_n[6]),
+    .scan_en           (scan_en),
     .state_write       (state_write),
     .state_read        (state_read),
     .state_addr        (state_addr),
@@ -633,7 +657,8 @@ module trc_core (
     .INDEX (4'd7)
   ) u_state_bank_7 (
     .clk               (clk),
-    .rst_clk_n         (rst_clk_n),
+    .rst_clk_n         (rst_bank_n[7]),
+    .scan_en           (scan_en),
     .state_write       (state_write),
     .state_read        (state_read),
     .state_addr        (state_addr),
@@ -667,7 +692,8 @@ module trc_core (
     .INDEX (4'd8)
   ) u_profile_bank_0 (
     .clk               (clk),
-    .rst_clk_n         (rst_clk_n),
+    .rst_clk_n         (rst_bank_n[8]),
+    .scan_en           (scan_en),
     .profile_read      (profile_read),
     .profile_addr      (profile_addr),
     .direction         (direction),
@@ -698,7 +724,8 @@ module trc_core (
     .INDEX (4'd9)
   ) u_profile_bank_1 (
     .clk               (clk),
-    .rst_clk_n         (rst_clk_n),
+    .rst_clk_n         (rst_bank_n[9]),
+    .scan_en           (scan_en),
     .profile_read      (profile_read),
     .profile_addr      (profile_addr),
     .direction         (direction),

@@ -5,6 +5,7 @@ module trc_deskew #(
 ) (
   input  logic                            clk,
   input  logic                            rst_clk_n,
+  input  logic                            scan_en,
   input  logic                            clear,
   input  logic                            direction,
   input  logic [LANES-1:0][1:0]           symbol_count,
@@ -62,6 +63,7 @@ module trc_deskew #(
     trc_release_fifo u_fifo (
       .clk          (clk),
       .rst_clk_n    (rst_clk_n),
+      .scan_en      (scan_en),
       .clear        (clear),
       .push_count   (push_count),
       .first_value  (first_value),

@@ -5,6 +5,7 @@ module trc_dispatch #(
 ) (
   input  logic                            clk,
   input  logic                            rst_clk_n,
+  input  logic                            scan_en,
   input  logic                            clear,
   input  logic                            datapath_reset,
   input  logic                            rd_empty,
@@ -89,11 +90,20 @@ module trc_dispatch #(
 
   // The FIFO word is taken only on a read, when the synchronized pointers
   // say it is stable.
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic sample_clk;
+
+  trc_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       sample_data <= '0;
       sample_slot <= '0;
-    end else if (rd_en) begin
+    end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         sample_data[lane] <= (lane % 2 == 0) ? rd_data[5:0] : rd_data[11:6];
         sample_slot[lane] <= SLOT_BITS'(int'(pair) / Groups);

@@ -5,6 +5,7 @@ module trc_lane #(
 ) (
   input  logic                   clk,
   input  logic                   rst_clk_n,
+  input  logic                   scan_en,
   input  logic                   clear,
   input  logic                   sample_valid,
   input  logic [5:0]             sample_data,
@@ -123,7 +124,16 @@ module trc_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic s1_clk;
+
+  trc_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       s1_held   <= 1'b0;
       s1_slot   <= '0;
@@ -131,7 +141,6 @@ module trc_lane #(
       s1_parity <= 1'b0;
       s1_phase  <= '0;
       s1_term   <= '0;
-      frequency <= '0;
     end else begin
       s1_held   <= hold;
       s1_slot   <= sample_slot;
@@ -139,6 +148,16 @@ module trc_lane #(
       s1_parity <= parity[sample_slot];
       s1_phase  <= phase[sample_slot];
       s1_term   <= pi_term[sample_slot][parity[sample_slot]];
+    end
+  end
+
+  // Each lane keeps its own copy of the frequency word, so synthesis must not merge the equal registers of two
+  // lanes into one that drives both bands.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      frequency <= '0;
+    end else begin
       frequency <= frequency_word;
     end
   end
@@ -168,7 +187,16 @@ module trc_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic s2_clk;
+
+  trc_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       s2_slot    <= '0;
       s2_parity  <= 1'b0;
@@ -201,7 +229,16 @@ module trc_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic s3_clk;
+
+  trc_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       s3_slot    <= '0;
       s3_parity  <= 1'b0;
@@ -244,7 +281,16 @@ module trc_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic s4_clk;
+
+  trc_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       s4_slot    <= '0;
       s4_parity  <= 1'b0;
@@ -298,7 +344,16 @@ module trc_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic s5_clk;
+
+  trc_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       s5_slot    <= '0;
       s5_parity  <= 1'b0;
@@ -317,7 +372,7 @@ module trc_lane #(
   // The slot's yp, dp and PI shifts are read one stage early, to keep the
   // slot mux out of S5. The previous sample of the slot wrote them back at
   // least four cycles before.
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  always_ff @(posedge s5_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       s5_last_sample   <= '0;
       s5_last_decision <= '0;
@@ -380,7 +435,16 @@ module trc_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic s6_clk;
+
+  trc_clock_gate u_s6_gate (
+    .clk         (clk),
+    .enable      (s5_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s6_clk)
+  );
+
+  always_ff @(posedge s6_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       s6_slot         <= '0;
       s6_parity       <= 1'b0;
@@ -445,7 +509,16 @@ module trc_lane #(
 
   // The integrator is read one stage early, which is safe because the
   // previous sample of the slot wrote it back at least four cycles ago.
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic s7_clk;
+
+  trc_clock_gate u_s7_gate (
+    .clk         (clk),
+    .enable      (s6_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s7_clk)
+  );
+
+  always_ff @(posedge s7_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       s7_slot           <= '0;
       s7_parity         <= 1'b0;
@@ -494,70 +567,139 @@ module trc_lane #(
   // CONTEXT WRITE-BACK
   // A load never meets a write-back of the same field, because the turnaround
   // holds every sample that could still write back.
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic settings_clk;
+
+  trc_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (clear | load),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
-      phase         <= '0;
-      integrator    <= '0;
-      kp            <= {SLOTS{4'd15}};
-      ki            <= {SLOTS{4'd15}};
-      skew          <= '0;
-      pi_term       <= '0;
-      parity        <= '0;
-      last_sample   <= '0;
-      last_decision <= '0;
+      kp   <= {SLOTS{4'd15}};
+      ki   <= {SLOTS{4'd15}};
+      skew <= '0;
     end else if (clear) begin
-      phase         <= '0;
-      integrator    <= '0;
-      kp            <= {SLOTS{4'd15}};
-      ki            <= {SLOTS{4'd15}};
-      skew          <= '0;
-      pi_term       <= '0;
-      parity        <= '0;
-      last_sample   <= '0;
-      last_decision <= '0;
-    end else if (load) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        integrator[slot]    <= load_word[slot][23:0];
-        phase[slot]         <= load_word[slot][39:24];
-        ki[slot]            <= load_word[slot][43:40];
-        kp[slot]            <= load_word[slot][47:44];
-        // Skew -8 is not a valid setting and is taken as -7
-        skew[slot]          <= (load_word[slot][51:48] == 4'b1000) ? 4'b1001 : load_word[slot][51:48];
-        pi_term[slot]       <= '0;
-        parity[slot]        <= 1'b0;
-        last_sample[slot]   <= '0;
-        last_decision[slot] <= '0;
-      end
+      kp   <= {SLOTS{4'd15}};
+      ki   <= {SLOTS{4'd15}};
+      skew <= '0;
     end else begin
-      if (s1_active) begin
-        phase[s1_slot]  <= s1_total[15:0];
-        parity[s1_slot] <= !s1_parity;
-      end
-      if (s5_active && s5_strobes != 2'd0) begin
-        last_sample[s5_slot]   <= (s5_strobes == 2'd2) ? s5_second : s5_first;
-        last_decision[s5_slot] <= (s5_strobes == 2'd2) ? s5_second_decision : s5_first_decision;
-      end
-      if (s7_active) begin
-        integrator[s7_slot]         <= s7_integrator;
-        pi_term[s7_slot][s7_parity] <= s7_term;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        ki[slot]   <= load_word[slot][43:40];
+        kp[slot]   <= load_word[slot][47:44];
+        // Skew -8 is not a valid setting and is taken as -7
+        skew[slot] <= (load_word[slot][51:48] == 4'b1000) ? 4'b1001 : load_word[slot][51:48];
       end
     end
   end
 
-  // Held samples still shift the history, and a load keeps it
-  always_ff @(posedge clk or negedge rst_clk_n) begin
-    if (!rst_clk_n) begin
-      history1 <= '0;
-      history2 <= '0;
-      history3 <= '0;
-    end else if (clear) begin
-      history1 <= '0;
-      history2 <= '0;
-      history3 <= '0;
-    end else if (s1_valid) begin
-      history1[s1_slot] <= s1_sample;
-      history2[s1_slot] <= history1[s1_slot];
-      history3[s1_slot] <= history2[s1_slot];
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_context
+    logic nco_write;
+    logic decision_write;
+    logic loop_write;
+    logic nco_clk;
+    logic decision_clk;
+    logic loop_clk;
+    logic history_clk;
+
+    assign nco_write      = s1_active && s1_slot == SLOT_BITS'(slot);
+    assign decision_write = s5_active && s5_strobes != 2'd0 && s5_slot == SLOT_BITS'(slot);
+    assign loop_write     = s7_active && s7_slot == SLOT_BITS'(slot);
+
+    // NCO PHASE
+    trc_clock_gate u_nco_gate (
+      .clk         (clk),
+      .enable      (clear | load | nco_write),
+      .test_enable (scan_en),
+      .gated_clk   (nco_clk)
+    );
+
+    always_ff @(posedge nco_clk or negedge rst_clk_n) begin
+      if (!rst_clk_n) begin
+        phase[slot]  <= '0;
+        parity[slot] <= 1'b0;
+      end else if (clear) begin
+        phase[slot]  <= '0;
+        parity[slot] <= 1'b0;
+      end else if (load) begin
+        phase[slot]  <= load_word[slot][39:24];
+        parity[slot] <= 1'b0;
+      end else begin
+        phase[slot]  <= s1_total[15:0];
+        parity[slot] <= !s1_parity;
+      end
+    end
+
+    // LAST DECISION
+    trc_clock_gate u_decision_gate (
+      .clk         (clk),
+      .enable      (clear | load | decision_write),
+      .test_enable (scan_en),
+      .gated_clk   (decision_clk)
+    );
+
+    always_ff @(posedge decision_clk or negedge rst_clk_n) begin
+      if (!rst_clk_n) begin
+        last_sample[slot]   <= '0;
+        last_decision[slot] <= '0;
+      end else if (clear || load) begin
+        last_sample[slot]   <= '0;
+        last_decision[slot] <= '0;
+      end else begin
+        last_sample[slot]   <= (s5_strobes == 2'd2) ? s5_second : s5_first;
+        last_decision[slot] <= (s5_strobes == 2'd2) ? s5_second_decision : s5_first_decision;
+      end
+    end
+
+    // PI LOOP
+    trc_clock_gate u_loop_gate (
+      .clk         (clk),
+      .enable      (clear | load | loop_write),
+      .test_enable (scan_en),
+      .gated_clk   (loop_clk)
+    );
+
+    always_ff @(posedge loop_clk or negedge rst_clk_n) begin
+      if (!rst_clk_n) begin
+        integrator[slot] <= '0;
+        pi_term[slot]    <= '0;
+      end else if (clear) begin
+        integrator[slot] <= '0;
+        pi_term[slot]    <= '0;
+      end else if (load) begin
+        integrator[slot] <= load_word[slot][23:0];
+        pi_term[slot]    <= '0;
+      end else begin
+        integrator[slot]         <= s7_integrator;
+        pi_term[slot][s7_parity] <= s7_term;
+      end
+    end
+
+    // SAMPLE HISTORY
+    // Held samples still shift the history, and a load keeps it
+    trc_clock_gate u_history_gate (
+      .clk         (clk),
+      .enable      (clear | (s1_valid && s1_slot == SLOT_BITS'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk or negedge rst_clk_n) begin
+      if (!rst_clk_n) begin
+        history1[slot] <= '0;
+        history2[slot] <= '0;
+        history3[slot] <= '0;
+      end else if (clear) begin
+        history1[slot] <= '0;
+        history2[slot] <= '0;
+        history3[slot] <= '0;
+      end else begin
+        history1[slot] <= s1_sample;
+        history2[slot] <= history1[slot];
+        history3[slot] <= history2[slot];
+      end
     end
   end
 

@@ -44,14 +44,23 @@ module trc_output (
   end
 
   // ROTATION COUNT
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic rotation_clk;
+
+  trc_clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (clear | phase),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       cycle    <= '0;
       rotation <= '0;
     end else if (clear) begin
       cycle    <= '0;
       rotation <= '0;
-    end else if (phase) begin
+    end else begin
       {rotation, cycle} <= {rotation, cycle} + 10'd1;
     end
   end

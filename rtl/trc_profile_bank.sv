@@ -4,6 +4,7 @@ module trc_profile_bank #(
 ) (
   input  logic        clk,
   input  logic        rst_clk_n,
+  input  logic        scan_en,
 
   // Tach model
   input  logic        profile_read,
@@ -77,11 +78,22 @@ module trc_profile_bank #(
   end
 
   // Only slices 0 and 1 exist in a profile word
-  always_ff @(posedge clk or negedge rst_clk_n) begin
-    if (!rst_clk_n) begin
-      staging <= '0;
-    end else if (selected && bus_operation == OperationSlice && !bus_slice[1]) begin
-      staging[bus_slice[0]] <= bus_data;
+  for (genvar slice = 0; slice < 2; slice++) begin : g_staging
+    logic staging_clk;
+
+    trc_clock_gate u_staging_gate (
+      .clk         (clk),
+      .enable      (selected && bus_operation == OperationSlice && bus_slice == 2'(slice)),
+      .test_enable (scan_en),
+      .gated_clk   (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk or negedge rst_clk_n) begin
+      if (!rst_clk_n) begin
+        staging[slice] <= '0;
+      end else begin
+        staging[slice] <= bus_data;
+      end
     end
   end
 
@@ -129,6 +141,7 @@ module trc_profile_bank #(
   trc_sram_profile u_sram (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .scan_en   (scan_en),
     .men       (men),
     .wen       (wen),
     .ren       (ren),

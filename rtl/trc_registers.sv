@@ -2,6 +2,7 @@
 module trc_registers (
   input  logic             clk,
   input  logic             rst_clk_n,
+  input  logic             scan_en,
 
   // SPI requests
   input  logic             request_valid,
@@ -152,12 +153,21 @@ module trc_registers (
   assign frequency_value = request_data;
 
   // PLAIN REGISTERS
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic plain_clk;
+
+  trc_clock_gate u_plain_gate (
+    .clk         (clk),
+    .enable      (write_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (plain_clk)
+  );
+
+  always_ff @(posedge plain_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       velocity_gain <= 8'h46;
       sram_select   <= '0;
       sram_address  <= '0;
-    end else if (write_strobe) begin
+    end else begin
       if (request_address == AddressVelocityGain) begin
         velocity_gain <= request_data[7:0];
       end
@@ -174,7 +184,16 @@ module trc_registers (
   assign kp_v = velocity_gain[7:4];
 
   // SYMBOL COUNT
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic symbol_clk;
+
+  trc_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (|symbol_sent),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       symbol_count <= '0;
     end else begin
@@ -192,10 +211,51 @@ module trc_registers (
   assign access_start   = command & ~bist_busy;
 
   assign returned_word = bus_select[3] ? {32'b0, profile_word[bus_select[0]]} : state_word[bus_select[2:0]];
-  assign access_finished = access_waiting & |access_done;
+
+  // The done flags come from SRAM banks across the core, so they are registered before they steer the 64 staging
+  // registers. The read word is registered beside the flag, because a tach read right after an indirect read can
+  // reload the profile SRAM's output register one cycle before the staging word is loaded.
+  logic        done_seen;
+  logic [63:0] returned;
+
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      done_seen <= 1'b0;
+    end else begin
+      done_seen <= |access_done;
+    end
+  end
+
+  logic returned_clk;
+
+  trc_clock_gate u_returned_gate (
+    .clk         (clk),
+    .enable      (access_waiting),
+    .test_enable (scan_en),
+    .gated_clk   (returned_clk)
+  );
+
+  always_ff @(posedge returned_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      returned <= '0;
+    end else begin
+      returned <= returned_word;
+    end
+  end
+
+  assign access_finished = access_waiting & done_seen;
 
   // The write sends the staging word in four slices, then the write itself.
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic access_clk;
+
+  trc_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_start | access_busy),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       access_busy    <= 1'b0;
       access_waiting <= 1'b0;
@@ -242,15 +302,31 @@ module trc_registers (
   end
 
   // STAGING WORD
-  assign request_slice = request_address[1:0] + 2'd2;
+  logic load_returned;
+  logic staging_write;
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
-    if (!rst_clk_n) begin
-      staging <= '0;
-    end else if (access_finished && bus_operation == OperationRead) begin
-      staging <= returned_word;
-    end else if (write_strobe && request_address >= AddressSramData0 && request_address <= AddressSramData3) begin
-      staging[request_slice] <= request_data;
+  assign request_slice = request_address[1:0] + 2'd2;
+  assign load_returned = access_finished && bus_operation == OperationRead;
+  assign staging_write = write_strobe && request_address >= AddressSramData0 && request_address <= AddressSramData3;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_staging
+    logic staging_clk;
+
+    trc_clock_gate u_staging_gate (
+      .clk         (clk),
+      .enable      (load_returned | (staging_write & request_slice == 2'(slice))),
+      .test_enable (scan_en),
+      .gated_clk   (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk or negedge rst_clk_n) begin
+      if (!rst_clk_n) begin
+        staging[slice] <= '0;
+      end else if (load_returned) begin
+        staging[slice] <= returned[16*slice +: 16];
+      end else begin
+        staging[slice] <= request_data;
+      end
     end
   end
 

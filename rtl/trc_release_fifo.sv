@@ -2,6 +2,7 @@
 module trc_release_fifo (
   input  logic       clk,
   input  logic       rst_clk_n,
+  input  logic       scan_en,
   input  logic       clear,
   input  logic [1:0] push_count,
   input  logic [5:0] first_value,
@@ -54,18 +55,23 @@ module trc_release_fifo (
   assign even_value   = write_index[0] ? second_value : first_value;
   assign odd_value    = write_index[0] ? first_value : second_value;
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
-    if (!rst_clk_n) begin
-      for (int i = 0; i < Depth; i++) begin
+  for (genvar i = 0; i < Depth; i++) begin : g_entry
+    logic entry_clk;
+
+    trc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((accepted != 2'd0 && write_index == 5'(i)) || (accepted == 2'd2 && second_index == 5'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_clk_n) begin
+      if (!rst_clk_n) begin
         value[i] <= '0;
         delay[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < Depth; i++) begin
-        if ((accepted != 2'd0 && write_index == 5'(i)) || (accepted == 2'd2 && second_index == 5'(i))) begin
-          value[i] <= (i % 2 == 0) ? even_value : odd_value;
-          delay[i] <= push_delay;
-        end
+      end else begin
+        value[i] <= (i % 2 == 0) ? even_value : odd_value;
+        delay[i] <= push_delay;
       end
     end
   end
@@ -81,26 +87,49 @@ module trc_release_fifo (
 
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
+      released <= 1'b0;
+    end else if (clear) begin
+      released <= 1'b0;
+    end else if (take) begin
+      released <= released_after_take;
+    end else begin
+      released <= released_after_hold;
+    end
+  end
+
+  logic head_clk;
+
+  trc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (~clear & (take | count == '0)),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
       head       <= '0;
       head_delay <= '0;
-      released   <= 1'b0;
-    end else if (clear) begin
-      released   <= 1'b0;
     end else if (take) begin
       head       <= value[follow_index];
       head_delay <= delay[follow_index];
-      released   <= released_after_take;
     end else begin
-      if (count == '0) begin
-        head       <= first_value;
-        head_delay <= push_delay;
-      end
-      released   <= released_after_hold;
+      head       <= first_value;
+      head_delay <= push_delay;
     end
   end
 
   // POINTERS
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic pointer_clk;
+
+  trc_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (clear | accepted != 2'd0 | take),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       write_index  <= '0;
       follow_index <= 5'd1;

@@ -1,25 +1,38 @@
 // Reset synchronizer with asynchronous assertion and two-flop release.
-module trc_reset_sync (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic test_mode,
-  output logic rst_out_n
+module trc_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+  output logic [COPIES-1:0] rst_out_n
 );
 
-  logic stage;
-  logic released;
+  logic              stage;
+  logic [COPIES-1:0] released;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage    <= 1'b0;
-      released <= 1'b0;
+      stage <= 1'b0;
     end else begin
-      stage    <= 1'b1;
-      released <= stage;
+      stage <= 1'b1;
+    end
+  end
+
+  // Each unit gets its own copy of the second stage, so that its reset tree can be buffered where the unit sits.
+  // The copies are kept, because synthesis would otherwise merge the equal registers into one.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        released[copy] <= 1'b0;
+      end else begin
+        released[copy] <= stage;
+      end
     end
   end
 
   // The tester drives the reset pin directly in test mode
-  assign rst_out_n = test_mode ? rst_n : released;
+  assign rst_out_n = test_mode ? {COPIES{rst_n}} : released;
 
 endmodule

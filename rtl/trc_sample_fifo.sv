@@ -4,6 +4,7 @@ module trc_sample_fifo (
   input  logic        rst_adc_n,
   input  logic        clk,
   input  logic        rst_clk_n,
+  input  logic        scan_en,
   input  logic        capture_reset,
   input  logic        wr_en,
   input  logic [12:0] wr_data,
@@ -86,13 +87,22 @@ module trc_sample_fifo (
     end
   end
 
-  always_ff @(posedge adc_clock or negedge rst_adc_n) begin
-    if (!rst_adc_n) begin
-      for (int i = 0; i < 16; i++) begin
+  for (genvar i = 0; i < 16; i++) begin : g_word
+    logic word_clk;
+
+    trc_clock_gate u_word_gate (
+      .clk         (adc_clock),
+      .enable      (write && write_binary[3:0] == 4'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_adc_n) begin
+      if (!rst_adc_n) begin
         memory[i] <= '0;
+      end else begin
+        memory[i] <= wr_data;
       end
-    end else if (write) begin
-      memory[write_binary[3:0]] <= wr_data;
     end
   end
 

@@ -7,6 +7,7 @@ module trc_spi_slave (
   input  logic        rst_n,
   input  logic        clk,
   input  logic        rst_clk_n,
+  input  logic        scan_en,
   output logic        request_valid,
   output logic        request_read,
   output logic [6:0]  request_address,
@@ -53,7 +54,17 @@ module trc_spi_slave (
   // HELD COMMAND WORD
   // These flops take the raw pin reset because spi_clock only runs during a transfer, so no
   // synchronizer could release them. A write that ends while rst_n is low never toggles.
-  always_ff @(posedge spi_clock or negedge rst_n) begin
+  // The gate's latch is open while spi_clock is low, which covers the half period in which the bit counter settles.
+  logic held_clk;
+
+  trc_clock_gate u_held_gate (
+    .clk         (spi_clock),
+    .enable      (bit_count == 6'd7 || bit_count == 6'd23),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_read      <= 1'b0;
       held_address   <= '0;
@@ -104,10 +115,19 @@ module trc_spi_slave (
   assign request_address = held_address;
   assign request_data    = held_data;
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic read_clk;
+
+  trc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (request_valid & held_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       read_word <= '0;
-    end else if (request_valid && held_read) begin
+    end else begin
       read_word <= read_data;
     end
   end

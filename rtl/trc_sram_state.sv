@@ -2,6 +2,7 @@
 module trc_sram_state (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -49,10 +50,19 @@ module trc_sram_state (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic capture_clk;
+
+  trc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       dout_q <= '0;
-    end else if (read_pending) begin
+    end else begin
       dout_q <= dout;
     end
   end

@@ -4,6 +4,7 @@ module trc_state_bank #(
 ) (
   input  logic        clk,
   input  logic        rst_clk_n,
+  input  logic        scan_en,
 
   // Turnaround
   input  logic        state_write,
@@ -76,11 +77,22 @@ module trc_state_bank #(
   end
 
   // The staging word takes the slices straight from the bus and never reaches the lanes
-  always_ff @(posedge clk or negedge rst_clk_n) begin
-    if (!rst_clk_n) begin
-      staging <= '0;
-    end else if (selected && bus_operation == OperationSlice) begin
-      staging[bus_slice] <= bus_data;
+  for (genvar slice = 0; slice < 4; slice++) begin : g_staging
+    logic staging_clk;
+
+    trc_clock_gate u_staging_gate (
+      .clk         (clk),
+      .enable      (selected && bus_operation == OperationSlice && bus_slice == 2'(slice)),
+      .test_enable (scan_en),
+      .gated_clk   (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk or negedge rst_clk_n) begin
+      if (!rst_clk_n) begin
+        staging[slice] <= '0;
+      end else begin
+        staging[slice] <= bus_data;
+      end
     end
   end
 
@@ -114,6 +126,7 @@ module trc_state_bank #(
   trc_sram_state u_sram (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .scan_en   (scan_en),
     .men       (men),
     .wen       (wen),
     .ren       (ren),

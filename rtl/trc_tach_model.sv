@@ -2,6 +2,7 @@
 module trc_tach_model (
   input  logic            clk,
   input  logic            rst_clk_n,
+  input  logic            scan_en,
   input  logic            clear,
   input  logic            tach,
   input  logic            direction,
@@ -55,24 +56,38 @@ module trc_tach_model (
     if (!rst_clk_n) begin
       count        <= '0;
       started      <= 1'b0;
-      period       <= '0;
       period_valid <= 1'b0;
     end else if (clear) begin
       count        <= '0;
       started      <= 1'b0;
-      period       <= '0;
       period_valid <= 1'b0;
     end else begin
       period_valid <= tach_edge && started;
       if (tach_edge) begin
         count   <= 16'd1;
         started <= 1'b1;
-        if (started) begin
-          period <= count;
-        end
       end else if (count != 16'hffff) begin
         count <= count + 16'd1;
       end
+    end
+  end
+
+  logic period_clk;
+
+  trc_clock_gate u_period_gate (
+    .clk         (clk),
+    .enable      (clear | (tach_edge & started)),
+    .test_enable (scan_en),
+    .gated_clk   (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      period <= '0;
+    end else if (clear) begin
+      period <= '0;
+    end else begin
+      period <= count;
     end
   end
 
@@ -83,25 +98,39 @@ module trc_tach_model (
 
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
-      profile_read   <= 1'b0;
-      profile_addr   <= '0;
-      read_direction <= 1'b0;
-      read_pending   <= 1'b0;
-      data_ready     <= 1'b0;
+      profile_read <= 1'b0;
+      read_pending <= 1'b0;
+      data_ready   <= 1'b0;
     end else if (clear) begin
-      profile_read   <= 1'b0;
-      profile_addr   <= '0;
-      read_direction <= 1'b0;
-      read_pending   <= 1'b0;
-      data_ready     <= 1'b0;
+      profile_read <= 1'b0;
+      read_pending <= 1'b0;
+      data_ready   <= 1'b0;
     end else begin
       profile_read <= period_valid;
       read_pending <= profile_read;
       data_ready   <= read_pending;
-      if (period_valid) begin
-        profile_addr   <= period[15:8];
-        read_direction <= direction;
-      end
+    end
+  end
+
+  logic address_clk;
+
+  trc_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (clear | period_valid),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      profile_addr   <= '0;
+      read_direction <= 1'b0;
+    end else if (clear) begin
+      profile_addr   <= '0;
+      read_direction <= 1'b0;
+    end else begin
+      profile_addr   <= period[15:8];
+      read_direction <= direction;
     end
   end
 
@@ -137,22 +166,40 @@ module trc_tach_model (
 
   // The base is captured with the partial products in case an indirect
   // access reloads the SRAM output register meanwhile.
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic operand_clk;
+
+  trc_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (data_ready),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       partial_low  <= '0;
       partial_high <= '0;
       base_hold    <= '0;
-    end else if (data_ready) begin
+    end else begin
       partial_low  <= slope * $signed({1'b0, period[3:0]});
       partial_high <= slope * $signed({1'b0, period[7:4]});
       base_hold    <= base;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic product_clk;
+
+  trc_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       product <= '0;
-    end else if (partial_valid) begin
+    end else begin
       product <= 16'((24'(partial_low) + (24'(partial_high) <<< 4)) >>> 8);
     end
   end
@@ -164,20 +211,32 @@ module trc_tach_model (
 
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
-      seed         <= '0;
       reseed_valid <= 1'b0;
     end else if (clear) begin
-      seed         <= '0;
       reseed_valid <= 1'b0;
     end else begin
       reseed_valid <= product_valid && reseed_enable;
-      if (product_valid) begin
-        if (seed_sum[16] != seed_sum[15]) begin
-          seed <= {seed_sum[16], {15{!seed_sum[16]}}};
-        end else begin
-          seed <= seed_sum[15:0];
-        end
-      end
+    end
+  end
+
+  logic seed_clk;
+
+  trc_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (clear | product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      seed <= '0;
+    end else if (clear) begin
+      seed <= '0;
+    end else if (seed_sum[16] != seed_sum[15]) begin
+      seed <= {seed_sum[16], {15{!seed_sum[16]}}};
+    end else begin
+      seed <= seed_sum[15:0];
     end
   end
 

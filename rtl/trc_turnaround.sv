@@ -2,6 +2,7 @@
 module trc_turnaround (
   input  logic       clk,
   input  logic       rst_clk_n,
+  input  logic       scan_en,
   input  logic       clear,
   input  logic       wrap_end,
   input  logic       load_request,
@@ -50,7 +51,17 @@ module trc_turnaround (
   assign start         = ~clear & ~hold & (wrap_end_edge | load_request);
 
   // SEQUENCER
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  // Idle means step 0 with every strobe low, so the sequencer is clocked only while it runs or may start.
+  logic sequencer_clk;
+
+  trc_clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .enable      (clear | hold | wrap_end_edge | load_request),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       step        <= '0;
       swap        <= 1'b0;
@@ -90,14 +101,23 @@ module trc_turnaround (
   // The increment wins over an SPI write of WRAP in the same cycle.
   assign increment = swap & (step == SwapStep);
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  logic wrap_clk;
+
+  trc_clock_gate u_wrap_gate (
+    .clk         (clk),
+    .enable      (increment | wrap_write),
+    .test_enable (scan_en),
+    .gated_clk   (wrap_clk)
+  );
+
+  always_ff @(posedge wrap_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       wrap      <= '0;
       direction <= 1'b0;
     end else if (increment) begin
       wrap      <= wrap + 8'd1;
       direction <= ~direction;
-    end else if (wrap_write) begin
+    end else begin
       wrap      <= wrap_value[7:0];
       direction <= wrap_value[8];
     end

@@ -4,6 +4,7 @@ module trc_velocity_loop #(
 ) (
   input  logic                  clk,
   input  logic                  rst_clk_n,
+  input  logic                  scan_en,
   input  logic                  clear,
   input  logic [LANES-1:0][7:0] lane_error,
   input  logic                  enable,
@@ -90,22 +91,41 @@ module trc_velocity_loop #(
 
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
-      velocity       <= '0;
       frequency_word <= '0;
     end else if (reseed_valid && !clear) begin
-      velocity       <= {reseed_word, 8'h00};
       frequency_word <= reseed_word;
     end else if (frequency_write) begin
-      velocity       <= {frequency_value, 8'h00};
       frequency_word <= frequency_value;
     end else if (clear && !clear_held) begin
-      velocity       <= '0;
       frequency_word <= '0;
     end else if (enable && !clear) begin
-      velocity       <= velocity_next;
       frequency_word <= frequency_next;
     end else begin
       frequency_word <= velocity[23:8];
+    end
+  end
+
+  // V holds unless one of the four updates above applies
+  logic velocity_clk;
+
+  trc_clock_gate u_velocity_gate (
+    .clk         (clk),
+    .enable      ((reseed_valid & ~clear) | frequency_write | (clear & ~clear_held) | (enable & ~clear)),
+    .test_enable (scan_en),
+    .gated_clk   (velocity_clk)
+  );
+
+  always_ff @(posedge velocity_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      velocity <= '0;
+    end else if (reseed_valid && !clear) begin
+      velocity <= {reseed_word, 8'h00};
+    end else if (frequency_write) begin
+      velocity <= {frequency_value, 8'h00};
+    end else if (clear && !clear_held) begin
+      velocity <= '0;
+    end else if (enable && !clear) begin
+      velocity <= velocity_next;
     end
   end
 
