@@ -24,7 +24,6 @@ module trc_state_bank #(
   output logic        access_done,
 
   // BIST
-  input  logic        scan_en,
   input  logic        bist_busy,
   input  logic        bist_clear,
   input  logic        bist_en,
