@@ -49,7 +49,7 @@ macros=$(grep -oE '^\s*RM_IHPSG13_\w+' "$netlist" | tr -d ' \t' | sort -u | tr '
 start=$(date +%s)
 status=0
 POWER_ROOT=$(cd "$here/../.." && pwd) POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_MACROS=$macros \
-  POWER_SUSTAINED="$work/sustained.dut.saif" POWER_VIRUS="$work/virus.dut.saif" \
+  POWER_SUSTAINED="$work/sustained.dut.saif" POWER_VIRUS="$work/virus.dut.saif" POWER_TABLES=$work \
   timeout 3600 sta -no_init -no_splash -threads 1 -exit "$here/power.tcl" > "$report" 2>&1 || status=$?
 echo "sta: $(( $(date +%s) - start )) s"
 [ $status -eq 0 ] || { tail -5 "$report"; fail "sta exited with $status"; }
@@ -63,6 +63,18 @@ fi
 if grep -E "^Warning|^\[WARNING" "$report" | grep -vE "^Warning 198: .* module \w+ not found\. Creating black box for"; then
   fail "warnings in $report"
 fi
+
+# TABLES
+# Power by unit and by group, and the clock gates' enable rates. A table that
+# does not add up to report_power stops the check.
+status=0
+python3 "$here/tables.py" "$work" > "$work/tables.txt" 2>&1 || status=$?
+if [ $status -ne 0 ]; then
+  reason=$(sed -n 's/^POWER FAIL: //p' "$work/tables.txt" | tail -1)
+  tail -3 "$work/tables.txt" | grep -v "^POWER FAIL" || true
+  fail "power tables: ${reason:-tables.py ended with status $status}"
+fi
+grep -v "^tables:" "$work/tables.txt"
 
 # VERDICT
 status=0

@@ -65,6 +65,130 @@ foreach inst [get_cells *] {
 }
 puts "CELLS standard [llength $stdcells] macros_and_pads $other without_view $physical"
 
+# POWER GROUPS AND OWNERS
+# Each cell with a Liberty view gets the group that report_power gives it: the
+# macro and pad libraries first, then the clock network (every output on a
+# clock), then registers. A cell that the flow inserted at the top level
+# (place*, hold*, fanout_tree_*, clkbuf_*) is owned by the first cell of the
+# design that drives it, so that repair buffers count with their unit.
+set registers {}
+foreach inst [all_registers -cells] {
+  dict set registers [get_full_name $inst] 1
+}
+set owners {}
+proc owner {inst} {
+  global owners
+  set name [get_full_name $inst]
+  if {[dict exists $owners $name]} {
+    return [dict get $owners $name]
+  }
+  set owner (top)
+  set visited {}
+  set current $inst
+  while {1} {
+    set current_name [get_full_name $current]
+    if {[string match u_core.* $current_name] || [string match u_pad_* $current_name]} {
+      set owner $current_name
+      break
+    }
+    if {$current_name in $visited} {
+      break
+    }
+    lappend visited $current_name
+    set driver ""
+    foreach pin [get_pins -of_objects $current -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net in {"" NULL}} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        break
+      }
+      set driver ""
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set current [get_cells -of_objects $driver]
+  }
+  dict set owners $name $owner
+  return $owner
+}
+
+set classes {}
+set gates {}
+foreach inst [get_cells *] {
+  set cell [get_property $inst liberty_cell]
+  if {$cell eq "NULL"} {
+    continue
+  }
+  set library [get_name [get_property $cell library]]
+  set outputs 0
+  set clock_outputs 0
+  set clock_input 0
+  foreach pin [get_pins -of_objects $inst] {
+    set direction [get_property $pin direction]
+    if {$direction eq "output"} {
+      incr outputs
+      if {[sta::is_clock $pin]} {
+        incr clock_outputs
+      }
+    } elseif {$direction eq "input" && [sta::is_clock $pin]} {
+      set clock_input 1
+    }
+  }
+  if {[string match RM_IHPSG13_* $library]} {
+    set group macro
+  } elseif {[string match sg13g2_io_* $library]} {
+    set group pad
+  } elseif {$outputs > 0 && $clock_outputs == $outputs} {
+    set group clock
+  } elseif {[dict exists $registers [get_full_name $inst]]} {
+    set group sequential
+  } else {
+    set group combinational
+  }
+  if {[string match sg13g2_*lgcp_* [get_name $cell]]} {
+    lappend gates $inst
+  }
+  lappend classes $inst $group [owner $inst] $clock_input
+}
+puts "CLASSES [expr {[llength $classes] / 4}] clock_gates [llength $gates]"
+
+# GATED REGISTERS
+# Register clock pins reached from a gate's GCLK through buffers and inverters
+# of the tree.
+set register_clocks [all_registers -edge_triggered -clock_pins]
+set behind {}
+foreach gate $gates {
+  set count 0
+  set pending [get_pins -of_objects $gate -filter "direction == output"]
+  while {[llength $pending] > 0} {
+    set pin [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_\d+$} $master]} {
+        lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+      } elseif {$load in $register_clocks} {
+        incr count
+      }
+    }
+  }
+  dict set behind [get_full_name $gate] $count
+}
+set gated 0
+foreach gate $gates {
+  incr gated [dict get $behind [get_full_name $gate]]
+}
+puts "GATED register_clock_pins $gated of [llength $register_clocks]"
+
 # PARASITIC COVERAGE
 # Ports, pad pins and drivers without a load may lack parasitics, every other
 # standard-cell driver must have them.
@@ -126,7 +250,7 @@ set pins [get_pins *]
 set ports [get_ports *]
 
 proc measure {name file} {
-  global pins ports stdcells unit_power
+  global pins ports stdcells unit_power classes gates behind
 
   # Activities of the previous file are cleared, so that a file that misses
   # pins cannot borrow the figures of the one before.
@@ -158,9 +282,34 @@ proc measure {name file} {
   }
   puts [format "ANNOTATED %s %d %d" $name $annotated $counted]
 
-  report_power
-  set sum {0.0 0.0 0.0 0.0}
+  report_power -digits 6
+
+  # INSTANCE TABLE
+  # Every cell with a Liberty view, pads and SRAMs included, for the tables of
+  # power by unit and group.
   set scene [sta::cmd_scene]
+  set table [open $::env(POWER_TABLES)/$name.instances.tsv w]
+  puts $table "instance\tcell\tgroup\towner\tclock_input\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  foreach {inst group owner clock_input} $classes {
+    puts $table [join [list [get_full_name $inst] [get_property $inst ref_name] $group $owner $clock_input \
+      {*}[sta::instance_power $inst $scene]] \t]
+  }
+  close $table
+
+  # CLOCK GATES
+  # The enable rate is the fraction of the window in which GATE is high, the
+  # SAIF's T1 over its duration.
+  foreach gate $gates {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+    set test [get_pins -of_objects $gate -filter "lib_pin_name == SCE"]
+    lassign [get_property $enable activity] enable_density enable_duty enable_origin
+    lassign [get_property $test activity] test_density test_duty test_origin
+    puts [format "GATE %s %s enable_duty %.6f enable_origin %s test_duty %.6f test_origin %s registers %d" \
+      $name [get_full_name $gate] $enable_duty $enable_origin $test_duty $test_origin \
+      [dict get $behind [get_full_name $gate]]]
+  }
+
+  set sum {0.0 0.0 0.0 0.0}
   foreach inst $stdcells {
     set power [sta::instance_power $inst $scene]
     set sum [lmap a $sum b $power {expr {$a + $b}}]

@@ -149,6 +149,31 @@ grep -q "has no Liberty view and drives or loads" "$cases/unknown/power.log" || 
 expect unknown_cell_simulation fail "netlist for simulation" bash "$here/run.sh" "$cases/unknown_cell.v" "$cases/run"
 expect bad_arguments fail "bad arguments" bash "$here/run.sh" "$netlist"
 
+# Tables that cannot account for the power: the design run's tables with the
+# strongest clock cell of the virus run moved to the combinational group, and
+# the same without the virus table.
+mkdir -p "$cases/regrouped" "$cases/no_table"
+cp "$report" "$cases/regrouped/power.log"
+cp "$report" "$cases/no_table/power.log"
+cp "$work/sustained.instances.tsv" "$cases/regrouped/"
+cp "$work/sustained.instances.tsv" "$cases/no_table/"
+python3 - "$work/virus.instances.tsv" "$cases/regrouped/virus.instances.tsv" <<'PY'
+import sys
+
+lines = open(sys.argv[1]).readlines()
+rows = [line.rstrip("\n").split("\t") for line in lines[1:]]
+clock = [index for index, row in enumerate(rows) if row[2] == "clock"]
+if not clock:
+    sys.exit("selftest: no clock cell in the virus table")
+strongest = max(clock, key=lambda index: float(rows[index][-1]))
+rows[strongest][2] = "combinational"
+with open(sys.argv[2], "w") as out:
+    out.write(lines[0])
+    out.writelines("\t".join(row) + "\n" for row in rows)
+PY
+expect regrouped_table fail "virus Clock group adds up to" python3 "$here/tables.py" "$cases/regrouped"
+expect missing_table fail "no instance table" python3 "$here/tables.py" "$cases/no_table"
+
 # A SPEF that lost every tenth net.
 if [ -n "$spef" ]; then
   python3 - "$spef" "$cases/thin.spef" <<'PY'
