@@ -207,6 +207,15 @@ $(BUILD)/views/views.done: $(BUILD)/views/inputs.sha
 # SIGN-OFF
 # The sign-off command and the project's own checks, on a layout rebuilt from the sources. Only SIGNOFF PASS with every
 # own check passing counts as signed off.
-.PHONY: signoff
+.PHONY: signoff ir-record ir-selftest
 signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/views.done
 	BUILD=$(BUILD) DESIGN=$(DESIGN) bash flow/signoff.sh
+
+# IR RECORD
+# Drop maps, pad currents and current densities from the sign-off command's drop check, for the run record.
+ir-record:
+	openroad -python -no_init -no_splash -exit tests/ir/record.py $(BUILD)/signoff $(BUILD)/final/$(DESIGN).odb \
+	  $(BUILD)/ir_record
+
+ir-selftest:
+	bash tests/ir/selftest.sh $(BUILD)/signoff $(BUILD)/final/$(DESIGN).odb $(BUILD)/ir_selftest

@@ -35,10 +35,12 @@ run_check power bash tests/power/run.sh "$netlist" "$spef" "$out/power"
 run_check ports bash tests/ports/run.sh "$odb" "$spef" "$out/ports"
 run_check latency bash tests/latency/run.sh "$out/latency"
 run_check utilization make -s check CHECK_ODB="$odb"
+run_check ir_record openroad -python -no_init -no_splash -exit tests/ir/record.py "$build/signoff" "$odb" \
+  "$out/ir_record"
 
 # SUMMARY
 status=0
-for name in signoff scan xprop power ports latency utilization; do
+for name in signoff scan xprop power ports latency utilization ir_record; do
   printf '%-12s %s\n' "$name" "${verdict[$name]}"
   [ "${verdict[$name]}" = pass ] || status=1
 done
