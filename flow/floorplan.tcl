@@ -159,7 +159,9 @@ place_io_terminals u_pad_*/pad
 remove_io_rows
 
 # The terminals come out as two abutting boxes on TopMetal2, one on the pad cell's edge and one on its bond pad, and
-# the detailed router refuses a port with two pins (DRT-0302). Only the bond pad's pin is kept.
+# the detailed router refuses a port with two pins (DRT-0302). Only the bond pad's pin is kept. A supply net keeps the
+# bond pad of each of its pads, since the drop analysis feeds the net at its pins.
+set bond_area [expr {double([um $::env(BOND_SIZE)]) * [um $::env(BOND_SIZE)]}]
 foreach bterm [$block getBTerms] {
   set pins [$bterm getBPins]
   if {[llength $pins] < 2} {
@@ -170,7 +172,12 @@ foreach bterm [$block getBTerms] {
     set box [$pin getBBox]
     lappend ranked [list [expr {double([$box dx]) * [$box dy]}] $pin]
   }
-  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 1 end] {
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set kept 1
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    set kept [llength [lsearch -all -real -index 0 $ranked $bond_area]]
+  }
+  foreach entry [lrange $ranked $kept end] {
     odb::dbBPin_destroy [lindex $entry 1]
   }
 }
