@@ -116,6 +116,10 @@ BAND_STRAP_PITCH = 30
 KEEPOUT_STRAP_MARGIN = 15
 MACRO_STRAP_WIDTH = 2
 MACRO_STRAP_PITCH = 28
+# Pad straps are split into fingers, because TopMetal wider than 30 um needs slits (Slt.c). The gap meets the 5 um
+# that TopMetal2 asks between wide lines running side by side for over 50 um (TM2.bR).
+PAD_STRAP_WIDTH = 20
+PAD_STRAP_GAP = 5
 
 # PLACEMENT
 # The first full route of a 0.60 placement left its markers spread over every column, nearly all Metal2 shorts and

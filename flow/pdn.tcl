@@ -67,16 +67,59 @@ add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
+set tech [ord::get_db_tech]
+
+# RING REPAIR
+# pdngen drops the inner ring's TopMetal2 side along the keep-out, although it runs 2 um outside the core there, and
+# the northeast VSS pad then lands on no ring. Gaps between pieces of one ring side are closed again.
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  array unset pieces
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING"} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {[$box getDX] >= [$box getDY]} {
+        lappend pieces($layer,x,[$box yMin],[$box yMax]) [list [$box xMin] [$box xMax]]
+      } else {
+        lappend pieces($layer,y,[$box xMin],[$box xMax]) [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set swire NULL
+  foreach key [array names pieces] {
+    lassign [split $key ,] layer axis low high
+    set reach 0
+    foreach span [lsort -integer -index 0 $pieces($key)] {
+      lassign $span start end
+      if {$reach > 0 && $start > $reach} {
+        if {$swire eq "NULL"} {
+          set swire [odb::dbSWire_create $net ROUTED]
+        }
+        if {$axis eq "x"} {
+          odb::dbSBox_create $swire [$tech findLayer $layer] $reach $low $start $high RING
+        } else {
+          odb::dbSBox_create $swire [$tech findLayer $layer] $low $reach $high $start RING
+        }
+        puts [format "%s ring on %s closed from %.3f to %.3f um" $net_name $layer [to_um $reach] [to_um $start]]
+      }
+      set reach [expr {max($reach, $end)}]
+    }
+  }
+}
 
 # PAD CONNECTIONS
 # pdngen joins the ring to the supply bus of every pad on the east and west sides only, and never to the supply pads
 # themselves, so each core supply pad gets its own straps here. Sides are handled in a frame of distance along the
 # side and distance out from the core edge.
-set tech [ord::get_db_tech]
 set cut [$tech findVia TopVia2EWNS]
 set cut_pitch [um 2.0]
 set cut_margin [um 1.0]
 set clearance [um 2.0]
+set finger_width [um $::env(PAD_STRAP_WIDTH)]
+set finger_gap [um $::env(PAD_STRAP_GAP)]
 
 proc side_of {inst} {
   set die [[ord::get_db_block] getDieArea]
@@ -134,11 +177,28 @@ proc place_cuts {swire cut pitch margin x0 y0 x1 y1} {
   }
 }
 
-# Along-side intervals of a strap that keep clear of every shape of the other net on the strap's layer.
-proc free_intervals {net side layer a0 a1 d0 d1 clearance} {
+# Splits a span into fingers no wider than width, gap apart.
+proc fingers {a0 a1 width gap} {
+  set count [expr {int(ceil(double($a1 - $a0 + $gap) / ($width + $gap)))}]
+  set finger [expr {($a1 - $a0 - ($count - 1) * $gap) / $count / 10 * 10}]
+  set spans {}
+  for {set index 0} {$index < $count} {incr index} {
+    set start [expr {$a0 + $index * ($finger + $gap)}]
+    lappend spans [list $start [expr {$start + $finger}]]
+  }
+  return $spans
+}
+
+# Along-side intervals of a strap that keep clear of every shape on the strap's layer but its own ring. A pad strap
+# that merged with a core strap of its own net would leave a notch at its finger gaps, and its cuts would overlap
+# the core strap's via array on the ring.
+proc free_intervals {nets side layer a0 a1 d0 d1 clearance} {
   set blocked {}
-  foreach swire [$net getSWires] {
+  foreach swire [concat {*}[lmap net $nets {$net getSWires}]] {
     foreach box [$swire getWires] {
+      if {[$swire getNet] eq [lindex $nets 0] && [$box getWireShapeType] eq "RING"} {
+        continue
+      }
       if {[$box isVia]} {
         set via [$box getTechVia]
         if {$via eq "NULL"} {
@@ -217,19 +277,24 @@ foreach {master net_name other_name pin_name pin_layer} {
 
     set swire [odb::dbSWire_create $net ROUTED]
     set straps 0
-    foreach interval [free_intervals $other $side $strap_layer $strap_a0 $strap_a1 $ring_d0 $pin_d1 $clearance] {
+    set intervals [free_intervals [list $net $other] $side $strap_layer $strap_a0 $strap_a1 $ring_d0 $pin_d1 \
+      $clearance]
+    foreach interval $intervals {
       lassign $interval a0 a1
       if {$a1 - $a0 < 6 * $cut_pitch} {
         continue
       }
-      odb::dbSBox_create $swire [$tech findLayer $strap_layer] {*}[from_side $side $a0 $a1 $ring_d0 $pin_d1] STRIPE
-      if {$strap_layer ne $ring_layer} {
-        place_cuts $swire $cut $cut_pitch $cut_margin {*}[from_side $side $a0 $a1 $ring_d0 $ring_d1]
+      foreach finger [fingers $a0 $a1 $finger_width $finger_gap] {
+        lassign $finger f0 f1
+        odb::dbSBox_create $swire [$tech findLayer $strap_layer] {*}[from_side $side $f0 $f1 $ring_d0 $pin_d1] STRIPE
+        if {$strap_layer ne $ring_layer} {
+          place_cuts $swire $cut $cut_pitch $cut_margin {*}[from_side $side $f0 $f1 $ring_d0 $ring_d1]
+        }
+        if {$strap_layer ne $pin_layer} {
+          place_cuts $swire $cut $cut_pitch $cut_margin {*}[from_side $side $f0 $f1 $pin_d0 $pin_d1]
+        }
+        incr straps
       }
-      if {$strap_layer ne $pin_layer} {
-        place_cuts $swire $cut $cut_pitch $cut_margin {*}[from_side $side $a0 $a1 $pin_d0 $pin_d1]
-      }
-      incr straps
     }
     if {$straps == 0} {
       fail "no room for a strap from the $net_name ring to [$inst getName]"
