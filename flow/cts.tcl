@@ -86,6 +86,61 @@ set balance_summary [format "registers' mean clock arrival %.3f ns, SRAMs' %.3f 
   $register_mean [sram_arrival $sram_pins] $balance_buffers]
 puts $balance_summary
 
+# GATED AND FREE REGISTERS
+# The tree builder puts the clock gates on the macros' tree and the free registers on a tree of their own, so the
+# registers behind a gate were clocked about 0.5 ns after the free ones, and hold repair strung six delay cells into
+# the lane's frequency-word to phase path. Buffers go in front of the free registers' tree, one at a time, until its
+# mean arrival comes within CTS_GATED_MARGIN of the gated registers' mean at the slow corner.
+proc register_arrivals {} {
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure clk] name pins means
+  set free {}
+  set gated {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising clk slow]} {
+      continue
+    }
+    set arrival [dict get $rising clk slow]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match *core_clk_regs* [[$driver getInst] getName]]} {
+      lappend free $arrival
+    } else {
+      lappend gated $arrival
+    }
+  }
+  if {[llength $free] == 0 || [llength $gated] == 0} {
+    fail "no free or no gated registers on clk"
+  }
+  return [list [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]] \
+    [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]] [llength $free] [llength $gated]]
+}
+
+set free_roots {}
+set free_location {}
+foreach iterm [[[[$block findInst u_pad_clk] findITerm p2c] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match clkbuf_regs_* [$inst getName]]} {
+    lappend free_roots [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set free_location [lmap value [$inst getLocation] {to_um $value}]
+  }
+}
+set gated_buffers 0
+lassign [register_arrivals] free_mean gated_mean
+while {$gated_buffers < $::env(CTS_BALANCE_LIMIT) && [llength $free_roots] > 0 &&
+       $gated_mean - $free_mean > $::env(CTS_GATED_MARGIN)} {
+  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins $free_roots -location $free_location \
+    -buffer_name clock_free_$gated_buffers
+  estimate_parasitics -placement
+  incr gated_buffers
+  lassign [register_arrivals] free_mean gated_mean
+}
+lassign [register_arrivals] free_mean gated_mean free_count gated_count
+set gated_summary [format "free registers' mean clock arrival %.3f ns (%d), gated %.3f ns (%d), %d balance buffers" \
+  $free_mean $free_count $gated_mean $gated_count $gated_buffers]
+puts $gated_summary
+
 proc slack_summary {} {
   return [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
@@ -126,6 +181,7 @@ puts $report "after the tree: $tree_summary"
 puts $report "after repair:   $repair_summary (test_mode low, placement parasitics, both corners)"
 puts $report "clock buffers: $buffers"
 puts $report $balance_summary
+puts $report $gated_summary
 close $report
 
 write_db $stage_dir/func.odb
