@@ -145,7 +145,7 @@ module trc_tb;
   end
 
   // ADC SOURCE
-  typedef enum int {ADC_ZERO, ADC_RANDOM, ADC_PLAY, ADC_SQUARE} adc_mode_t;
+  typedef enum int {ADC_ZERO, ADC_RANDOM, ADC_PLAY, ADC_SQUARE, ADC_TOGGLE} adc_mode_t;
 
   adc_mode_t   adc_mode = ADC_ZERO;
   bit          play_request = 1'b0;
@@ -160,6 +160,8 @@ module trc_tb;
   int          slip_pair = 0;               // pair that next carries an early frame bit, 0 for none
   int          frame_count = 0;
   int          square_level = 20;
+  logic [5:0]  toggle_even = 6'b01_0110;    // block values of the even and odd channels
+  logic [5:0]  toggle_odd = 6'b10_1001;
   logic [15:0] case_adc [ADC_DEPTH];
   logic [5:0]  in_value [8][IN_DEPTH];      // every sample driven, per channel
   real         in_time [8][IN_DEPTH];
@@ -168,6 +170,19 @@ module trc_tb;
   initial begin
     for (int c = 0; c < 8; c++) in_n[c] = 0;
   end
+
+  // Toggle samples come in blocks of two frames. Within a block every sample
+  // is the block value or its complement, alternating from pair to pair and
+  // from frame to frame, so each channel's samples and each lane's sequence of
+  // channels switch nearly every bit. Bits 5 and 4 stay unequal, which keeps
+  // every sample at 16 or more in magnitude, and each block flips a quarter of
+  // the bits of the one before.
+  function automatic logic [5:0] toggle_step(logic [5:0] value);
+    logic [31:0] draw;
+    adc_random_state = xorshift(adc_random_state);
+    draw = adc_random_state;
+    return value ^ {{2{draw[8] & draw[9]}}, draw[3:0] & draw[7:4]};
+  endfunction
 
   task automatic adc_drive();
     logic [12:0] word;
@@ -204,6 +219,15 @@ module trc_tb;
         logic [5:0] level;
         level = frame_count[1] ? 6'(-square_level) : 6'(square_level);
         word = {next_pair == 0, level, level};
+      end
+      ADC_TOGGLE: begin
+        logic [5:0] flip;
+        if (next_pair == 0 && !frame_count[0]) begin
+          toggle_even = toggle_step(toggle_even);
+          toggle_odd = toggle_step(toggle_odd);
+        end
+        flip = {6{frame_count[0] ^ (next_pair % 2 == 1)}};
+        word = {next_pair == 0, toggle_odd ^ flip, toggle_even ^ flip};
       end
       default: word = {next_pair == 0, 12'h000};
     endcase
@@ -418,9 +442,13 @@ module trc_tb;
   longint     samples_total = 0;
   bit         rate_on = 1'b0;
   longint     rate_count = 0;
+  longint     rate_track [8];
 
   initial begin
-    for (int t = 0; t < 8; t++) obs_n[t] = 0;
+    for (int t = 0; t < 8; t++) begin
+      obs_n[t] = 0;
+      rate_track[t] = 0;
+    end
   end
 
   always @(posedge det_clk) begin
@@ -470,7 +498,10 @@ module trc_tb;
       if (slot[k] == EMPTY_CODE || slot[k] == FRAME_CODE) continue;
       track = (3 * rotation_cycle + k) % 8;
       samples_total++;
-      if (rate_on) rate_count++;
+      if (rate_on) begin
+        rate_count++;
+        rate_track[track]++;
+      end
       if (obs_enable) begin
         if (obs_n[track] < OBS_DEPTH) begin
           obs_value[track][obs_n[track]] = slot[k];
@@ -534,7 +565,7 @@ module trc_tb;
   int   tach_cycles = 0;                    // gap to the next edge, 0 stops the source
   int   tach_edges = 0;
   int   tach_last_interval = 0;             // clk cycles between the last two edges
-  bit   tach_random = 1'b0;                 // draw every gap from 256 to 300 cycles
+  bit   tach_random = 1'b0;                 // draw every gap from 256 to 263 cycles
   event tach_edge;
 
   initial begin
@@ -555,7 +586,7 @@ module trc_tb;
       repeat (8) @(posedge clk);
       #(clk_period * 0.3);
       tach = 1'b0;
-      gap = tach_random ? random_range(256, 300) : tach_cycles;
+      gap = tach_random ? random_range(256, 263) : tach_cycles;
       if (tach_cycles == 0) gap = 0;
       for (int k = 9; k < gap && tach_cycles != 0; k++) @(posedge clk);
       previous_gap = gap;
@@ -1157,36 +1188,103 @@ module trc_tb;
   endtask
 
   // TESTS
+  logic [31:0] profile_words [2][256];
+
+  // The power workload. Toggle samples at the full ADC rate, the velocity loop
+  // at its highest gains with F near +0.47 symbols per sample, so most samples
+  // take both strobes and the deskew buffers run full. A reseed comes on every
+  // tach edge, 256 to 263 cycles apart, and a wrap_end edge every 68 cycles,
+  // just after the 64-cycle budget of the turnaround before it. The per-wrap
+  // words that the turnarounds load are zero (both PI shifts 0) unless the SPI
+  // loop below has written them.
   task automatic test_virus();
     real stop_time;
+    real rate_start;
+    real rate;
+    int  iteration;
+    logic [15:0] value;
     stop_time = 19700.0 * clk_period;
     watchdog_ns = stop_time + 5000.0;
-    adc_mode = ADC_RANDOM;
+    adc_mode = ADC_TOGGLE;
+    obs_enable = 1'b0;
     reset_chip(60.0);
 
     // PROFILE WORDS
+    // A tach gap of 256 to 263 cycles reads address 1, with frac 0 to 7.
     for (int sram = 8; sram < 10; sram++) begin
       logic [31:0] word;
       word = random_word();
-      word[15:14] = 2'b01;
+      word[15:0] = (sram == 8) ? 16'h7800 : 16'h7400;
+      profile_words[sram - 8][1] = word;
       sram_write(sram, 1, {32'h0, word});
     end
 
+    // LOOP SETTINGS
+    spi_write(VELOCITY_GAIN, 16'h0000);
+    spi_write(FREQUENCY, 16'h7800);
+
     // FULL LOAD
-    set_control(16'h0000);
     set_control(16'h000C);
     tach_random = 1'b1;
-    tach_cycles = 280;
+    tach_cycles = 256;
+    $display("FIGURE virus_load_start_ns %0.0f", $realtime);
     fork
       while ($realtime < stop_time - 1000.0) begin
         wrap_end_pulse(20.0 * clk_period);
-        #(55.0 * clk_period);
+        #(48.0 * clk_period);
+      end
+      begin
+        #3000.0;
+        rate_count = 0;
+        for (int t = 0; t < 8; t++) rate_track[t] = 0;
+        rate_start = $realtime;
+        rate_on = 1'b1;
       end
     join_none
-    $display("FIGURE virus_load_start_ns %0.0f", $realtime);
+
+    // SPI TRAFFIC
+    // Each round writes a state word 64 wraps ahead of the current one, which
+    // a later turnaround loads, and reads it back while the turnarounds run.
+    iteration = 0;
+    while ($realtime < stop_time - 20000.0) begin
+      logic [63:0] word;
+      logic [63:0] readback;
+      logic [31:0] draw;
+      int channel;
+      int address;
+      spi_read(WRAP, value);
+      channel = iteration % 8;
+      address = (int'(value[7:0]) + 64) & 255;
+      draw = random_word();
+      word = state_word(int'(random_word() & 32'hFF_FFFF), int'(draw[15:0]), int'(draw[17:16]), int'(draw[19:18]),
+                        random_range(-7, 7));
+      sram_write(channel, address, word);
+      sram_read(channel, address, readback);
+      if (readback !== word)
+        fail($sformatf("SRAM %0d word %02h reads %016h under load, written %016h", channel, address, readback, word));
+      sram_read(8 + iteration % 2, 1, readback);
+      if (readback[31:0] !== profile_words[iteration % 2][1])
+        fail($sformatf("profile SRAM %0d word 01 reads %08h under load, written %08h", 8 + iteration % 2,
+                       readback[31:0], profile_words[iteration % 2][1]));
+      expect_reg(STATUS, 16'h0000, 16'h0020, "no FIFO overflow under load");
+      spi_read(FREQUENCY, value);
+      spi_read(TRACK_PHASE, value);
+      iteration++;
+    end
     while ($realtime < stop_time) #1000.0;
-    note($sformatf("%0d frames, %0d retimed samples, %0d tach edges", frames_seen, samples_total, tach_edges));
-    if (samples_total < 1000) fail("too few retimed samples in the virus load");
+
+    // RATE
+    rate_on = 1'b0;
+    rate = rate_count * 1000.0 / ($realtime - rate_start);
+    $display("FIGURE virus_retimed_msps %0.2f", rate);
+    note($sformatf("%0d frames, %0d retimed samples, %0d tach edges, %0d SPI rounds", frames_seen, samples_total,
+                   tach_edges, iteration));
+    if (rate < 198.0) fail($sformatf("virus carries %0.2f retimed samples per us, below 198", rate));
+    for (int t = 0; t < 8; t++) begin
+      real track_rate;
+      track_rate = rate_track[t] * 1000.0 / ($realtime - rate_start);
+      if (track_rate < 24.75) fail($sformatf("track %0d carries %0.2f MS/s under the virus, below 24.75", t, track_rate));
+    end
   endtask
 
   function automatic logic [15:0] expected_seed(logic [31:0] profile, int period);
@@ -1202,8 +1300,6 @@ module trc_tb;
     if (seed < -32768) seed = -32768;
     return 16'(seed);
   endfunction
-
-  logic [31:0] profile_words [2][256];
 
   task automatic check_tach(input int period, input bit reverse, input bit reseed, input logic [15:0] frequency,
                             input string what);
