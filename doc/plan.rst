@@ -455,4 +455,13 @@ That is the bar the sign-off drop check applies, with the virus run as the workl
 The sustained run gives the ordinary read workload, and the virus must draw at least 1.3 times its standard-cell power in the same analysis.
 The grid is a TopMetal1 and TopMetal2 ring joined to all five VDD and five VSS pads, a mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) strap pairs at a 90 um pitch, closed to 30 um over the bands and beside the keep-out, Metal5 straps over every SRAM across its VDD!, VDDARRAY! and VSS! pins, and Metal1 rails on every row.
 A first estimate at placement, with an assumed 137 mW virus power, gave 14.4 mV on VDD and 14.5 mV on VSS at 1.25 times that power, inside the 24 mV budget; the sign-off drop on the real virus activity is still to come.
-The virus keeps every channel at full rate with random samples, reseeds the velocity loop at the fastest tach rate (one edge every 256 to 300 cycles) with the loop enabled, and starts a turnaround as soon as the previous one ends.
+The virus (``+test=virus``) runs for 19,700 core cycles and keeps every unit busy at once:
+
+- Every channel receives samples at the full ADC rate. The samples come in blocks of two frames, and each is the block's random value or its complement, alternating from pair to pair and from frame to frame, so a channel's samples change almost every bit and a lane's successive samples change in three steps of four. Every sample is 16 or more in magnitude, and each block flips a quarter of the bits of the one before.
+- The velocity loop is enabled with both shifts at 0 and F starts near +0.47 symbols per sample, so most samples take two strobes. The lanes then retime about 1.4 times the sample rate, the deskew FIFOs stay full and the detector bus carries a sample in every slot.
+- A tach edge comes every 256 to 263 cycles, the fastest rate the interface allows with a low byte that varies, and each edge reseeds the loop from profile words near the same F.
+- A ``wrap_end`` edge comes every 68 cycles, just after the 64-cycle budget of the turnaround before it. The turnarounds load per-wrap words that are left unwritten, whose PI shifts of 0 give the phase loops their highest gain.
+- SPI transfers run for the whole load. Each round writes a per-wrap word 64 wraps ahead and reads it back, reads a profile word and reads STATUS, FREQUENCY and TRACK_PHASE, and the words read must match.
+
+The run fails if det_data carries fewer than 198 retimed samples per microsecond, or any track fewer than 24.75 MS/s, counted from 3 us after the load starts.
+On the ungated netlist the clock tree and the flops' internal power make 85% of the standard-cell power, so no workload reaches the 1.3 there (run record "Virus workload on the ungated netlist").

@@ -34,7 +34,7 @@ Every figure below names the commit and run that made it; figures before detaile
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make function` in CI, commit c59f7d4 |
 | Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | `tests/latency`, commit 87ee1dc |
 | Starting utilization | 53% | 44.6% (pad-limited core, listed in pending) | `make check`, commit 1d1164d |
-| Virus power | at least 1.3 x the sustained standard-cell power | 0.992 x (82.16 against 82.78 mW), final netlist with extracted parasitics (listed in pending) | `tests/power` of commit cefb02c on the final netlist of commit 84ab7fa |
+| Virus power | at least 1.3 x the sustained standard-cell power | 1.000 x (82.81 against 82.79 mW), ungated final netlist with extracted parasitics (listed in pending) | `tests/power` of commit a5d32e4 on the final netlist of commit 84ab7fa |
 | Scan | six chains, every flop | 923 to 924 flops in each chain | `make check`, commit 1d1164d |
 | Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make floorplan` |
 | Static IR drop | 24 mV at 1.25 x virus power | 17.7 mV on VSS and 14.2 mV on VDD at the virus power of 80.4 mW, so 22.1 mV at 1.25 x | `signoff run`, commit 84ab7fa |
