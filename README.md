@@ -66,8 +66,10 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | power | `tests/power/run.sh` | the virus draws at least 1.3 times the sustained workload's standard-cell power, final netlist with extracted parasitics |
 | ports | `tests/ports/run.sh` | skew and insertion delay at the ADC, detector and SPI port registers |
 | latency | `tests/latency/run.sh` | the 9-cycle and 7-cycle latency budgets on the RTL |
+| bist | `tests/bist/run.sh` | BIST through the SPI port on the final netlist with an SDF at 7.30 ns (Icarus): every SRAM passes, then a cell stuck at 1 in one SRAM's model is reported against that SRAM with its address; the reloaded words read back and the retimed samples after the reload are checked |
 | utilization | `make check` | utilization of the core less SRAMs, halos and keep-out, the floorplan and scan targets, and no routed signal wire above Metal5 |
 
+The bist check reads the slow-corner SDF that the views stage writes, and `make signoff` does not call it yet.
 Each has a `selftest.sh` beside it that shows it failing on bad inputs. For `make check`, `tests/floorplan/selftest.sh` adds a wire inside the keep-out and one on TopMetal1 to a routed database; its other items were seen to fail on wrong settings.
 
 ## Tools
