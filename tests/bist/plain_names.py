@@ -114,8 +114,14 @@ def one_path_per_pair(block):
     pairs = {}
     for source, target, groups in re.findall(r"\(IOPATH (\S+) (\S+) ((?:\([^()]*\)\s*)+)\)", block):
         pairs.setdefault((source, target), []).append(re.findall(r"\([^()]*\)", groups))
-    paths = []
+    # Icarus takes no bit select in an IOPATH, and the SRAM model has one path
+    # to the whole DOUT bus, so the bits' paths become one path to the bus.
+    buses = {}
     for (source, target), lists in pairs.items():
+        bus = re.sub(r"\[\d+\]$", "", target)
+        buses.setdefault((source, bus), []).extend(lists)
+    paths = []
+    for (source, target), lists in buses.items():
         edges = [merge([values[i] for values in lists if i < len(values)]) for i in range(max(map(len, lists)))]
         paths.append(f"    (IOPATH {source} {target} {' '.join(edges)})\n")
     return head.group(0) + "  (DELAY\n   (ABSOLUTE\n" + "".join(paths) + "   )\n  )\n )"
@@ -136,7 +142,7 @@ paths = 0
 
 def bist_port(match):
     global paths
-    lines = re.findall(r"\n    \(IOPATH A_CLK (A_DOUT\[\d+\]) (.*?)\)(?=\n)", match.group(0) + "\n")
+    lines = re.findall(r"\n    \(IOPATH A_CLK (A_DOUT) (.*?)\)(?=\n)", match.group(0) + "\n")
     paths += len(lines)
     added = "".join(f"\n    (IOPATH A_BIST_CLK {pin} {values})" for pin, values in lines)
     return match.group(0) + added
@@ -144,8 +150,8 @@ def bist_port(match):
 
 sdf = re.sub(r'\(CELLTYPE "RM_IHPSG13_\w+"\)\n  \(INSTANCE \w+\)\n  \(DELAY\n   \(ABSOLUTE(?:\n    \(IOPATH [^\n]*)+',
              bist_port, sdf)
-if paths == 0:
-    sys.exit("plain_names: no SRAM read path in the SDF")
+if paths != 10:
+    sys.exit(f"plain_names: {paths} SRAM read paths in the SDF, expected 10")
 open(sdf_out, "w").write(sdf)
 
 with open(names_out, "w") as out:
@@ -153,4 +159,4 @@ with open(names_out, "w") as out:
         out.write(f"{new} {name}\n")
 print(f"plain_names: {len(plain_names)} escaped names, {len(folded)} of {len(wire_delay)} wire delays folded into "
       f"cell paths, {dropped} wires to cells left out and {ports} to ports dropped, "
-      f"{paths} SRAM read paths given to A_BIST_CLK")
+      f"the read path of {paths} SRAMs given to A_BIST_CLK")

@@ -1,0 +1,70 @@
+BIST on the final netlist
+=========================
+
+``tests/bist/run.sh NETLIST SDF WORKDIR`` runs the firmware's BIST sequence on a routed netlist in Icarus at 7.30 ns.
+The bench (``tests/bist/trc_bist_tb.sv``) drives only the pins:
+
+- ``rst_n``, then CONTROL = 0x0002 and 0x0022 over SPI, so BIST starts while the datapath reset is held;
+- STATUS polls until busy falls, then STATUS and BIST_FAIL0 to BIST_FAIL9, one line per SRAM;
+- the reload of both profile words and of the per-wrap words of all eight channels, two of them read back;
+- the datapath released and "load contexts", then 4 us of retimed samples.
+
+With both PI shifts at 15, F = 0 and a zero integrator, every sample gives one strobe, so a channel that sends a constant level must come out at that level whatever its phase.
+Each channel sends a level of its own, and every slot of track ``t`` must carry channel ``t``'s level (forward wrap), except the first three samples after the reset, whose interpolator history is still zero.
+Each track must carry 90 to 110 samples in the 4 us, and the frame code must stand where the interface specification puts it.
+
+The script runs the bench twice, at once.
+The clean run must find every SRAM passing.
+The fault run sets bit 17 of word 0x2C of state SRAM 5 to 1 again half a nanosecond after every clock edge of that macro, through the kit model's memory array, and BIST must report SRAM 5 alone with 0x2C as its first failing address.
+The macro is found by its bank's name (``state_bank_5``), the only internal name the script uses.
+
+SDF in Icarus
+-------------
+
+The SDF for these runs was written with OpenSTA's ``write_sdf`` from the final database of commit 84ab7fa and its slow-corner SPEF, with the slow-corner libraries.
+Icarus needed three changes to read it, which ``tests/bist/plain_names.py`` makes:
+
+- The flat netlist's escaped names (``u_core\.u_lane\.x_reg``) are read by Icarus as paths through instances, so 66,463 of them are renamed to plain identifiers in the netlist and the SDF alike.
+- Icarus stopped on a COND with parentheses (``COND (A1 == 1'b0 && A2 == 1'b1)``) with a syntax error, so each cell keeps one path per pin pair, with the largest delay over its conditions.
+- Its interconnect annotation failed on SRAM pins (``Could not insert intermodpath``) and spent about half a second per cell, so each wire delay is added to the load cell's paths from that pin instead. Wires into a flop's D or an SRAM input lose their delay (99% of all wires are under 0.125 ns).
+
+The kit's Liberty times the SRAM's DOUT from A_CLK only, so the A_BIST_CLK to A_DOUT paths get the same delays; the model would otherwise answer a BIST read after 1 ns instead of 5.2 ns.
+
+Results
+-------
+
+The SDF runs of commit afe9d3e are in the table below where they finished.
+The same bench on the same netlist without SDF (zero delay, one vvp run for each case, by hand) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Wall time
+     - BIST
+     - Traffic
+   * - clean, zero delay
+     - 12,937 clk cycles (94.4 us)
+     - 9 min
+     - STATUS 0x0002, all ten SRAMs pass, done within 2,764 cycles of the start command
+     - 100 or 101 samples per track in 4 us, all at the channel's level
+   * - fault, zero delay
+     - 12,937
+     - 9 min
+     - STATUS 0x0006, SRAM 5 fails at 0x2C (BIST_FAIL5 = 0x012C), the other nine pass
+     - as the clean run
+   * - fault run without the fault, zero delay
+     - 12,937
+     - 9 min
+     - STATUS 0x0002, so the bench fails (2 errors) as it must
+     - 
+
+The bound of 2,764 cycles covers March C- on 256 words (2,560 cycles), the SPI command's crossing and the last status poll.
+The selftest's three input cases (no SDF file, a file that is not SDF, a bank that does not exist) end in BIST FAIL.
+
+Not checked
+-----------
+
+Timing checks are not applied by Icarus, so a hold or setup violation shows only where it changes a value.
+``make signoff`` does not call the script yet, since the views stage does not write an SDF.
