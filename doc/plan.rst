@@ -458,7 +458,7 @@ A first estimate at placement, with an assumed 137 mW virus power, gave 14.4 mV 
 The virus (``+test=virus``) runs for 19,700 core cycles and keeps every unit busy at once:
 
 - Every channel receives samples at the full ADC rate. The samples come in blocks of two frames, and each is the block's random value or its complement, alternating from pair to pair and from frame to frame, so a channel's samples change almost every bit and a lane's successive samples change in three steps of four. Every sample is 16 or more in magnitude, and each block flips a quarter of the bits of the one before.
-- The velocity loop is enabled with both shifts at 0 and F starts near +0.47 symbols per sample, so most samples take two strobes. The lanes then retime about 1.4 times the sample rate, the deskew FIFOs stay full and the detector bus carries a sample in every slot.
+- The velocity loop is enabled with both shifts at 0 and F starts near +0.47 symbols per sample, so many samples take two strobes. The lanes then retime more samples than the detector bus can carry, the deskew FIFOs stay full and every slot carries a sample (205.42 MS/s).
 - A tach edge comes every 256 to 263 cycles, the fastest rate the interface allows with a low byte that varies, and each edge reseeds the loop from profile words near the same F.
 - A ``wrap_end`` edge comes every 68 cycles, just after the 64-cycle budget of the turnaround before it. The turnarounds load per-wrap words that are left unwritten, whose PI shifts of 0 give the phase loops their highest gain.
 - SPI transfers run for the whole load. Each round writes a per-wrap word 64 wraps ahead and reads it back, reads a profile word and reads STATUS, FREQUENCY and TRACK_PHASE, and the words read must match.

@@ -25,7 +25,7 @@ The SDF for these runs was written with OpenSTA's ``write_sdf`` from the final d
 Icarus needed three changes to read it, which ``tests/bist/plain_names.py`` makes:
 
 - The flat netlist's escaped names (``u_core\.u_lane\.x_reg``) are read by Icarus as paths through instances, so 66,463 of them are renamed to plain identifiers in the netlist and the SDF alike.
-- Icarus stopped on a COND with parentheses (``COND (A1 == 1'b0 && A2 == 1'b1)``) with a syntax error, so each cell keeps one path per pin pair, with the largest delay over its conditions.
+- Icarus stopped on a COND with parentheses (``COND (A1 == 1'b0 && A2 == 1'b1)``) and on a bit select in an IOPATH (``A_DOUT[0]``) with a syntax error, and annotated nothing after it. Each cell therefore keeps one path per pair of pins, with the largest delay over its conditions, and each SRAM one path to the whole DOUT bus, which is the path its model declares.
 - Its interconnect annotation failed on SRAM pins (``Could not insert intermodpath``) and spent about half a second per cell, so each wire delay is added to the load cell's paths from that pin instead. Wires into a flop's D or an SRAM input lose their delay (99% of all wires are under 0.125 ns).
 
 The kit's Liberty times the SRAM's DOUT from A_CLK only, so the A_BIST_CLK to A_DOUT paths get the same delays; the model would otherwise answer a BIST read after 1 ns instead of 5.2 ns.

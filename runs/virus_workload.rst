@@ -6,7 +6,7 @@ It sent random samples, reseeded every 256 to 300 cycles from a random profile w
 We rewrote it (commit a5d32e4) to load every unit as hard as the requirements' frame allows:
 
 - toggle samples, where each sample is its block's value or the complement, so a channel's samples change almost every bit and a lane's successive samples change in three steps of four (0.78 toggles per ADC bit and ``adc_clk`` cycle in the activity file, against about 0.5 for random samples);
-- the velocity loop enabled with both shifts at 0, F near +0.47 symbols per sample from FREQUENCY and from the profile words, so most samples take two strobes and the detector bus is full (205.42 MS/s);
+- the velocity loop enabled with both shifts at 0, F near +0.47 symbols per sample from FREQUENCY and from the profile words, so many samples take two strobes and every slot of the detector bus carries a sample (205.42 MS/s);
 - reseeds every 256 to 263 cycles and a ``wrap_end`` edge every 68 cycles, just past the 64-cycle turnaround budget;
 - per-wrap words that are left unwritten, whose PI shifts of 0 give the phase loops their highest gain, and SPI traffic for the whole load.
 
