@@ -26,15 +26,14 @@ Icarus needed three changes to read it, which ``tests/bist/plain_names.py`` make
 
 - The flat netlist's escaped names (``u_core\.u_lane\.x_reg``) are read by Icarus as paths through instances, so 66,463 of them are renamed to plain identifiers in the netlist and the SDF alike.
 - Icarus stopped on a COND with parentheses (``COND (A1 == 1'b0 && A2 == 1'b1)``) and on a bit select in an IOPATH (``A_DOUT[0]``) with a syntax error, and annotated nothing after it. Each cell therefore keeps one path per pair of pins, with the largest delay over its conditions, and each SRAM one path to the whole DOUT bus, which is the path its model declares.
-- Its interconnect annotation failed on SRAM pins (``Could not insert intermodpath``) and spent about half a second per cell, so each wire delay is added to the load cell's paths from that pin instead. Wires into a flop's D or an SRAM input lose their delay (99% of all wires are under 0.125 ns).
+- Its interconnect annotation failed on SRAM pins (``Could not insert intermodpath``) and was still annotating after 20 minutes, so each wire delay is added to the load cell's paths from that pin instead. Wires into a flop's D or an SRAM input lose their delay (99% of all wires are under 0.125 ns).
 
 The kit's Liberty times the SRAM's DOUT from A_CLK only, so the A_BIST_CLK to A_DOUT paths get the same delays; the model would otherwise answer a BIST read after 1 ns instead of 5.2 ns.
 
 Results
 -------
 
-The SDF runs of commit afe9d3e are in the table below where they finished.
-The same bench on the same netlist without SDF (zero delay, one vvp run for each case, by hand) gave:
+The script of commit dc4e125 on the routed netlist of commit 84ab7fa with that SDF, the clean and the fault run side by side:
 
 .. list-table::
    :header-rows: 1
@@ -44,27 +43,35 @@ The same bench on the same netlist without SDF (zero delay, one vvp run for each
      - Wall time
      - BIST
      - Traffic
-   * - clean, zero delay
+   * - clean, SDF
      - 12,937 clk cycles (94.4 us)
-     - 9 min
+     - 1,301 s, of which about 16 min is the SDF annotation
      - STATUS 0x0002, all ten SRAMs pass, done within 2,764 cycles of the start command
      - 100 or 101 samples per track in 4 us, all at the channel's level
-   * - fault, zero delay
+   * - fault, SDF
      - 12,937
-     - 9 min
+     - 1,301 s
      - STATUS 0x0006, SRAM 5 fails at 0x2C (BIST_FAIL5 = 0x012C), the other nine pass
      - as the clean run
-   * - fault run without the fault, zero delay
-     - 12,937
-     - 9 min
-     - STATUS 0x0002, so the bench fails (2 errors) as it must
-     - 
 
+Both benches pass, but the script ends in BIST FAIL, because Icarus could not match the SRAMs' DOUT paths:
+
+.. code-block:: text
+
+   SDF ERROR: timing.sdf:297006: Unable to match ModPath A_CLK -> A_DOUT in trc_bist_tb.dut.esc_u_core_2e_u_profile_bank_0_2e_u_sram_2e_u_macro
+   sorry: multi-bit module path delays are currently not fully supported.
+
+The model declares one full path from the clock to the 64-bit bus, so every SRAM read in these runs, BIST and functional, comes 1 ns after the clock instead of about 5.2 ns.
+That error is the only one; every standard-cell and pad path was annotated.
+
+The same bench on the same netlist without SDF (zero delay, by hand) gave the same STATUS and BIST_FAIL words and 100 or 101 samples per track, in 9 min per run.
+The fault run without its fault (the selftest's last case, with SDF) fails as it must: STATUS 0x0002 and BIST_FAIL5 = 0x0000, 2 errors in the bench.
 The bound of 2,764 cycles covers March C- on 256 words (2,560 cycles), the SPI command's crossing and the last status poll.
-The selftest's three input cases (no SDF file, a file that is not SDF, a bank that does not exist) end in BIST FAIL.
+Its three input cases (no SDF file, a file that is not SDF, a bank that does not exist) end in BIST FAIL, and the selftest passes. Note that with the SRAM error above every run of the script fails, so the last case only shows its purpose in the bench's own errors.
 
 Not checked
 -----------
 
+The SRAM read delays are not annotated, as above.
 Timing checks are not applied by Icarus, so a hold or setup violation shows only where it changes a value.
 ``make signoff`` does not call the script yet, since the views stage does not write an SDF.
