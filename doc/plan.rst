@@ -445,7 +445,7 @@ Setup is repaired at the slow corner and hold at the fast corner, with only the 
 
 Signals route on Metal2 to Metal5, with the global router's capacity reduced by 30% on Metal2, by 20% on Metal3 and by 10% on Metal4 and Metal5 to leave room for pin access.
 Antenna diodes go in after global routing and decap cells in the gaps before detailed routing, with plain fill only in gaps narrower than the smallest decap cell.
-Metal fill follows detailed routing, and front-end fill and the seal ring are added when the GDS is written.
+Metal fill follows detailed routing. The router's fill shapes (2 x 5 um) fit few gaps on Metal1 and Metal2, so the GDS adds square fill on those two layers, outside the keep-out and the LEF obstructions, together with front-end fill and the seal ring.
 
 Power and drop budget
 ---------------------
@@ -454,5 +454,7 @@ Static drop is linear in current, so 24 mV at 1.25 times the virus power is 19.2
 That is the bar the sign-off drop check applies, with the virus run as the workload.
 The sustained run gives the ordinary read workload, and the virus must draw at least 1.3 times its standard-cell power in the same analysis.
 The grid is a TopMetal1 and TopMetal2 ring joined to all five VDD and five VSS pads, a mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) strap pairs at a 90 um pitch, closed to 30 um over the bands and beside the keep-out, Metal5 straps over every SRAM across its VDD!, VDDARRAY! and VSS! pins, and Metal1 rails on every row.
+Each supply pad reaches its ring through fingers at most 20 um wide with 5 um gaps, since TopMetal wider than 30 um would need slits, and the fingers keep 2 um from the core straps.
+The ring runs unbroken past the keep-out, 2 um outside the core.
 A first estimate at placement, with an assumed 137 mW virus power, gave 14.4 mV on VDD and 14.5 mV on VSS at 1.25 times that power, inside the 24 mV budget; the sign-off drop on the real virus activity is still to come.
 The virus keeps every channel at full rate with random samples, reseeds the velocity loop at the fastest tach rate (one edge every 256 to 300 cycles) with the loop enabled, and starts a turnaround as soon as the previous one ends.

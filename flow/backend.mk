@@ -171,7 +171,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
 	  -rd tech_file=$(KLAYOUT_TECH) -rd map_file=$(LAYER_MAP) -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(PAD_LEFS) \
 	  $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" -rd seal_file=$(@D)/sealring.gds \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd keepout="$$(awk '/^keep-out box/ { print $$3, $$4, $$5, $$6 }' $(@D)/finish.rpt)" \
-	  -rd out_file=$@.tmp >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; rm -f $@.tmp; exit 1; }; \
+	  -rd threads=$(THREADS) -rd out_file=$@.tmp >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; rm -f $@.tmp; exit 1; }; \
 	mv $@.tmp $@; \
 	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(@D)/gds_runtime.txt
 

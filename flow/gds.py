@@ -28,6 +28,15 @@ top_index = layout.cell(design).cell_index()
 
 # Cells drawn from LEF are emptied and filled again from the kit's GDS. Vias and the cell that the reader makes for
 # the DEF's metal fill stay as the DEF gave them.
+# LEF obstructions bound the metal fill over macros and pads, so they are taken before the LEF cells are emptied.
+metal_fill_layers = (8, 10)  # Metal1, Metal2
+obstructions = {}
+for number in metal_fill_layers:
+    index = layout.find_layer(number, 4)
+    obstructions[number] = pya.Region()
+    if index is not None:
+        obstructions[number].insert(layout.cell(design).begin_shapes_rec(index))
+
 def_fill = f"{design}_DEF_FILL"
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and cell.name != def_fill and not cell.name.startswith("VIA_"):
@@ -118,6 +127,43 @@ for name, activ, poly, pitch_x, pitch_y in passes:
     for parent in cell.each_parent_inst():
         placed.insert(parent.child_inst().bbox())
     free -= grow(placed, 1.1)
+
+# METAL1 AND METAL2 FILL
+# The DEF's fill shapes (2 x 5 um, 1 um from other metal) fit no gap between the cells' Metal1 and few between the
+# Metal2 routes, so both layers get square fill here as well, 0.42 um from other metal and from other fill (M1Fil.b,
+# M1Fil.c, M2Fil.b, M2Fil.c). The pitch of each pass keeps the local density near half, well under the 60% global
+# and 75% window maxima. Tiles keep the flat sizing of the cells' metal short.
+metal_area = grow(seal_hole, -4.9) - grow(pya.Region(box(*keepout)), 1.1)
+metal_passes = {
+    8: [(2.0, 1.0), (1.0, 0.6)],
+    10: [(3.0, 1.0), (1.0, 0.6)],
+}
+for number in metal_fill_layers:
+    processor = pya.TilingProcessor()
+    processor.threads = int(globals().get("threads", "1"))
+    processor.dbu = dbu
+    processor.tile_size(200, 200)
+    processor.tile_border(1, 1)
+    processor.input("area", metal_area)
+    processor.input("blocked", obstructions[number])
+    for datatype in (0, 2, 22):  # drawing, pin, DEF fill
+        processor.input(f"metal{datatype}", top.begin_shapes_rec(merged.layer(number, datatype)))
+    processor.var("space", round(0.42 / dbu))
+    free = pya.Region()
+    processor.output("free", free)
+    processor.queue("_output(free, (area & _tile) - (metal0 + metal2 + metal22 + blocked).sized(space))")
+    processor.execute(f"fill area on layer {number}")
+    free.merge()
+
+    for size, gap in metal_passes[number]:
+        cell = merged.create_cell(f"{design}_FILL_M{'1' if number == 8 else '2'}_{size:g}")
+        cell.shapes(merged.layer(number, 22)).insert(box(0.0, 0.0, size, size))
+        step = round((size + gap) / dbu)
+        top.fill_region(free, cell.cell_index(), cell.bbox(), pya.Vector(step, 0), pya.Vector(0, step), None)
+        placed = pya.Region()
+        for parent in cell.each_parent_inst():
+            placed.insert(parent.child_inst().bbox())
+        free -= grow(placed, 0.42)
 
 # OUTPUT
 save = pya.SaveLayoutOptions()
