@@ -21,13 +21,13 @@ options = technology.load_layout_options
 options.lefdef_config.map_file = globals()["map_file"]
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
+# LEF macros are drawn from their LEF, so that their obstructions can bound the metal fill.
+options.lefdef_config.macro_resolution_mode = 1
 
 layout = pya.Layout()
 layout.read(globals()["def_file"], options)
 top_index = layout.cell(design).cell_index()
 
-# Cells drawn from LEF are emptied and filled again from the kit's GDS. Vias and the cell that the reader makes for
-# the DEF's metal fill stay as the DEF gave them.
 # LEF obstructions bound the metal fill over macros and pads, so they are taken before the LEF cells are emptied.
 metal_fill_layers = (8, 10)  # Metal1, Metal2
 obstructions = {}
@@ -37,6 +37,8 @@ for number in metal_fill_layers:
     if index is not None:
         obstructions[number].insert(layout.cell(design).begin_shapes_rec(index))
 
+# Cells drawn from LEF are emptied and filled again from the kit's GDS. Vias and the cell that the reader makes for
+# the DEF's metal fill stay as the DEF gave them.
 def_fill = f"{design}_DEF_FILL"
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and cell.name != def_fill and not cell.name.startswith("VIA_"):
