@@ -155,7 +155,9 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 # The seal ring comes from the kit's generator, which needs the kit's KLayout setup and runs alone. Its width
 # argument runs along y. The SRAMs' bit-cell kit holds a few cells that are empty by design.
 GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-GDS_SETTINGS = DESIGN CELL_GDS PAD_GDS MACRO_GDS KLAYOUT_TECH LAYER_MAP DIE_AREA KEEPOUT_SIZE GDS_ALLOW_EMPTY
+GDS_FILL_MACROS = $(STATE_SRAM) $(PROFILE_SRAM)
+GDS_SETTINGS = DESIGN CELL_GDS PAD_GDS MACRO_GDS KLAYOUT_TECH LAYER_MAP DIE_AREA KEEPOUT_SIZE GDS_ALLOW_EMPTY \
+               GDS_FILL_MACROS
 GDS_FILES = $(CELL_GDS) $(PAD_GDS) $(MACRO_GDS)
 
 $(BUILD)/final/gds.sha: FORCE $(BUILD)/final/$(DESIGN).odb
@@ -171,7 +173,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
 	  -rd tech_file=$(KLAYOUT_TECH) -rd map_file=$(LAYER_MAP) -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(PAD_LEFS) \
 	  $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" -rd seal_file=$(@D)/sealring.gds \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd keepout="$$(awk '/^keep-out box/ { print $$3, $$4, $$5, $$6 }' $(@D)/finish.rpt)" \
-	  -rd threads=$(THREADS) -rd out_file=$@.tmp >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; rm -f $@.tmp; exit 1; }; \
+	  -rd fill_macros="$(GDS_FILL_MACROS)" -rd threads=$(THREADS) -rd out_file=$@.tmp >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; rm -f $@.tmp; exit 1; }; \
 	mv $@.tmp $@; \
 	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(@D)/gds_runtime.txt
 

@@ -28,14 +28,23 @@ layout = pya.Layout()
 layout.read(globals()["def_file"], options)
 top_index = layout.cell(design).cell_index()
 
-# LEF obstructions bound the metal fill over macros and pads, so they are taken before the LEF cells are emptied.
+# The macros' LEF obstructions bound the metal fill over them, so they are taken before the LEF cells are emptied.
+# Pads and cells are filled from their drawn metal, as the kit's own filler does, because the pads' obstructions
+# cover whole cells and would leave Metal2 under its density.
 metal_fill_layers = (8, 10)  # Metal1, Metal2
-obstructions = {}
-for number in metal_fill_layers:
-    index = layout.find_layer(number, 4)
-    obstructions[number] = pya.Region()
-    if index is not None:
-        obstructions[number].insert(layout.cell(design).begin_shapes_rec(index))
+fill_macros = set(globals()["fill_macros"].split())
+obstructions = {number: pya.Region() for number in metal_fill_layers}
+for instance in layout.cell(design).each_inst():
+    if instance.cell.name not in fill_macros:
+        continue
+    for number in metal_fill_layers:
+        index = layout.find_layer(number, 4)
+        if index is not None:
+            shapes = pya.Region(instance.cell.begin_shapes_rec(index))
+            obstructions[number].insert(shapes.transformed(instance.cplx_trans))
+if len(fill_macros) and all(region.is_empty() for region in obstructions.values()):
+    print("[ERROR GDS] no LEF obstruction found on the macros")
+    sys.exit(1)
 
 # Cells drawn from LEF are emptied and filled again from the kit's GDS. Vias and the cell that the reader makes for
 # the DEF's metal fill stay as the DEF gave them.

@@ -138,6 +138,16 @@ Area is standard-cell area without SRAMs and pads.
      - 0 after 9 route iterations
      - 723,109
      - First full sign-off
+   * - grid faults and Metal1 and Metal2 fill, on the route of 84ab7fa
+     - 6c7c74a
+     - GDS (grid alone, and fill on the old route)
+     - 
+     - 
+     - 
+     - 
+     - 0 grid and density markers, 4,982 routing markers as before
+     - 724,319
+     - Power-grid geometry and metal fill
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.
