@@ -82,7 +82,7 @@ The Metal1 rails alone give the same 1,132 Metal1 markers on that GDS before and
 The density and metal checks ran on the whole merged GDS, in the deck's deep mode, before the fill left the SRAMs out.
 The metal rules gave the same counts on the GDS of commit 84ab7fa and on the filled one, and none of their markers touches a fill shape, so they are that run's routing faults.
 The same rules gave the same counts again on the variant that kept out of every obstruction. They were not run on the final fill.
-The final fill (commit 6c7c74a and the macro list that followed it) has 0.678 mm2 of Metal1 and 1.214 mm2 of Metal2 fill against 0.677 and 1.220 mm2 in the GDS that the deck passed, none of it in an SRAM. The deck was not run again on it.
+The final fill (commit bfabf07) has 0.678 mm2 of Metal1 and 1.214 mm2 of Metal2 fill against 0.677 and 1.220 mm2 in the GDS that the deck passed, none of it in an SRAM. The deck was not run again on it.
 No Metal1 or Metal2 shape lies in the keep-out.
 
 Not checked

@@ -139,7 +139,7 @@ Area is standard-cell area without SRAMs and pads.
      - 723,109
      - First full sign-off
    * - grid faults and Metal1 and Metal2 fill, on the route of 84ab7fa
-     - 6c7c74a
+     - bfabf07
      - GDS (grid alone, and fill on the old route)
      - 
      - 
