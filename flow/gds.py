@@ -21,10 +21,30 @@ options = technology.load_layout_options
 options.lefdef_config.map_file = globals()["map_file"]
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
+# LEF macros are drawn from their LEF, so that their obstructions can bound the metal fill.
+options.lefdef_config.macro_resolution_mode = 1
 
 layout = pya.Layout()
 layout.read(globals()["def_file"], options)
 top_index = layout.cell(design).cell_index()
+
+# The macros' LEF obstructions bound the metal fill over them, so they are taken before the LEF cells are emptied.
+# Pads and cells are filled from their drawn metal, as the kit's own filler does, because the pads' obstructions
+# cover whole cells and would leave Metal2 under its density.
+metal_fill_layers = (8, 10)  # Metal1, Metal2
+fill_macros = set(globals()["fill_macros"].split())
+obstructions = {number: pya.Region() for number in metal_fill_layers}
+for instance in layout.cell(design).each_inst():
+    if instance.cell.name not in fill_macros:
+        continue
+    for number in metal_fill_layers:
+        index = layout.find_layer(number, 4)
+        if index is not None:
+            shapes = pya.Region(instance.cell.begin_shapes_rec(index))
+            obstructions[number].insert(shapes.transformed(instance.cplx_trans))
+if len(fill_macros) and all(region.is_empty() for region in obstructions.values()):
+    print("[ERROR GDS] no LEF obstruction found on the macros")
+    sys.exit(1)
 
 # Cells drawn from LEF are emptied and filled again from the kit's GDS. Vias and the cell that the reader makes for
 # the DEF's metal fill stay as the DEF gave them.
@@ -118,6 +138,43 @@ for name, activ, poly, pitch_x, pitch_y in passes:
     for parent in cell.each_parent_inst():
         placed.insert(parent.child_inst().bbox())
     free -= grow(placed, 1.1)
+
+# METAL1 AND METAL2 FILL
+# The DEF's fill shapes (2 x 5 um, 1 um from other metal) fit no gap between the cells' Metal1 and few between the
+# Metal2 routes, so both layers get square fill here as well, 0.42 um from other metal and from other fill (M1Fil.b,
+# M1Fil.c, M2Fil.b, M2Fil.c). The pitch of each pass keeps the local density near half, well under the 60% global
+# and 75% window maxima. Tiles keep the flat sizing of the cells' metal short.
+metal_area = grow(seal_hole, -4.9) - grow(pya.Region(box(*keepout)), 1.1)
+metal_passes = {
+    8: [(2.0, 1.0), (1.0, 0.6)],
+    10: [(3.0, 1.0), (1.0, 0.6)],
+}
+for number in metal_fill_layers:
+    processor = pya.TilingProcessor()
+    processor.threads = int(globals().get("threads", "1"))
+    processor.dbu = dbu
+    processor.tile_size(200, 200)
+    processor.tile_border(1, 1)
+    processor.input("area", metal_area)
+    processor.input("blocked", obstructions[number])
+    for datatype in (0, 2, 22):  # drawing, pin, DEF fill
+        processor.input(f"metal{datatype}", top.begin_shapes_rec(merged.layer(number, datatype)))
+    processor.var("space", round(0.42 / dbu))
+    free = pya.Region()
+    processor.output("free", free)
+    processor.queue("_output(free, (area & _tile) - (metal0 + metal2 + metal22 + blocked).sized(space))")
+    processor.execute(f"fill area on layer {number}")
+    free.merge()
+
+    for size, gap in metal_passes[number]:
+        cell = merged.create_cell(f"{design}_FILL_M{'1' if number == 8 else '2'}_{size:g}")
+        cell.shapes(merged.layer(number, 22)).insert(box(0.0, 0.0, size, size))
+        step = round((size + gap) / dbu)
+        top.fill_region(free, cell.cell_index(), cell.bbox(), pya.Vector(step, 0), pya.Vector(0, step), None)
+        placed = pya.Region()
+        for parent in cell.each_parent_inst():
+            placed.insert(parent.child_inst().bbox())
+        free -= grow(placed, 0.42)
 
 # OUTPUT
 save = pya.SaveLayoutOptions()
