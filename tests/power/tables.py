@@ -100,8 +100,8 @@ declared = re.findall(r"^CLASSES \d+ clock_gates (\d+)$", log, re.M)
 if len(gated) != 1 or len(declared) != 1:
     fail(f"no single count of gated register clock pins in {work}/power.log")
 behind, registers = map(int, gated[0])
-if len(gates) != int(declared[0][0]) or any(set(WORKLOADS) - set(entry) for entry in gates.values()):
-    fail(f"{declared[0][0]} clock gates, {len(gates)} of them with an enable rate in both runs")
+if len(gates) != int(declared[0]) or any(set(WORKLOADS) - set(entry) for entry in gates.values()):
+    fail(f"{declared[0]} clock gates, {len(gates)} of them with an enable rate in both runs")
 
 
 # TABLES
