@@ -1973,6 +1973,129 @@ module trc_tb;
     expect_reg(STATUS, 16'h0000, 16'h0060, "no overflow after early frame bits");
     fir_check(first);
     check_symbol_count("after early frame bits");
+    set_control(16'h0000);
+    wait_lock();
+    count_samples_through_slips();
+    compare_equal_channels();
+  endtask
+
+  // SAMPLE ACCOUNTING
+  // The ADC clock is stopped 1.5 ns before a falling edge, so the clock only
+  // ever pauses low. The last two words driven are then still in the capture
+  // registers and reach the FIFO once the clock runs again.
+  int recent_pair [2] = '{0, 0};            // pairs of the last two words driven
+  bit adc_bursts = 1'b0;
+
+  always @(posedge adc_clk) begin
+    #4.0;
+    recent_pair[1] = recent_pair[0];
+    recent_pair[0] = pair_count;
+  end
+
+  function automatic int settled_samples(int channel);
+    int count;
+    count = in_n[channel];
+    for (int k = 0; k < 2; k++) if (recent_pair[k] == channel / 2) count--;
+    return count;
+  endfunction
+
+  // Stopping just after pair 1 leaves every channel with the same number of
+  // samples in the lanes.
+  task automatic stop_adc_clock(input bit after_pair_1);
+    do begin
+      @(posedge adc_clk);
+      #3.5;
+    end while (after_pair_1 && pair_count != 1);
+    adc_clock_on = 1'b0;
+    #1000.0;
+  endtask
+
+  task automatic load_equal_contexts(input logic [63:0] word);
+    for (int c = 0; c < 8; c++) sram_write(c, wrap_shadow, word);
+    load_contexts();
+    for (int c = 0; c < 8; c++) begin
+      stage(SRAM_SELECT, 16'(c));
+      expect_reg(TRACK_PHASE, word[39:24], 16'hFFFF, $sformatf("TRACK_PHASE of channel %0d after the load", c));
+    end
+  endtask
+
+  // With both PI shifts at 15 and F = 1, a sample adds exactly one to the
+  // phase of its channel, so TRACK_PHASE counts the samples that reached S1.
+  // A frame bit in place of pair 1 sends pair 0 twice in a row, which dispatch
+  // must hold back until the first has left S1.
+  task automatic count_samples_through_slips();
+    int base [8];
+    logic [15:0] value;
+    obs_enable = 1'b0;
+    stop_adc_clock(1'b0);
+    load_equal_contexts(state_word(0, 'h1000, 15, 15, 0));
+    spi_write(FREQUENCY, 16'h0001);
+    for (int c = 0; c < 8; c++) base[c] = settled_samples(c);
+
+    adc_clock_on = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      #(random_range(200, 600) * 1.0);
+      slip_pair = 1;
+      wait (slip_pair == 0);
+    end
+    #500.0;
+    stop_adc_clock(1'b0);
+
+    for (int c = 0; c < 8; c++) begin
+      int taken;
+      taken = settled_samples(c) - base[c];
+      stage(SRAM_SELECT, 16'(c));
+      spi_read(TRACK_PHASE, value);
+      if (value !== 16'('h1000 + taken))
+        fail($sformatf("channel %0d: TRACK_PHASE %04h after %0d samples at F = 1, expected %04h", c, value, taken,
+                       16'('h1000 + taken)));
+    end
+    spi_write(FREQUENCY, 16'h0000);
+    adc_clock_on = 1'b1;
+  endtask
+
+  // Every channel gets the same square wave and the same state word, with the
+  // PI loops closed. The ADC clock runs in bursts of one frame, so samples of
+  // a channel come about 11 clk cycles apart, longer than the 7 cycles from S0
+  // to the PI write-back. Each channel must still use the PI term of the
+  // sample before last, and all eight phases must end up equal.
+  task automatic compare_equal_channels();
+    logic [15:0] first;
+    logic [15:0] value;
+    obs_enable = 1'b0;
+    adc_mode = ADC_SQUARE;
+    #2000.0;
+    stop_adc_clock(1'b1);
+    load_equal_contexts(state_word(0, 65536 - (14 << 10) - 512, 5, 2, 0));
+
+    adc_bursts = 1'b1;
+    fork
+      while (adc_bursts) begin
+        adc_clock_on = 1'b1;
+        repeat (4) @(posedge adc_clk);
+        #3.5;
+        adc_clock_on = 1'b0;
+        #40.0;
+      end
+    join_none
+    #20000.0;
+    adc_bursts = 1'b0;
+    #100.0;
+    adc_clock_on = 1'b1;
+    stop_adc_clock(1'b1);
+
+    for (int c = 0; c < 8; c++) begin
+      stage(SRAM_SELECT, 16'(c));
+      spi_read(TRACK_PHASE, value);
+      if (c == 0) first = value;
+      else if (value !== first)
+        fail($sformatf("channel %0d: TRACK_PHASE %04h, channel 0 reads %04h after the same samples and state", c,
+                       value, first));
+    end
+    if (first === 16'(65536 - (14 << 10) - 512)) fail("the PI loops left every NCO phase where it was loaded");
+
+    adc_mode = ADC_RANDOM;
+    adc_clock_on = 1'b1;
   endtask
 
   // MAIN
