@@ -1977,6 +1977,7 @@ module trc_tb;
     wait_lock();
     count_samples_through_slips();
     compare_equal_channels();
+    watch_proportional_frequency();
   endtask
 
   // SAMPLE ACCOUNTING
@@ -2096,6 +2097,37 @@ module trc_tb;
 
     adc_mode = ADC_RANDOM;
     adc_clock_on = 1'b1;
+  endtask
+
+  // With ki_v at 15 the velocity integrator V moves by at most one LSB a
+  // cycle, while F = (V >>> 8) + P follows the error sum of the cycle before
+  // through P alone. At kp_v = 0, P is 16 times the error sum, so FREQUENCY
+  // reads over random samples must spread by far more than V can move.
+  task automatic watch_proportional_frequency();
+    logic [15:0] value;
+    int lowest;
+    int highest;
+    real start;
+    int drift;
+    spi_write(VELOCITY_GAIN, 16'h000F);
+    spi_write(FREQUENCY, 16'h0000);
+    set_control(16'h0008);
+    lowest = 32767;
+    highest = -32768;
+    start = $realtime;
+    for (int k = 0; k < 8; k++) begin
+      spi_read(FREQUENCY, value);
+      if (int'($signed(value)) < lowest) lowest = int'($signed(value));
+      if (int'($signed(value)) > highest) highest = int'($signed(value));
+    end
+    drift = int'(($realtime - start) / clk_period) / 256 + 2;
+    note($sformatf("FREQUENCY from %0d to %0d at kp_v = 0, V can move by %0d", lowest, highest, drift));
+    if (highest - lowest <= drift)
+      fail($sformatf("FREQUENCY stays within %0d to %0d at kp_v = 0 over random samples, which V alone can cover",
+                     lowest, highest));
+    set_control(16'h0000);
+    spi_write(VELOCITY_GAIN, 16'h0046);
+    spi_write(FREQUENCY, 16'h0000);
   endtask
 
   // MAIN
