@@ -2056,7 +2056,7 @@ module trc_tb;
   endtask
 
   // Every channel gets the same square wave and the same state word, with the
-  // PI loops closed. The ADC clock runs in bursts of one frame, so samples of
+  // PI loops closed. The ADC clock runs in bursts of four words, so samples of
   // a channel come about 11 clk cycles apart, longer than the 7 cycles from S0
   // to the PI write-back. Each channel must still use the PI term of the
   // sample before last, and all eight phases must end up equal.
