@@ -2001,12 +2001,13 @@ module trc_tb;
   endfunction
 
   // Stopping just after pair 1 leaves every channel with the same number of
-  // samples in the lanes.
-  task automatic stop_adc_clock(input bit after_pair_1);
+  // samples in the lanes, and just after pair 3 lets the next word driven be
+  // the first that any channel takes after the stop.
+  task automatic stop_adc_clock(input int after_pair);
     do begin
       @(posedge adc_clk);
       #3.5;
-    end while (after_pair_1 && pair_count != 1);
+    end while (after_pair >= 0 && pair_count != after_pair);
     adc_clock_on = 1'b0;
     #1000.0;
   endtask
@@ -2020,36 +2021,46 @@ module trc_tb;
     end
   endtask
 
-  // With both PI shifts at 15 and F = 1, a sample adds exactly one to the
-  // phase of its channel, so TRACK_PHASE counts the samples that reached S1.
-  // A frame bit in place of pair 1 sends pair 0 twice in a row, which dispatch
-  // must hold back until the first has left S1.
+  // With both PI shifts at 15 the PI term is I >>> 8 of the loaded integrator
+  // from the third sample after a load on, and the first two use the zero
+  // term that the load leaves. At F = 1 the phase of a channel then moves by
+  // n + (n - 2) x 0x40 over n samples, so TRACK_PHASE counts the samples that
+  // reached S1. A frame bit in place of pair 1 sends pair 0 again, which
+  // dispatch must hold back for five cycles. Three frame bits in a row right
+  // after the load would otherwise let the third sample read its term before
+  // the first has written it.
   task automatic count_samples_through_slips();
     int base [8];
     logic [15:0] value;
     obs_enable = 1'b0;
-    stop_adc_clock(1'b0);
-    load_equal_contexts(state_word(0, 'h1000, 15, 15, 0));
+    stop_adc_clock(3);
+    load_equal_contexts(state_word('h4000, 'h1000, 15, 15, 0));
     spi_write(FREQUENCY, 16'h0001);
     for (int c = 0; c < 8; c++) base[c] = settled_samples(c);
 
     adc_clock_on = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      slip_pair = 1;
+      wait (slip_pair == 0);
+    end
     for (int k = 0; k < 12; k++) begin
       #(random_range(200, 600) * 1.0);
       slip_pair = 1;
       wait (slip_pair == 0);
     end
     #500.0;
-    stop_adc_clock(1'b0);
+    stop_adc_clock(-1);
 
     for (int c = 0; c < 8; c++) begin
       int taken;
+      logic [15:0] expected;
       taken = settled_samples(c) - base[c];
+      expected = 16'('h1000 + taken + (taken - 2) * 'h40);
       stage(SRAM_SELECT, 16'(c));
       spi_read(TRACK_PHASE, value);
-      if (value !== 16'('h1000 + taken))
-        fail($sformatf("channel %0d: TRACK_PHASE %04h after %0d samples at F = 1, expected %04h", c, value, taken,
-                       16'('h1000 + taken)));
+      if (value !== expected)
+        fail($sformatf("channel %0d: TRACK_PHASE %04h after %0d samples at F = 1 and a PI term of 0x40, expected %04h",
+                       c, value, taken, expected));
     end
     spi_write(FREQUENCY, 16'h0000);
     adc_clock_on = 1'b1;
@@ -2066,7 +2077,7 @@ module trc_tb;
     obs_enable = 1'b0;
     adc_mode = ADC_SQUARE;
     #2000.0;
-    stop_adc_clock(1'b1);
+    stop_adc_clock(1);
     load_equal_contexts(state_word(0, 65536 - (14 << 10) - 512, 5, 2, 0));
 
     adc_bursts = 1'b1;
@@ -2083,7 +2094,7 @@ module trc_tb;
     adc_bursts = 1'b0;
     #100.0;
     adc_clock_on = 1'b1;
-    stop_adc_clock(1'b1);
+    stop_adc_clock(1);
 
     for (int c = 0; c < 8; c++) begin
       stage(SRAM_SELECT, 16'(c));
