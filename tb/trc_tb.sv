@@ -2069,6 +2069,172 @@ module trc_tb;
     expect_reg(STATUS, 16'h0000, 16'h0060, "no overflow after early frame bits");
     fir_check(first);
     check_symbol_count("after early frame bits");
+    set_control(16'h0000);
+    wait_lock();
+    count_samples_through_slips();
+    compare_equal_channels();
+    watch_proportional_frequency();
+  endtask
+
+  // SAMPLE ACCOUNTING
+  // The ADC clock is stopped 1.5 ns before a falling edge, so the clock only
+  // ever pauses low. The last two words driven are then still in the capture
+  // registers and reach the FIFO once the clock runs again.
+  int recent_pair [2] = '{0, 0};            // pairs of the last two words driven
+  bit adc_bursts = 1'b0;
+
+  always @(posedge adc_clk) begin
+    #4.0;
+    recent_pair[1] = recent_pair[0];
+    recent_pair[0] = pair_count;
+  end
+
+  function automatic int settled_samples(int channel);
+    int count;
+    count = in_n[channel];
+    for (int k = 0; k < 2; k++) if (recent_pair[k] == channel / 2) count--;
+    return count;
+  endfunction
+
+  // Stopping just after pair 1 leaves every channel with the same number of
+  // samples in the lanes, and just after pair 3 lets the next word driven be
+  // the first that any channel takes after the stop.
+  task automatic stop_adc_clock(input int after_pair);
+    do begin
+      @(posedge adc_clk);
+      #3.5;
+    end while (after_pair >= 0 && pair_count != after_pair);
+    adc_clock_on = 1'b0;
+    #1000.0;
+  endtask
+
+  task automatic load_equal_contexts(input logic [63:0] word);
+    for (int c = 0; c < 8; c++) sram_write(c, wrap_shadow, word);
+    load_contexts();
+    for (int c = 0; c < 8; c++) begin
+      stage(SRAM_SELECT, 16'(c));
+      expect_reg(TRACK_PHASE, word[39:24], 16'hFFFF, $sformatf("TRACK_PHASE of channel %0d after the load", c));
+    end
+  endtask
+
+  // With both PI shifts at 15 the PI term is I >>> 8 of the loaded integrator
+  // from the third sample after a load on, and the first two use the zero
+  // term that the load leaves. At F = 1 the phase of a channel then moves by
+  // n + (n - 2) x 0x40 over n samples, so TRACK_PHASE counts the samples that
+  // reached S1. A frame bit in place of pair 1 sends pair 0 again, which
+  // dispatch must hold back for five cycles. Three frame bits in a row right
+  // after the load would otherwise let the third sample read its term before
+  // the first has written it.
+  task automatic count_samples_through_slips();
+    int base [8];
+    logic [15:0] value;
+    obs_enable = 1'b0;
+    stop_adc_clock(3);
+    load_equal_contexts(state_word('h4000, 'h1000, 15, 15, 0));
+    spi_write(FREQUENCY, 16'h0001);
+    for (int c = 0; c < 8; c++) base[c] = settled_samples(c);
+
+    adc_clock_on = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      slip_pair = 1;
+      wait (slip_pair == 0);
+    end
+    for (int k = 0; k < 12; k++) begin
+      #(random_range(200, 600) * 1.0);
+      slip_pair = 1;
+      wait (slip_pair == 0);
+    end
+    #500.0;
+    stop_adc_clock(-1);
+
+    for (int c = 0; c < 8; c++) begin
+      int taken;
+      logic [15:0] expected;
+      taken = settled_samples(c) - base[c];
+      expected = 16'('h1000 + taken + (taken - 2) * 'h40);
+      stage(SRAM_SELECT, 16'(c));
+      spi_read(TRACK_PHASE, value);
+      if (value !== expected)
+        fail($sformatf("channel %0d: TRACK_PHASE %04h after %0d samples at F = 1 and a PI term of 0x40, expected %04h",
+                       c, value, taken, expected));
+    end
+    spi_write(FREQUENCY, 16'h0000);
+    adc_clock_on = 1'b1;
+  endtask
+
+  // Every channel gets the same square wave and the same state word, with the
+  // PI loops closed. The ADC clock runs in bursts of four words, so samples of
+  // a channel come about 11 clk cycles apart, longer than the 7 cycles from S0
+  // to the PI write-back. Each channel must still use the PI term of the
+  // sample before last, and all eight phases must end up equal.
+  task automatic compare_equal_channels();
+    logic [15:0] first;
+    logic [15:0] value;
+    obs_enable = 1'b0;
+    adc_mode = ADC_SQUARE;
+    #2000.0;
+    stop_adc_clock(1);
+    load_equal_contexts(state_word(0, 65536 - (14 << 10) - 512, 5, 2, 0));
+
+    adc_bursts = 1'b1;
+    fork
+      while (adc_bursts) begin
+        adc_clock_on = 1'b1;
+        repeat (4) @(posedge adc_clk);
+        #3.5;
+        adc_clock_on = 1'b0;
+        #40.0;
+      end
+    join_none
+    #20000.0;
+    adc_bursts = 1'b0;
+    #100.0;
+    adc_clock_on = 1'b1;
+    stop_adc_clock(1);
+
+    for (int c = 0; c < 8; c++) begin
+      stage(SRAM_SELECT, 16'(c));
+      spi_read(TRACK_PHASE, value);
+      if (c == 0) first = value;
+      else if (value !== first)
+        fail($sformatf("channel %0d: TRACK_PHASE %04h, channel 0 reads %04h after the same samples and state", c,
+                       value, first));
+    end
+    if (first === 16'(65536 - (14 << 10) - 512)) fail("the PI loops left every NCO phase where it was loaded");
+
+    adc_mode = ADC_RANDOM;
+    adc_clock_on = 1'b1;
+  endtask
+
+  // With ki_v at 15 the velocity integrator V moves by at most one LSB a
+  // cycle, while F = (V >>> 8) + P follows the error sum of the cycle before
+  // through P alone. At kp_v = 0, P is 16 times the error sum, so FREQUENCY
+  // reads over random samples must spread by far more than V can move.
+  task automatic watch_proportional_frequency();
+    logic [15:0] value;
+    int lowest;
+    int highest;
+    real start;
+    int drift;
+    spi_write(VELOCITY_GAIN, 16'h000F);
+    spi_write(FREQUENCY, 16'h0000);
+    set_control(16'h0008);
+    lowest = 32767;
+    highest = -32768;
+    start = $realtime;
+    for (int k = 0; k < 8; k++) begin
+      spi_read(FREQUENCY, value);
+      if (int'($signed(value)) < lowest) lowest = int'($signed(value));
+      if (int'($signed(value)) > highest) highest = int'($signed(value));
+    end
+    drift = int'(($realtime - start) / clk_period) / 256 + 2;
+    note($sformatf("FREQUENCY from %0d to %0d at kp_v = 0, V can move by %0d", lowest, highest, drift));
+    if (highest - lowest <= drift)
+      fail($sformatf("FREQUENCY stays within %0d to %0d at kp_v = 0 over random samples, which V alone can cover",
+                     lowest, highest));
+    set_control(16'h0000);
+    spi_write(VELOCITY_GAIN, 16'h0046);
+    spi_write(FREQUENCY, 16'h0000);
   endtask
 
   // MAIN
