@@ -4,6 +4,7 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete cases through it.
 Each row below is a fault that a case showed, the fix that the plan now carries, and the testbench run, assertion or layout run that covers it.
 R11 to R15 came from a second reading of the plan; each of them held for the plan as it then stood.
+R16 to R23 came from a reading of the first full sign-off and of the repository after it.
 Runs named ``test=...`` are testbench runs; assertions sit in the RTL.
 
 .. list-table::
@@ -90,3 +91,43 @@ Runs named ``test=...`` are testbench runs; assertions sit in the RTL.
      - BIST checked the datapath reset only at its start, so firmware could release it in mid-run and let a turnaround or an indirect access reach the SRAMs during the test.
      - BIST holds the datapath reset in hardware until one idle cycle after ``A_BIST_EN`` falls, and indirect SRAM accesses during BIST are refused.
      - ``test=bist`` (datapath reset released during BIST, ``wrap_end`` and an indirect access during the run)
+   * - R16
+     - serious
+     - Clock gating is a required function, and the RTL had one gate (the ``det_data`` launch phase). Every register group with an enable was clocked every cycle.
+     - 318 ``trc_clock_gate`` instances, one per enable, with the test enable on ``scan_en``. 89% of the flop clock pins sit behind a gate. The clock-tree stage holds the free registers' tree back to the gated registers' mean arrival.
+     - Bench, coverage and mutant runs on the gated RTL; ``tests/gating`` on the synthesized netlist; run record "Clock gating"
+   * - R17
+     - serious
+     - The virus drew 0.992 times the sustained read's standard-cell power, so it bounded nothing.
+     - The virus toggles every sample bit, keeps the loops and NCOs moving, reseeds at the fastest tach rate, turns around at the 64-cycle budget and runs SPI traffic throughout, and asserts its own retimed rate. The ratio stays listed as a miss with its best figure.
+     - ``tests/power`` with per-unit tables; run record "Power virus"
+   * - R18
+     - serious
+     - Flat synthesis merged the two lanes' equal frequency-word registers, so one flop drove both lanes (550 fF, 2.2 ns).
+     - Flops are kept through the flat optimization, and merges inside one module are listed in ``merges.rpt``.
+     - ``make synth`` (16 frequency-word flops in each lane)
+   * - R19
+     - minor
+     - 2,569 hold delay cells went into the placement of commit e8b75f8, 1,503 of them in front of SRAM data inputs, whose hold is 0.3 to 0.6 ns at the fast corner.
+     - The SRAM clocks are left up to 0.6 ns ahead of the registers (1,219 hold cells after the tree on the same placement).
+     - Clock-tree stage report; hold cell census in the run record "Clock gating and closure"
+   * - R20
+     - serious
+     - The BIST address and data nets ran from the controller to the top SRAMs in one cycle (-1.39 ns at global route).
+     - Each collar registers the broadcast beside its SRAM. BIST takes one cycle more.
+     - ``test=bist``; BIST run on the final netlist
+   * - R21
+     - serious
+     - The antenna rounds after detailed routing were off, because decap cells left the diodes no room (DPL-0036).
+     - The eco stage takes out the decaps beside each pin that the checker names before each round.
+     - Eco stage report (antenna nets after the rounds); sign-off antenna check
+   * - R22
+     - serious
+     - Metal1 and Metal2 density were 34.1% and 23.5% against 35%, because the platform's 2 x 5 um fill fitted nowhere between the cells.
+     - The GDS script adds square fill on Metal1 and Metal2 outside the keep-out and the SRAMs' obstructions.
+     - Kit deck density rules; run record "Grid and fill"
+   * - R23
+     - serious
+     - The grid broke TopMetal2 width and space at the keep-out corner, TopVia2 at the ring's pad joins and the slit rule on the pad straps, the northeast VSS pad reached no ring, and each supply net had a pin on one pad only, so the drop analysis fed it there.
+     - The VSS ring is closed along the keep-out, pad straps are split into fingers of at most 20 um, and every supply pad keeps its bond-pad pin.
+     - Kit deck on the grid; sign-off ir and grid checks
