@@ -139,7 +139,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 # side and one row up and down, which leaves room for a diode. Each ECO pass repairs on extracted parasitics, clears
 # decaps in the same way around new and resized cells, and reroutes their nets.
 ANTENNA_ROUNDS = 3
-DECAP_CLEARANCE = 4
+DECAP_CLEARANCE = 8
 ECO_PASSES = 2
 ECO_SETTINGS = $(CTS_SETTINGS) ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS DECAP_CLEARANCE \
                ECO_PASSES DETAILED_ROUTE_END_ITERATION RCX_RULES

@@ -110,9 +110,14 @@ proc legalize_and_reroute {before route_args} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  # A cell that finds no room among the locked ones is legalized again with every cell free, and the cells that move
+  # are rerouted below with the rest.
+  set legalized [expr {![catch {detailed_placement}]}]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if {!$legalized} {
+    detailed_placement
   }
   supply_connections
   if {[catch {check_placement -verbose} result]} {
