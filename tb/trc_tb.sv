@@ -172,11 +172,12 @@ module trc_tb;
   end
 
   // Toggle samples come in blocks of two frames. Within a block every sample
-  // is the block value or its complement, alternating from pair to pair and
-  // from frame to frame, so each channel's samples and each lane's sequence of
-  // channels switch nearly every bit. Bits 5 and 4 stay unequal, which keeps
-  // every sample at 16 or more in magnitude, and each block flips a quarter of
-  // the bits of the one before.
+  // is the block value or its complement, alternating from pair to pair, from
+  // frame to frame and again every fourth frame. A sample FIFO word is then the
+  // complement of the word it overwrites four frames earlier, and each lane's
+  // sequence of channels switches nearly every bit. Bits 5 and 4 stay unequal,
+  // which keeps every sample at 16 or more in magnitude, and each block flips a
+  // quarter of the bits of the one before.
   function automatic logic [5:0] toggle_step(logic [5:0] value);
     logic [31:0] draw;
     adc_random_state = xorshift(adc_random_state);
@@ -226,7 +227,7 @@ module trc_tb;
           toggle_even = toggle_step(toggle_even);
           toggle_odd = toggle_step(toggle_odd);
         end
-        flip = {6{frame_count[0] ^ (next_pair % 2 == 1)}};
+        flip = {6{frame_count[0] ^ frame_count[2] ^ (next_pair % 2 == 1)}};
         word = {next_pair == 0, toggle_odd ^ flip, toggle_even ^ flip};
       end
       default: word = {next_pair == 0, 12'h000};
@@ -1193,10 +1194,42 @@ module trc_tb;
   // The power workload. Toggle samples at the full ADC rate, the velocity loop
   // at its highest gains with F near +0.47 symbols per sample, so most samples
   // take both strobes and the deskew buffers run full. A reseed comes on every
-  // tach edge, 256 to 263 cycles apart, and a wrap_end edge every 68 cycles,
-  // just after the 64-cycle budget of the turnaround before it. The per-wrap
-  // words that the turnarounds load are zero (both PI shifts 0) unless the SPI
-  // loop below has written them.
+  // tach edge, 256 to 263 cycles apart, and a wrap_end edge every 64 cycles,
+  // exactly the budget of the turnaround before it.
+  localparam int VIRUS_WRAPS = 4;           // wraps 1 to 4 hold the skew words
+  localparam logic [63:0] VIRUS_WORD = {12'h000, 4'hF, 48'h0};   // skew -1, both PI shifts 0
+
+  // Channels 2, 3, 6 and 7 load VIRUS_WORD and the others keep skew 0. A lane
+  // takes its channels in steps of two, so the delay that it hands to the
+  // deskew buffer alternates between 8 and 7 forward (all four bits) and
+  // between 8 and 9 reverse.
+  task automatic virus_spread_write(input int address);
+    stage(SRAM_ADDRESS, 16'(address));
+    virus_rewind();
+    for (int k = 0; k < 4; k++) begin
+      if (!stage_known[2 + k] || stage_value[2 + k] !== VIRUS_WORD[16 * k +: 16]) begin
+        stage(SRAM_DATA0 + k, VIRUS_WORD[16 * k +: 16]);
+        virus_rewind();
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      if ((c / 2) % 2 == 0) continue;
+      stage(SRAM_SELECT, 16'(c));
+      virus_rewind();
+      spi_write(SRAM_COMMAND, 16'h0001);
+      virus_rewind();
+    end
+  endtask
+
+  // WRAP is written back to 0 after every SPI transfer of the load, which
+  // keeps the turnarounds within wraps 0 to 4. Firmware writes WRAP only under
+  // the datapath reset, but a full table of 256 words per channel would take
+  // about 4 ms of SPI, far longer than the run. A turnaround in the same cycle
+  // wins, and the next write pulls the wrap back.
+  task automatic virus_rewind();
+    spi_write(WRAP, 16'h0000);
+  endtask
+
   task automatic test_virus();
     real stop_time;
     real rate_start;
@@ -1225,13 +1258,14 @@ module trc_tb;
 
     // FULL LOAD
     set_control(16'h000C);
+    load_contexts();
     tach_random = 1'b1;
     tach_cycles = 256;
     $display("FIGURE virus_load_start_ns %0.0f", $realtime);
     fork
       while ($realtime < stop_time - 1000.0) begin
         wrap_end_pulse(20.0 * clk_period);
-        #(48.0 * clk_period);
+        #(44.0 * clk_period);
       end
       begin
         #3000.0;
@@ -1243,32 +1277,58 @@ module trc_tb;
     join_none
 
     // SPI TRAFFIC
-    // Each round writes a state word 64 wraps ahead of the current one, which
-    // a later turnaround loads, and reads it back while the turnarounds run.
+    // The skew words go in first. Each round then writes one wrap's words
+    // again, reads back the fields that a save keeps (skew and PI shifts),
+    // reads a profile word and reads STATUS, FREQUENCY and TRACK_PHASE.
+    for (int address = 1; address <= VIRUS_WRAPS; address++) virus_spread_write(address);
     iteration = 0;
     while ($realtime < stop_time - 20000.0) begin
-      logic [63:0] word;
-      logic [63:0] readback;
-      logic [31:0] draw;
       int channel;
-      int address;
-      spi_read(WRAP, value);
-      channel = iteration % 8;
-      address = (int'(value[7:0]) + 64) & 255;
-      draw = random_word();
-      word = state_word(int'(random_word() & 32'hFF_FFFF), int'(draw[15:0]), int'(draw[17:16]), int'(draw[19:18]),
-                        random_range(-7, 7));
-      sram_write(channel, address, word);
-      sram_read(channel, address, readback);
-      if (readback !== word)
-        fail($sformatf("SRAM %0d word %02h reads %016h under load, written %016h", channel, address, readback, word));
-      sram_read(8 + iteration % 2, 1, readback);
-      if (readback[31:0] !== profile_words[iteration % 2][1])
-        fail($sformatf("profile SRAM %0d word 01 reads %08h under load, written %08h", 8 + iteration % 2,
-                       readback[31:0], profile_words[iteration % 2][1]));
+      virus_spread_write(1 + iteration % VIRUS_WRAPS);
+      if ($realtime >= stop_time - 20000.0) break;
+
+      // Skew word read-back
+      channel = 2 + iteration % 2;
+      stage(SRAM_SELECT, 16'(channel));
+      virus_rewind();
+      spi_write(SRAM_COMMAND, 16'h0002);
+      virus_rewind();
+      // The read command reloads the staging word, so the cached DATA values no longer hold
+      for (int k = 0; k < 4; k++) stage_known[2 + k] = 1'b0;
+      spi_read(SRAM_DATA0 + 2, value);
+      virus_rewind();
+      if (value[15:8] !== VIRUS_WORD[47:40])
+        fail($sformatf("SRAM %0d word %0d reads PI shifts %02h under load", channel, 1 + iteration % VIRUS_WRAPS,
+                       value[15:8]));
+      spi_read(SRAM_DATA0 + 3, value);
+      virus_rewind();
+      if (value !== VIRUS_WORD[63:48])
+        fail($sformatf("SRAM %0d word %0d reads %04h in bits 63:48 under load", channel, 1 + iteration % VIRUS_WRAPS,
+                       value));
+      if ($realtime >= stop_time - 20000.0) break;
+
+      // Profile read-back
+      stage(SRAM_SELECT, 16'(8 + iteration % 2));
+      virus_rewind();
+      stage(SRAM_ADDRESS, 16'h0001);
+      virus_rewind();
+      spi_write(SRAM_COMMAND, 16'h0002);
+      virus_rewind();
+      for (int k = 0; k < 2; k++) begin
+        spi_read(SRAM_DATA0 + k, value);
+        virus_rewind();
+        if (value !== profile_words[iteration % 2][1][16 * k +: 16])
+          fail($sformatf("profile SRAM %0d word 01 reads %04h in bits %0d up under load", 8 + iteration % 2, value,
+                         16 * k));
+      end
+
+      // Status
       expect_reg(STATUS, 16'h0000, 16'h0020, "no FIFO overflow under load");
+      virus_rewind();
       spi_read(FREQUENCY, value);
+      virus_rewind();
       spi_read(TRACK_PHASE, value);
+      virus_rewind();
       iteration++;
     end
     while ($realtime < stop_time) #1000.0;
