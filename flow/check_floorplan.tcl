@@ -266,7 +266,8 @@ if {$traced != $scan_flops} {
 verdict scan_chains $problems "(lengths $lengths)"
 
 # ROUTING LAYERS
-# The flow's signal layers must end at the top layer that the specification allows.
+# The flow's signal layers must end at or below the top layer that the specification allows, which counts the ports'
+# bond pads on TopMetal2. The plan's own limit of Metal5 for signal wires is held by the signal_wires item.
 set problems {}
 set handle [open signoff/$::env(DESIGN).limits.toml]
 set limits [read $handle]
@@ -276,8 +277,13 @@ if {![regexp -line {^top_layer\s*=\s*"([^"]+)"} $limits -> allowed]} {
   set allowed ""
 }
 set highest [lindex [split $::env(ROUTING_LAYERS) -] end]
-if {$highest ne $allowed} {
-  lappend problems "signal layers $::env(ROUTING_LAYERS) end on $highest, the specification allows $allowed"
+set tech [ord::get_db_tech]
+set highest_layer [$tech findLayer $highest]
+set allowed_layer [$tech findLayer $allowed]
+if {$highest_layer eq "NULL" || $allowed_layer eq "NULL"} {
+  lappend problems "unknown layer $highest or $allowed"
+} elseif {[$highest_layer getRoutingLevel] > [$allowed_layer getRoutingLevel]} {
+  lappend problems "signal layers $::env(ROUTING_LAYERS) end on $highest, above $allowed, which the specification allows"
 }
 verdict routing_layers $problems "($::env(ROUTING_LAYERS), top layer $allowed)"
 
