@@ -147,7 +147,7 @@ export ROUTE_ODB = $(BUILD)/route/route.odb
 export ANTENNA_ROUNDS DECAP_CLEARANCE ECO_PASSES
 
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/route.odb
-	$(call stamp,$(BUILD)/route/route.odb $(SDC) flow/eco.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \
+	$(call stamp,$(BUILD)/route/route.odb $(SDC) flow/eco.tcl flow/extract.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \
 	  $(RCX_RULES),$(ECO_SETTINGS))
 
 $(BUILD)/eco/eco.odb: THREADS = $(ROUTE_THREADS)

@@ -29,11 +29,15 @@ proc slack_summary {} {
 }
 
 proc extracted_timing {name} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(STAGE_DIR)/$name.spef
-  read_spef -corner slow $::env(STAGE_DIR)/$name.spef
-  read_spef -corner fast $::env(STAGE_DIR)/$name.spef
+  set ::env(EXTRACT_ODB) $::env(STAGE_DIR)/$name.odb
+  set ::env(EXTRACT_SPEF) $::env(STAGE_DIR)/$name.spef
+  write_db $::env(EXTRACT_ODB)
+  if {[catch {exec openroad -no_init -exit flow/extract.tcl > $::env(STAGE_DIR)/$name.extract.log 2>@1} result]} {
+    fail "extraction of $name: $result"
+  }
+  file delete $::env(EXTRACT_ODB)
+  read_spef -corner slow $::env(EXTRACT_SPEF)
+  read_spef -corner fast $::env(EXTRACT_SPEF)
   return [slack_summary]
 }
 
