@@ -17,11 +17,12 @@ set_dont_use $::env(BACKEND_DONT_USE)
 
 # CLOCK TREE
 # The kit's Liberty limits every pin to a fanout of 8, clock pins too, so leaf clusters hold at most 8 sinks and the
-# trunk gets a buffer every CTS_BUF_DISTANCE.
+# trunk gets a buffer every CTS_BUF_DISTANCE. With the clock gates' trees, the wider rules on clock nets crowded the
+# global route after repair, which then took them off one net per rip-up round (GRT-0273).
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -repair_clock_nets
+  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr $::env(CTS_NDR) -repair_clock_nets
 detailed_placement
 
 # PROPAGATED CLOCKS
