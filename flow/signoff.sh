@@ -37,10 +37,12 @@ run_check latency bash tests/latency/run.sh "$out/latency"
 run_check utilization make -s check CHECK_ODB="$odb"
 run_check ir_record openroad -python -no_init -no_splash -exit tests/ir/record.py "$build/signoff" "$odb" \
   "$out/ir_record"
+run_check bist bash tests/bist/run.sh "$netlist" "$build/views/${design}_slow.sdf" "$out/bist"
+run_check gating bash tests/gating/share.sh "$netlist"
 
 # SUMMARY
 status=0
-for name in signoff scan xprop power ports latency utilization ir_record; do
+for name in signoff scan xprop power ports latency utilization ir_record bist gating; do
   printf '%-12s %s\n' "$name" "${verdict[$name]}"
   [ "${verdict[$name]}" = pass ] || status=1
 done

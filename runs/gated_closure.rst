@@ -1,0 +1,128 @@
+Clock gating through global route
+=================================
+
+The first full sign-off (commit 84ab7fa) and a review of the repository after it named the missing clock gates, the lanes' merged frequency-word registers, the BIST broadcast to the top SRAMs and 2,569 hold delay cells as the next work.
+This record follows the gated RTL from synthesis to global route, and the scripted antenna and timing ECO stage on a routed database.
+No detailed route of the gated RTL finished, so no figure below is extracted from a routed design of it.
+
+Synthesis
+---------
+
+Flat synthesis had merged registers of different instances that hold equal values, so ``g_lane[0].u_lane.frequency[6]_reg`` drove both lanes.
+``flow/synth.tcl`` now keeps every flop through the flat optimization and lists the merges made inside one module (``merges.rpt``): the lanes' ``symbol_slot``, equal to ``s6_slot``, and one bit of dispatch's ``sample_slot``.
+That alone added 129 flops (commit 3725929).
+
+With the clock gates (run record "Clock gating"), the BIST collars and the reset copies merged (commit ab57ab8), ``make synth`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Cells
+     - Flops
+     - Clock gates
+     - Buffers
+     - Area (um2)
+   * - 762c15a, before
+     - 42,592
+     - 5,542
+     - 1
+     - 10,221
+     - 598,101
+   * - ab57ab8, gated
+     - 28,429
+     - 6,003
+     - 318
+     - 2,285
+     - 500,071
+
+Hold delay cells
+----------------
+
+The placement of commit e8b75f8 carried 2,569 hold cells after global route.
+Each was followed forward through logic to the registers, SRAM pins and ports it feeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint class
+     - Hold cells
+   * - SRAM data inputs (``A_DIN``)
+     - 1,503
+   * - scan chain hops (``SCD``, shift mode)
+     - 296
+   * - lane registers
+     - 169
+   * - output packer registers
+     - 139
+   * - SPI registers
+     - 90
+   * - SRAM address and BIST address inputs
+     - 103
+   * - ADC capture registers
+     - 28
+   * - synchronizers
+     - 23
+   * - other and mixed
+     - 218
+
+The SRAMs' data inputs need 0.3 to 0.6 ns of hold at the fast corner, while the tree left their clocks at most 0.30 ns ahead of the registers.
+With the SRAMs allowed up to 0.60 ns ahead (``CTS_BALANCE_MARGIN``), the tree of the same placement needed 1,219 hold cells instead of 2,469 (clock-tree stage, before global route), and setup after repair stayed at -0.30 ns.
+The scan hops and the ADC capture registers are hold by construction (no logic between chained flops, and a capture clock one or two buffers late, as the design review's R10 expects).
+
+Gated and free registers
+------------------------
+
+The tree builder puts clock gates on the macros' tree and the free registers on a tree of their own.
+With 318 gates, the 5,278 gated registers came about 0.5 ns after the 415 free ones, and hold repair strung six delay cells (1.48 ns) into each lane's frequency-word to phase path, a free register feeding a gated one::
+
+    2.44 ^ u_core.g_lane[0].u_lane.frequency[0]_reg/CLK (sg13g2_sdfrbpq_1)
+    3.00 v hold19032/X (sg13g2_dlygate4sd1_1)
+    ...
+    4.23 v hold19031/X (sg13g2_dlygate4sd1_1)
+    9.39 v u_core.g_lane[0].u_lane.phase[15]_reg/D (sg13g2_sdfrbpq_1)
+
+Its global route (commit 13b9def's flow on commit ab57ab8's RTL, 52 minutes) had no overflow but repaired only to setup -2.69 ns, TNS -282.6 ns and hold -0.78 ns, the lane's phase register worst.
+The clock-tree stage now puts buffers in front of the free registers' tree until its mean arrival comes within ``CTS_GATED_MARGIN`` (0.05 ns) of the gated registers' mean (commit 7e76c69)::
+
+    registers' mean clock arrival 2.719 ns, SRAMs' 2.263 ns, 0 balance buffers
+    free registers' mean clock arrival 2.770 ns (415), gated 2.720 ns (5278), 4 balance buffers
+    shift mode:     hold WNS -0.309 ns before, 0.038 ns after repair (both corners)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree stage
+     - Setup WNS after repair (ns)
+     - TNS (ns)
+     - Shift-mode hold before repair (ns)
+   * - free tree early
+     - -0.277
+     - -4.06
+     - -0.652
+   * - free tree held back
+     - -0.188
+     - -3.39
+     - -0.309
+
+The global route of that tree (commit 7e76c69 with the grid of commit 3a869de and a pin on every supply pad's bond pad) read setup -2.38 ns and hold -1.39 ns before repair, and repair stopped at -1.02 ns on state SRAM 4's ``A_REN``.
+The read and write enables of each state SRAM come from the turnaround sequencer and the BIST arbitration in the control band through logic, with no register beside the macro, and the SRAM clocks now come up to 0.6 ns early.
+The incremental route after repair then took the wider rules off the gated clock nets one at a time (``GRT-0273``, about one every five minutes), and had not finished after 100 minutes.
+The clock trees are now built without wider rules (``CTS_NDR = none``).
+
+Eco stage
+---------
+
+The route stage now ends at the detailed route and fails on any router marker.
+A new eco stage on the routed database runs the antenna rounds and the timing ECO passes, each followed by an incremental detailed route.
+It was tried on the routed database of commit 84ab7fa, with the router capped at one iteration:
+
+- The decap cells fill every gap, so before each antenna round the stage takes out the decaps within ``DECAP_CLEARANCE`` of each pin that the checker names. The first round placed 184 diodes for 97 nets, with the placement legal (DPL-0036 before).
+- An ECO pass inserted 211 hold buffers and resized 116 cells, and legalization with the unchanged cells locked stopped on one resized flop (DPL-0036). Legalization now retries with every cell free, and the cells it moves are rerouted with the rest.
+- The next detailed route stopped on non-orthogonal wires (DRT-1010), because ``extract_parasitics`` had dropped the router's patches from the database in the same session. Extraction now runs in a session of its own on a copy of the database.
+
+What was not run
+----------------
+
+No detailed route, GDS or sign-off of the gated RTL ran.
+The eco stage has run its antenna round and its repair, legalization and extraction on the old database, not a full pass to a clean route.

@@ -12,13 +12,13 @@ The table of runs and the run records are in [runs/](runs/).
 ## Status
 
 The design is **not signed off**.
-The RTL is frozen at commit 0d50088 and passes its testbench, coverage and mutant bars.
+The RTL was frozen again at commit ab57ab8, after a review of the first full sign-off: 318 clock gates on every enabled register group, BIST collars that register the controller's broadcast beside each SRAM, a reset copy for each unit, a registered SRAM done flag, and each lane with its own frequency word.
+It passes its testbench, coverage and mutant bars (CI run of commit b44e158).
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
-The flow runs from RTL to a GDS with pad ring, seal ring and fill, and the sign-off command has run on it in full (run record "First full sign-off").
-That layout comes from a detailed route stopped after its second iteration, so its routing, LVS, DRC and timing results describe shorts and detours as much as the design.
-The fixes that run called for (port budgets at the pads, chain ends on the clk tree, the testbench's unwritten state words) are in the flow and testbench, but no routed run has measured them yet. With them, the global route of commit e8b75f8 has no overflow and repairs to setup WNS -0.489 ns and hold +0.040 ns (global-route parasitics), and its detailed route reached 0 router markers in nine iterations, but the stage then stopped in its antenna round and lost the database; the stage now keeps it.
+The flow has run from RTL to a GDS with pad ring, seal ring and fill, and the sign-off command has run on it in full, but only for the ungated RTL of commit 84ab7fa and its dirty detailed route (run record "First full sign-off").
+The gated RTL has reached global route with no overflow; its timing there is not yet met (run record "Clock gating through global route"), and no detailed route of it has finished.
+Since that sign-off the grid lost its TopMetal and slit faults, the GDS gained Metal1 and Metal2 fill to the kit's density (run record "Grid and fill"), every supply pad carries a pin for the drop analysis, and a scripted eco stage on the routed database runs the antenna rounds and timing repair.
 Known misses stand in the pending list under [signoff/](signoff/), each with its figure.
-One of them is a fault of the command: its routing check counts the ports' pins on the bond pads as wiring above Metal5, and `make check` holds every routed signal wire to Metal5 in its place.
 Every figure below names the commit and run that made it; figures before detailed routing rest on estimated parasitics.
 
 ## Targets and results
@@ -27,15 +27,15 @@ Every figure below names the commit and run that made it; figures before detaile
 |---|---|---|---|
 | Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS -3.15 ns in func and bist, 2,057 endpoints, on the dirty routing (sign-off, extracted) | `signoff run`, commit 84ab7fa |
 | Hold | 50 ps at the fast corner | WNS -0.09 ns, 38 endpoints at the fast corner (sign-off, extracted) | `signoff run`, commit 84ab7fa |
-| Retimed samples | at least 198 MS/s (locked goal) | 200.81 MS/s | `+test=sustained`, commit 0d50088 |
-| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 32,288 cells without buffers and ties | `make synth`, commit 97498c8 |
-| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | 42,566 cells, size check passes | `make size`, commit 376bc28 |
-| Coverage | 90% lines and branches | passes (3 of 3 items) | `make function` in CI, commit c59f7d4 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make function` in CI, commit c59f7d4 |
-| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | `tests/latency`, commit 87ee1dc |
-| Starting utilization | 53% | 44.6% (pad-limited core, listed in pending) | `make check`, commit 1d1164d |
-| Virus power | at least 1.3 x the sustained standard-cell power | 1.000 x (82.81 against 82.79 mW), ungated final netlist with extracted parasitics (listed in pending) | `tests/power` of commit a5d32e4 on the final netlist of commit 84ab7fa |
-| Scan | six chains, every flop | 923 to 924 flops in each chain | `make check`, commit 1d1164d |
+| Retimed samples | at least 198 MS/s (locked goal) | 200.81 MS/s; the virus holds 205.42 | `make function` in CI, commit b44e158 |
+| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 26,061 cells without buffers and ties (28,429 in all, with 318 clock gates) | `make synth`, commit ab57ab8 |
+| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | 26,061 cells, size check passes | `make size` in CI, commit b44e158 |
+| Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make function` in CI, commit b44e158 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make function` in CI, commit b44e158 |
+| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | `tests/latency`, commit 7042c8c |
+| Starting utilization | 53% | 41.1% (pad-limited core, listed in pending) | `make check` in CI, commit b44e158 |
+| Virus power | at least 1.3 x the sustained standard-cell power | 1.039 x (37.24 against 35.85 mW) on the gated netlist after the clock tree, without parasitics, an estimate (listed in pending) | `tests/power` with the virus of commit b51e94d on the clock-tree netlist of commit 7e76c69 |
+| Scan | six chains, every flop | 1,000 to 1,001 flops in each chain | `make check` in CI, commit b44e158 |
 | Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make floorplan` |
 | Static IR drop | 24 mV at 1.25 x virus power | 17.7 mV on VSS and 14.2 mV on VDD at the virus power of 80.4 mW, so 22.1 mV at 1.25 x | `signoff run`, commit 84ab7fa |
 | Timing in every mode, DRC, LVS | signed off | SIGNOFF FAIL: 19 checks pass; gatesim, crossings, routing, antenna, drc, lvs, slack, clocks, electrical and sdc fail (pending list) | `signoff run`, commit 84ab7fa |
@@ -44,7 +44,7 @@ Every figure below names the commit and run that made it; figures before detaile
 
 ```
 make synth floorplan pdn place   # RTL to placed database under build/trc_chip
-make cts groute route finish     # clock trees, global route, detailed route, fill
+make cts groute route eco finish # clock trees, global route, detailed route, antenna and timing ECO, fill
 make gds views                   # GDS with pad ring, seal ring and fill; LEF, Liberty, netlists, SPEF, SDF, SDC, pad list, scan chains
 make check                       # floorplan and scan targets on a database (CHECK_ODB, default the placement)
 make signoff                     # everything above, then the sign-off command and the project's own checks
@@ -67,9 +67,11 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | ports | `tests/ports/run.sh` | skew and insertion delay at the ADC, detector and SPI port registers |
 | latency | `tests/latency/run.sh` | the 9-cycle and 7-cycle latency budgets on the RTL |
 | bist | `tests/bist/run.sh` | BIST through the SPI port on the final netlist with an SDF at 7.30 ns (Icarus): every SRAM passes, then a cell stuck at 1 in one SRAM's model is reported against that SRAM with its address; the reloaded words read back and the retimed samples after the reload are checked |
+| gating | `tests/gating/share.sh` | the share of flop clock pins behind a clock gate, and no gate that clocks nothing |
+| ir_record | `tests/ir/record.py` | drop maps, worst instances, current per supply pad and current density from the sign-off's drop analysis |
 | utilization | `make check` | utilization of the core less SRAMs, halos and keep-out, the floorplan and scan targets, and no routed signal wire above Metal5 |
 
-The bist check reads the slow-corner SDF that the views stage writes, and `make signoff` does not call it yet.
+The bist check reads the slow-corner SDF that the views stage writes.
 Each has a `selftest.sh` beside it that shows it failing on bad inputs. For `make check`, `tests/floorplan/selftest.sh` adds a wire inside the keep-out and one on TopMetal1 to a routed database; its other items were seen to fail on wrong settings.
 
 ## Tools
