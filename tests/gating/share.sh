@@ -31,6 +31,9 @@ for cell, name, body in instance.findall(text):
         gates.append(name)
     elif re.match(r"sg13g2_(buf|inv|clkbuf|clkinv)_", cell):
         output = pins.get("X", pins.get("Y"))
+        # The clock tree's dummy loads leave their outputs open.
+        if output in (None, "") and "A" in pins and name.startswith("clkload"):
+            continue
         if output is None or "A" not in pins:
             sys.exit(f"GATING FAIL buffer {name} without A or an output")
         driver[output] = ("buffer", name, pins["A"])
