@@ -418,7 +418,7 @@ BIST leaves test patterns in every SRAM, so firmware reloads the profiles and pe
 Scan
 ----
 
-Every flop is on one of six chains, ``scan_in[n]`` to ``scan_out[n]``, of 922 to 924 shift cycles each.
+Every flop is on one of six chains, ``scan_in[n]`` to ``scan_out[n]``, of about 1,000 shift cycles each (1,000 and 1,001 flops in the placement of commit b44e158).
 The flow that stitches them writes the exact length of every chain in its report.
 For shift, the tester holds ``test_mode`` and ``scan_en`` high, ``rst_n`` high and ``spi_cs_n`` low, and clocks ``clk`` at up to 20 MHz.
 ``rst_n`` reaches every flop directly in test mode, and ``spi_cs_n`` high clears the SPI bit counter and shift register, so either one would clear part of a chain while it shifts.

@@ -476,7 +476,7 @@ Scan, clock trees and routing
 ----------------------------
 
 Every flop becomes its scan twin at the floorplan, before the power grid, and the chains are stitched after global placement.
-Six chains of 923 or 924 flops are ordered by place in strips of ten rows, with the falling-edge ``det_clk`` flop at the head of its chain and a ``sg13g2_dllrq_1`` lockup latch wherever a chain passes from one clock tree to another.
+Six chains of 1,000 or 1,001 flops are ordered by place in strips of ten rows, with the falling-edge ``det_clk`` flop at the head of its chain and a ``sg13g2_dllrq_1`` lockup latch wherever a chain passes from one clock tree to another.
 The scan ports are timed against ``clk``, so every chain starts and ends on a register of the ``clk`` tree, and no synchronizer's first stage feeds a lockup latch or a scan output, since that stage must feed its second stage alone.
 
 Nets with more than 64 loads (the resets and ``scan_en``) get a buffer tree by recursive bisection of their loads' places before repair.
