@@ -473,7 +473,7 @@ The east column (438 um) takes deskew and the output packer at the detector pads
 The keep-out is a 291.94 um square in the core's north-east corner, one fifth of the core width, with placement and routing blockages on Metal1 to TopMetal2 and no power grid.
 
 Scan, clock trees and routing
-----------------------------
+-----------------------------
 
 Every flop becomes its scan twin at the floorplan, before the power grid, and the chains are stitched after global placement.
 Six chains of 1,000 or 1,001 flops are ordered by place in strips of ten rows, with the falling-edge ``det_clk`` flop at the head of its chain and a ``sg13g2_dllrq_1`` lockup latch wherever a chain passes from one clock tree to another.
