@@ -110,6 +110,79 @@ The read and write enables of each state SRAM come from the turnaround sequencer
 The incremental route after repair then took the wider rules off the gated clock nets one at a time (``GRT-0273``, about one every five minutes), and had not finished after 100 minutes.
 The clock trees are now built without wider rules (``CTS_NDR = none``).
 
+Clock gate enable rates
+-----------------------
+
+``tests/power`` on the netlist after the clock tree of commit 7e76c69 (RTL of commit ab57ab8), with the virus of commit b51e94d, gives each gate's enable rate in both workloads (``tables.py``, gates list).
+``tests/gating/share.sh`` on the same netlist: 318 gates, 5,525 of 6,003 flops (92.0%) behind a gate.
+Rates below are weighted by the registers behind each gate and summed over like gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Registers
+     - Sustained
+     - Virus
+   * - lane stages S1 to S7
+     - 14
+     - 676
+     - 0.730
+     - 0.730
+   * - lane channel contexts (loop, NCO, decision)
+     - 24
+     - 648
+     - 0.183
+     - 0.161
+   * - lane channel history
+     - 8
+     - 144
+     - 0.183
+     - 0.182
+   * - deskew entries
+     - 160
+     - 1,600
+     - 0.009
+     - 0.009
+   * - deskew heads and pointers
+     - 16
+     - 200
+     - 0.183 to 0.336
+     - 0.187 to 0.306
+   * - sample FIFO words
+     - 16
+     - 208
+     - 0.063
+     - 0.062
+   * - output packer and rotation
+     - 2
+     - 28
+     - 0.500
+     - 0.500
+   * - velocity loop
+     - 1
+     - 24
+     - 0.000
+     - 1.000
+   * - turnaround sequencer
+     - 1
+     - 9
+     - 0.000
+     - 0.217
+   * - SRAM capture, tach model, register file, SPI
+     - 22
+     - 937
+     - 0.000
+     - 0.000 to 0.073
+   * - SRAM staging, BIST controller and collars
+     - 47
+     - 960
+     - 0.000
+     - 0.000
+
+The lane stages open in 0.73 of the cycles in both runs, because both carry 200 MS/s on lanes that take one sample a cycle (274 MS/s).
+
 Eco stage
 ---------
 
