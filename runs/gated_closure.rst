@@ -125,9 +125,9 @@ Rates below are weighted by the registers behind each gate and summed over like 
      - Registers
      - Sustained
      - Virus
-   * - lane stages S1 to S7
-     - 14
-     - 676
+   * - lane stages S1 to S7, dispatch
+     - 15
+     - 690
      - 0.730
      - 0.730
    * - lane channel contexts (loop, NCO, decision)
@@ -155,9 +155,9 @@ Rates below are weighted by the registers behind each gate and summed over like 
      - 208
      - 0.063
      - 0.062
-   * - output packer and rotation
-     - 2
-     - 28
+   * - output packer, rotation, symbol count
+     - 3
+     - 44
      - 0.500
      - 0.500
    * - velocity loop
@@ -165,19 +165,19 @@ Rates below are weighted by the registers behind each gate and summed over like 
      - 24
      - 0.000
      - 1.000
-   * - turnaround sequencer
-     - 1
-     - 9
+   * - turnaround
+     - 2
+     - 18
      - 0.000
-     - 0.217
-   * - SRAM capture, tach model, register file, SPI
+     - 0.019 to 0.217
+   * - SRAM capture, tach model, register file, SPI, lane settings
      - 22
-     - 937
+     - 925
      - 0.000
      - 0.000 to 0.073
-   * - SRAM staging, BIST controller and collars
-     - 47
-     - 960
+   * - SRAM and register staging, BIST controller and collars
+     - 51
+     - 1,024
      - 0.000
      - 0.000
 
