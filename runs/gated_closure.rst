@@ -107,8 +107,15 @@ The clock-tree stage now puts buffers in front of the free registers' tree until
 
 The global route of that tree (commit 7e76c69 with the grid of commit 3a869de and a pin on every supply pad's bond pad) read setup -2.38 ns and hold -1.39 ns before repair, and repair stopped at -1.02 ns on state SRAM 4's ``A_REN``.
 The read and write enables of each state SRAM come from the turnaround sequencer and the BIST arbitration in the control band through logic, with no register beside the macro, and the SRAM clocks now come up to 0.6 ns early.
-The incremental route after repair then took the wider rules off the gated clock nets one at a time (``GRT-0273``, about one every five minutes), and had not finished after 100 minutes.
-The clock trees are now built without wider rules (``CTS_NDR = none``).
+The incremental route after repair then took the wider rules off the gated clock nets one at a time (``GRT-0273``, about one every five minutes), and was stopped after 120 minutes.
+The clock trees are now built without wider rules (``CTS_NDR = none``, commit b09adcd), and the same placement routed globally in 25 minutes::
+
+    after global route: setup WNS -1.957 ns, TNS -354.088 ns, hold WNS -0.781 ns (global route parasitics)
+    after repair:       setup WNS -1.293 ns, TNS -170.559 ns, hold WNS -0.579 ns (global route parasitics)
+    overflowing edges 0
+
+The worst endpoints are the NCO step of lane 0 (``s2_strobes``, ``phase``), -1.18 to -1.29 ns; recovery has 0.53 ns to spare.
+This global route is short of the "timing nearly met" that a detailed route should start from, and the detailed route of commit e7d828c was started from it anyway, so that the eco stage could run on a routed database of the gated RTL within this run.
 
 Clock gate enable rates
 -----------------------
