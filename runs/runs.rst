@@ -148,6 +148,36 @@ Area is standard-cell area without SRAMs and pads.
      - 0 grid and density markers, 4,982 routing markers as before
      - 724,319
      - Power-grid geometry and metal fill
+   * - clock gates, free registers' tree early
+     - 13b9def
+     - global route
+     - -2.694 (global route, both corners)
+     - -282.6
+     - -0.776
+     - 0
+     - 
+     - 668,254
+     - Clock gating through global route
+   * - free registers' tree held back
+     - 7e76c69
+     - global route, stopped in its last incremental route
+     - -2.376 (before repair)
+     - -380.9
+     - -1.394
+     - 
+     - 
+     - 668,254
+     - Clock gating through global route
+   * - clock trees without wider rules
+     - b09adcd
+     - global route
+     - -1.293 (global route, both corners)
+     - -170.6
+     - -0.579
+     - 0
+     - 
+     - 668,254
+     - Clock gating through global route
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.
