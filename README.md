@@ -25,8 +25,8 @@ Every figure below names the commit and run that made it; figures before detaile
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS -3.15 ns in func and bist, 2,057 endpoints, on the dirty routing (sign-off, extracted) | `signoff run`, commit 84ab7fa |
-| Hold | 50 ps at the fast corner | WNS -0.09 ns, 38 endpoints at the fast corner (sign-off, extracted) | `signoff run`, commit 84ab7fa |
+| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | gated RTL: setup WNS -1.29 ns, TNS -170.6 ns after repair at global route (estimated parasitics); ungated RTL: -3.15 ns on its dirty routing (sign-off, extracted) | `make groute`, commit b09adcd; `signoff run`, commit 84ab7fa |
+| Hold | 50 ps at the fast corner | gated RTL: WNS -0.58 ns after repair at global route (estimated parasitics); ungated RTL: -0.09 ns, 38 endpoints (sign-off, extracted) | `make groute`, commit b09adcd; `signoff run`, commit 84ab7fa |
 | Retimed samples | at least 198 MS/s (locked goal) | 200.81 MS/s; the virus holds 205.42 | `make function` in CI, commit b44e158 |
 | Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 26,061 cells without buffers and ties (28,429 in all, with 318 clock gates) | `make synth`, commit ab57ab8 |
 | Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | 26,061 cells, size check passes | `make size` in CI, commit b44e158 |
