@@ -190,6 +190,132 @@ Rates below are weighted by the registers behind each gate and summed over like 
 
 The lane stages open in 0.73 of the cycles in both runs, because both carry 200 MS/s on lanes that take one sample a cycle (274 MS/s).
 
+Power by unit and by group
+--------------------------
+
+``tests/power`` on the same netlist (typical corner, the sign-off's power corner; no parasitics, so these are estimates), the virus of commit b51e94d against the sustained read, as ``tables.py --rst`` prints them.
+Pads and SRAM macros are listed but stay out of the standard-cell ratio (37.24 against 35.85 mW, 1.039).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Sustained (mW)
+     - Virus (mW)
+     - Virus / sustained
+   * - capture
+     - 0.124
+     - 0.167
+     - 1.351
+   * - sample FIFO
+     - 0.960
+     - 1.211
+     - 1.261
+   * - dispatch
+     - 0.539
+     - 0.578
+     - 1.072
+   * - lane 0
+     - 4.913
+     - 5.390
+     - 1.097
+   * - lane 1
+     - 5.054
+     - 5.579
+     - 1.104
+   * - velocity loop
+     - 0.492
+     - 0.608
+     - 1.236
+   * - tach model
+     - 0.200
+     - 0.213
+     - 1.066
+   * - turnaround
+     - 0.022
+     - 0.048
+     - 2.177
+   * - deskew and release FIFOs
+     - 5.854
+     - 5.433
+     - 0.928
+   * - output
+     - 0.334
+     - 0.332
+     - 0.995
+   * - SPI
+     - 0.020
+     - 0.049
+     - 2.408
+   * - registers
+     - 0.263
+     - 0.266
+     - 1.012
+   * - BIST and collars
+     - 0.044
+     - 0.048
+     - 1.089
+   * - state banks
+     - 0.885
+     - 0.940
+     - 1.062
+   * - profile banks
+     - 0.232
+     - 0.225
+     - 0.969
+   * - clock tree buffers
+     - 15.570
+     - 15.777
+     - 1.013
+   * - pads
+     - 46.798
+     - 47.214
+     - 1.009
+   * - SRAM macros
+     - 0.225
+     - 0.412
+     - 1.829
+   * - other
+     - 0.341
+     - 0.369
+     - 1.082
+   * - total
+     - 82.870
+     - 84.861
+     - 1.024
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sustained (mW)
+     - Virus (mW)
+     - Virus / sustained
+   * - clock network
+     - 16.502
+     - 16.711
+     - 1.013
+   * - sequential
+     - 14.353
+     - 15.203
+     - 1.059
+   * - combinational
+     - 4.993
+     - 5.321
+     - 1.066
+   * - macro
+     - 0.225
+     - 0.412
+     - 1.829
+   * - pad
+     - 46.798
+     - 47.214
+     - 1.009
+   * - total
+     - 82.870
+     - 84.861
+     - 1.024
+
 Eco stage
 ---------
 
