@@ -32,7 +32,7 @@ Every figure below names the commit and run that made it; figures before detaile
 | Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | 26,061 cells, size check passes | `make size` in CI, commit b44e158 |
 | Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make function` in CI, commit b44e158 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make function` in CI, commit b44e158 |
-| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | `tests/latency`, commit 7042c8c |
+| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | `tests/latency`, commit b91fba5 |
 | Starting utilization | 53% | 41.1% (pad-limited core, listed in pending) | `make check` in CI, commit b44e158 |
 | Virus power | at least 1.3 x the sustained standard-cell power | 1.039 x (37.24 against 35.85 mW) on the gated netlist after the clock tree, without parasitics, an estimate (listed in pending) | `tests/power` with the virus of commit b51e94d on the clock-tree netlist of commit 7e76c69 |
 | Scan | six chains, every flop | 1,000 to 1,001 flops in each chain | `make check` in CI, commit b44e158 |
