@@ -327,6 +327,15 @@ It was tried on the routed database of commit 84ab7fa, with the router capped at
 - An ECO pass inserted 211 hold buffers and resized 116 cells, and legalization with the unchanged cells locked stopped on one resized flop (DPL-0036). Legalization now retries with every cell free, and the cells it moves are rerouted with the rest.
 - The next detailed route stopped on non-orthogonal wires (DRT-1010), because ``extract_parasitics`` had dropped the router's patches from the database in the same session. Extraction now runs in a session of its own on a copy of the database.
 
+With both fixes the ECO pass ran to its end on the same database (commit fff68cd with extract.tcl, antenna rounds off, one router iteration)::
+
+    after routing:      setup WNS -2.370 ns, TNS -840.752 ns, hold WNS -0.166 ns (extracted, nominal RC)
+    ECO pass 0: 425 cells new or resized, 3528 decap cells removed, 812 nets rerouted, setup WNS -2.558 ns, TNS -606.454 ns, hold WNS 0.035 ns
+    router markers 15587, antenna nets 97
+
+Hold was repaired and TNS fell by 234 ns, while the worst path grew by 0.19 ns on wires that the capped router left detoured.
+The stage failed on its 15,587 router markers, as it must on that dirty route.
+
 What was not run
 ----------------
 
