@@ -3,7 +3,7 @@ Clock gating through global route
 
 The first full sign-off (commit 84ab7fa) and a review of the repository after it named the missing clock gates, the lanes' merged frequency-word registers, the BIST broadcast to the top SRAMs and 2,569 hold delay cells as the next work.
 This record follows the gated RTL from synthesis to global route, and the scripted antenna and timing ECO stage on a routed database.
-No detailed route of the gated RTL finished, so no figure below is extracted from a routed design of it.
+The detailed route of the gated RTL finished clean only at the end of this work, so the timing figures below come from estimated parasitics.
 
 Synthesis
 ---------
@@ -116,6 +116,12 @@ The clock trees are now built without wider rules (``CTS_NDR = none``, commit b0
 
 The worst endpoints are the NCO step of lane 0 (``s2_strobes``, ``phase``), -1.18 to -1.29 ns; recovery has 0.53 ns to spare.
 This global route is short of the "timing nearly met" that a detailed route should start from, and the detailed route of commit e7d828c was started from it anyway, so that the eco stage could run on a routed database of the gated RTL within this run.
+It ended with no router marker after eight iterations in 59 minutes on 8 threads, the violations falling 26,607, 12,136, 10,850, 493, 155, 63, 4 and 0::
+
+    overflowing edges 0
+    router markers 0
+
+The layout picture of the README shows that database.
 
 Clock gate enable rates
 -----------------------
@@ -339,5 +345,5 @@ The stage failed on its 15,587 router markers, as it must on that dirty route.
 What was not run
 ----------------
 
-No detailed route, GDS or sign-off of the gated RTL ran.
+No GDS or sign-off of the gated RTL ran.
 The eco stage has run its antenna round and its repair, legalization and extraction on the old database, not a full pass to a clean route.

@@ -169,13 +169,13 @@ Area is standard-cell area without SRAMs and pads.
      - 668,254
      - Clock gating through global route
    * - clock trees without wider rules
-     - b09adcd
-     - global route
+     - b09adcd, e7d828c
+     - detailed route, 0 markers
      - -1.293 (global route, both corners)
      - -170.6
      - -0.579
      - 0
-     - 
+     - 0 after 8 route iterations
      - 668,254
      - Clock gating through global route
 

@@ -4,7 +4,7 @@ trc_chip is the eight-track timing-recovery chip of a serpentine tape drive, bui
 It takes two 6-bit ADC samples per 100 MHz `adc_clk` cycle, recovers symbol timing on every track with an interpolator, a Mueller-Muller detector and a PI loop per track and a shared velocity loop, swaps each wrap's loop state in ten SRAM macros at every turnaround, and sends retimed samples to the detector chip on an 18-bit bus with a forwarded 68.5 MHz clock.
 The core runs at 137 MHz (7.30 ns) with two timing lanes, inside a 71-pad ring.
 
-![Routed design of commit 84ab7fa](doc/routed.png)
+![Detailed route of commit e7d828c, before the eco stage](doc/routed.png)
 
 The specification is the plan with its interface specification, and the design review and the integration notes stand beside them in [doc/](doc/).
 The table of runs and the run records are in [runs/](runs/).
@@ -16,7 +16,7 @@ The RTL was frozen again at commit ab57ab8, after a review of the first full sig
 It passes its testbench, coverage and mutant bars (CI run of commit b44e158).
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
 The flow has run from RTL to a GDS with pad ring, seal ring and fill, and the sign-off command has run on it in full, but only for the ungated RTL of commit 84ab7fa and its dirty detailed route (run record "First full sign-off").
-The gated RTL has reached global route with no overflow; its timing there is not yet met (run record "Clock gating through global route"), and no detailed route of it has finished.
+The gated RTL has been routed in detail with no router marker left (commit e7d828c, 8 iterations in 59 minutes), from a global route whose timing was not yet met (run record "Clock gating through global route"); no GDS or sign-off of it has been made.
 Since that sign-off the grid lost its TopMetal and slit faults, the GDS gained Metal1 and Metal2 fill to the kit's density (run record "Grid and fill"), every supply pad carries a pin for the drop analysis, and a scripted eco stage on the routed database runs the antenna rounds and timing repair.
 Known misses stand in the pending list under [signoff/](signoff/), each with its figure.
 Every figure below names the commit and run that made it; figures before detailed routing rest on estimated parasitics.
