@@ -123,6 +123,10 @@ It ended with no router marker after eight iterations in 59 minutes on 8 threads
 
 The layout picture of the README shows that database.
 
+The eco stage then ran on it.
+The first antenna round found 84 nets over the ratio, took out the decaps beside their pins and placed 179 diodes; the router cleared the 2,265 violations that the diodes caused, and the second round found 8 nets and placed 17 diodes.
+The stage was still in its antenna rounds when this record was written, so its extracted timing and final antenna count are not here.
+
 Clock gate enable rates
 -----------------------
 
