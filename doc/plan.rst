@@ -482,9 +482,11 @@ The scan ports are timed against ``clk``, so every chain starts and ends on a re
 Nets with more than 64 loads (the resets and ``scan_en``) get a buffer tree by recursive bisection of their loads' places before repair.
 Fanout repair under the kit's fanout limit of 8 had strung the lane resets into chains of a dozen buffers.
 
-The ``clk`` tree has leaf clusters of at most 8 sinks within 60 um and a trunk buffer every 100 um.
-The tree builder gives the SRAM clock pins and the ``det_data`` clock gate a branch of their own, which arrived about 1.4 ns ahead of the registers, so buffers are added in front of that branch until its mean arrival is at most 0.3 ns ahead of the registers'.
-The SRAMs keep that lead because their read path binds, while their address and data inputs have several nanoseconds to spare.
+The ``clk`` tree has leaf clusters of at most 8 sinks within 60 um and a trunk buffer every 200 um.
+The tree builder gives the SRAM clock pins and the clock gates a branch of their own, which arrived about 1.4 ns ahead of the registers, so buffers are added in front of that branch until the SRAMs' mean arrival is at most 0.6 ns ahead of the registers'.
+The SRAMs keep that lead because their read path binds, and it takes about half of the hold delay cells off their data inputs.
+That lead is taken from their inputs. On the detailed route of commit e7d828c (extracted, slow corner, before the ECO passes) the worst setup slack was 0.12 ns on ``A_ADDR``, -0.15 ns on ``A_DIN`` and -0.80 to -1.30 ns on the enables (``A_MEN``, ``A_WEN``, ``A_REN``), which come through the turnaround sequencer's and BIST's selection in the control band.
+The registers that no clock gate drives get their own branch, which is held back until its mean arrival is within 0.05 ns of the gated registers' mean.
 ``adc_clk`` and ``spi_sclk`` get their own small trees.
 The SDC is read again once the trees stand, so that the clocks propagate. Every port is a pad, so its budget counts from its clock at the pad, as the board sees it, and the insertion delay of each tree is timed against it.
 Setup is repaired at the slow corner and hold at the fast corner, with only the shortest delay cell allowed, and shift-mode hold is repaired in a session of its own.

@@ -23,7 +23,10 @@ LIB_MACROS_SLOW = $(KIT_REF)/sg13g2_sram/lib/$(STATE_SRAM)_slow_1p08V_125C.lib \
 WIRE_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 
 # SYNTHESIS
-SYNTH_ARGS =
+# The generic ABC pass inside synth maps for area and turned every adder into a ripple chain, so it is replaced by
+# MERGE_SCRIPT, which only merges equal signals (registers with equal inputs inside a module still merge).
+SYNTH_ARGS = -noabc
+MERGE_SCRIPT = flow/abc_merge.script
 SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
                  sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp
 ABC_SCRIPT = flow/abc_delay.script
@@ -130,6 +133,10 @@ PLACE_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g
                  sg13g2_antennanp
 TIMING_DRIVEN = 1
 PLACE_SETUP_MARGIN = 0.0
+# The Liberty slew limit of 2.5 ns lets repair_design leave a weak gate on a long net. The routed database of
+# commit e7d828c held 2,042 pins over 1.0 ns, and its worst recovery and clock-gate paths spent 1.4 to 2.4 ns on one
+# such net, so every repair aims at 1.0 ns and 80% of the capacitance limit.
+REPAIR_DESIGN_ARGS = -slew_margin 60 -cap_margin 20
 SETUP_UNCERTAINTY = 0.22
 DERATE_EARLY = 0.95
 DERATE_LATE = 1.05

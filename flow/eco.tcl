@@ -220,7 +220,7 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   }
   set before [snapshot]
   global_route -start_incremental
-  repair_design
+  repair_design {*}$::env(REPAIR_DESIGN_ARGS)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
   lassign [legalize_and_reroute $before $route_args] changed removed rerouted

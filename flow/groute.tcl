@@ -48,7 +48,7 @@ puts "after global route: $global_summary"
 
 # REPAIR AT GLOBAL ROUTE
 if {$::env(ROUTE_REPAIR)} {
-  repair_design
+  repair_design {*}$::env(REPAIR_DESIGN_ARGS)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt

@@ -396,7 +396,7 @@ supply_connections
 
 # DESIGN REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 
 # DETAILED PLACEMENT

@@ -49,6 +49,12 @@ synth -top $::env(DESIGN) -run fine:check {*}$::env(SYNTH_ARGS)
 chformal -remove
 delete {t:$print}
 
+# EQUAL SIGNALS
+# In place of synth's own ABC pass. On the netlist of commit e7d828c (slow corner, ideal clocks, no wires) the lane's
+# PI update kept 1.44 ns of slack with that pass and 3.20 ns with this one, for 7% more logic cells.
+abc -script $::env(MERGE_SCRIPT) -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX
+opt -fast
+
 # Each flop is named after the register bit it drives inside its own module, before flattening gives the port
 # wires the names of the nets in the parent.
 splitnets
