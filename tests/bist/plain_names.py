@@ -13,10 +13,15 @@ import sys
 # wire delay is added instead to the load cell's paths from that pin, taking
 # the larger of its rise and fall values. A wire into a pin that starts no
 # path (a flop's D, an SRAM input) loses its delay, at most 0.125 ns for 99% of
-# the wires. The SRAM's A_BIST_CLK gets the A_CLK to A_DOUT delays, because
-# the kit's Liberty times DOUT from A_CLK only and the model would otherwise
-# answer a BIST read after 1 ns.
-netlist_in, sdf_in, netlist_out, sdf_out, names_out = sys.argv[1:6]
+# the wires.
+#
+# Each SRAM's A_CLK to A_DOUT bit paths move to a cell of their own, the read
+# delay module that sram_models.py adds to the macro model, with scalar pins
+# Icarus can match (A_DOUT_0 and up). That module times BIST reads from
+# A_BIST_CLK with the same figures, because the kit's Liberty times DOUT from
+# A_CLK only. The typical figures of every macro's paths are written out, so
+# that run.sh can compare them with the delays seen in simulation.
+netlist_in, sdf_in, netlist_out, sdf_out, names_out, delays_out = sys.argv[1:7]
 
 
 def plain(name):
@@ -32,6 +37,7 @@ if len(set(plain_names.values())) != len(plain_names):
 text = re.sub(r"\\(\S+)(\s)", lambda m: plain_names[m.group(1)] + m.group(2), text)
 open(netlist_out, "w").write(text)
 instances = set(re.findall(r"^\s*[A-Za-z_]\w*\s+([A-Za-z_]\w*)\s*\(", text, flags=re.M))
+srams = set(re.findall(r"^\s*RM_IHPSG13_\w+\s+([A-Za-z_]\w*)\s*\(", text, flags=re.M))
 
 
 def sdf_instance(name):
@@ -97,6 +103,9 @@ for line in sdf.splitlines(keepends=True):
 sdf = "".join(lines)
 
 # ONE PATH PER PIN PAIR
+read_delays = {}
+
+
 def merge(groups):
     values = [[float(v) for v in g.strip("()").split(":")] if g != "()" else None for g in groups]
     values = [v for v in values if v]
@@ -111,20 +120,34 @@ def one_path_per_pair(block):
         return ""
     if not head:
         sys.exit(f"plain_names: unread cell {block[:200]}")
+    cell, name = re.search(r'\(CELLTYPE "([^"]+)"\)\n  \(INSTANCE (\S+)\)', block).groups()
     pairs = {}
     for source, target, groups in re.findall(r"\(IOPATH (\S+) (\S+) ((?:\([^()]*\)\s*)+)\)", block):
         pairs.setdefault((source, target), []).append(re.findall(r"\([^()]*\)", groups))
-    # Icarus takes no bit select in an IOPATH, and the SRAM model has one path
-    # to the whole DOUT bus, so the bits' paths become one path to the bus.
-    buses = {}
-    for (source, target), lists in pairs.items():
-        bus = re.sub(r"\[\d+\]$", "", target)
-        buses.setdefault((source, bus), []).extend(lists)
     paths = []
-    for (source, target), lists in buses.items():
+    reads = []
+    for (source, target), lists in pairs.items():
         edges = [merge([values[i] for values in lists if i < len(values)]) for i in range(max(map(len, lists)))]
-        paths.append(f"    (IOPATH {source} {target} {' '.join(edges)})\n")
-    return head.group(0) + "  (DELAY\n   (ABSOLUTE\n" + "".join(paths) + "   )\n  )\n )"
+        bit = re.fullmatch(r"A_DOUT\[(\d+)\]", target)
+        if name in srams and source == "A_CLK" and bit:
+            reads.append(f"    (IOPATH A_CLK A_DOUT_{bit.group(1)} {' '.join(edges)})\n")
+            read_delays.setdefault(name, {"cell": cell, "bits": set(), "typical": []})
+            read_delays[name]["bits"].add(int(bit.group(1)))
+            for edge in edges:
+                values = edge.strip("()").split(":")
+                if values != [""]:
+                    read_delays[name]["typical"].append(float(values[len(values) // 2]))
+        elif "[" in target or "[" in source:
+            sys.exit(f"plain_names: bit select in the path {source} to {target} of {name}")
+        else:
+            paths.append(f"    (IOPATH {source} {target} {' '.join(edges)})\n")
+    text = ""
+    if paths:
+        text += head.group(0) + "  (DELAY\n   (ABSOLUTE\n" + "".join(paths) + "   )\n  )\n )"
+    if reads:
+        text += (f'\n (CELL\n  (CELLTYPE "{cell}_read_delay")\n  (INSTANCE {name}/read_delay)\n'
+                 "  (DELAY\n   (ABSOLUTE\n" + "".join(reads) + "   )\n  )\n )")
+    return text
 
 
 sdf = re.sub(r"\n \((?:VOLTAGE|PROCESS|TEMPERATURE) [^\n]*", "", sdf)
@@ -136,27 +159,29 @@ sdf = parts[0] + "".join(one_path_per_pair(part.rstrip()) for part in parts[1:])
 if "COND" in sdf:
     sys.exit("plain_names: a COND was left in the SDF")
 
-# BIST PORT
-paths = 0
-
-
-def bist_port(match):
-    global paths
-    lines = re.findall(r"\n    \(IOPATH A_CLK (A_DOUT) (.*?)\)(?=\n)", match.group(0) + "\n")
-    paths += len(lines)
-    added = "".join(f"\n    (IOPATH A_BIST_CLK {pin} {values})" for pin, values in lines)
-    return match.group(0) + added
-
-
-sdf = re.sub(r'\(CELLTYPE "RM_IHPSG13_\w+"\)\n  \(INSTANCE \w+\)\n  \(DELAY\n   \(ABSOLUTE(?:\n    \(IOPATH [^\n]*)+',
-             bist_port, sdf)
-if paths != 10:
-    sys.exit(f"plain_names: {paths} SRAM read paths in the SDF, expected 10")
+# SRAM READ PATHS
+# Every bit of every macro in the netlist must have its path, because a bit
+# without one would keep the kit's 1 ns.
+for name in sorted(srams):
+    if name not in read_delays:
+        sys.exit(f"plain_names: no A_CLK to A_DOUT path for the SRAM {name} in the SDF")
+    width = re.search(r"_\d+x(\d+)_", read_delays[name]["cell"])
+    if not width:
+        sys.exit(f"plain_names: no word width in the cell name {read_delays[name]['cell']}")
+    if read_delays[name]["bits"] != set(range(int(width.group(1)))):
+        sys.exit(f"plain_names: {len(read_delays[name]['bits'])} A_DOUT bits of {width.group(1)} have a path "
+                 f"for the SRAM {name}")
+    if not read_delays[name]["typical"]:
+        sys.exit(f"plain_names: no delay on the read paths of the SRAM {name}")
 open(sdf_out, "w").write(sdf)
+with open(delays_out, "w") as out:
+    for name in sorted(srams):
+        typical = read_delays[name]["typical"]
+        out.write(f"{name} {min(typical):.4f} {max(typical):.4f}\n")
 
 with open(names_out, "w") as out:
     for name, new in sorted(plain_names.items()):
         out.write(f"{new} {name}\n")
 print(f"plain_names: {len(plain_names)} escaped names, {len(folded)} of {len(wire_delay)} wire delays folded into "
       f"cell paths, {dropped} wires to cells left out and {ports} to ports dropped, "
-      f"the read path of {paths} SRAMs given to A_BIST_CLK")
+      f"the read paths of {len(srams)} SRAMs moved to their read delay cells")

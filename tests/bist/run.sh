@@ -67,10 +67,13 @@ echo "fault: SRAM $fault_sram is $instance, word $fault_address bit $fault_bit s
 
 # SIMULATION MODELS
 # Bond pads have no model and touch only the chip ports, so they are left out.
+# The macro models are copies of the kit's with one read path per DOUT bit,
+# made here for every run.
 macro_models=""
 for macro in $macros; do
   [ -f "$kit/sg13g2_sram/verilog/$macro.v" ] || fail "no model of $macro"
-  macro_models="$macro_models $kit/sg13g2_sram/verilog/$macro.v"
+  python3 "$here/sram_models.py" "$work/models" "$kit/sg13g2_sram/verilog/$macro.v" || fail "SRAM model $macro"
+  macro_models="$macro_models $work/models/$macro.v"
 done
 models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
   $kit/sg13g2_io/verilog/sg13g2_io.v $macro_models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -78,7 +81,7 @@ python3 "$root/tests/power/sim_netlist.py" "$netlist" "$work/netlist.v" $models 
 
 # PLAIN NAMES
 python3 "$here/plain_names.py" "$work/netlist.v" "$sdf" "$work/netlist_plain.v" "$work/timing.sdf" "$work/names.txt" \
-  || fail "plain names"
+  "$work/read_delays.txt" || fail "plain names"
 macro_name=$instance
 if [ "${instance:0:1}" = "\\" ]; then
   macro_name=$(awk -v name="${instance:1}" '$2 == name { print $1 }' "$work/names.txt")
@@ -98,10 +101,43 @@ module trc_bist_fault;
 endmodule
 EOF
 
+# READ DELAY PROBE
+# Every change of a macro's A_DOUT is timed from the macro's last clock edge,
+# and the shortest and longest times must lie within the SDF's figures.
+srams=$(grep -oE '^\s*RM_IHPSG13_\w+\s+\w+' "$work/netlist_plain.v" | awk '{ print $2 }' || true)
+[ "$(echo "$srams" | grep -c .)" -eq 10 ] || fail "no 10 SRAM instances in the plain netlist"
+{
+  echo '`timescale 1ns/1ps'
+  echo 'module trc_bist_read_delay;'
+  index=0
+  for sram in $srams; do
+    macro="trc_bist_tb.dut.$sram"
+    cat <<EOF
+
+  wire clock_$index = $macro.A_BIST_EN ? $macro.A_BIST_CLK : $macro.A_CLK;
+  realtime edge_$index = 0.0, shortest_$index = 1.0e9, longest_$index = 0.0;
+  int changes_$index = 0;
+
+  always @(posedge clock_$index) edge_$index = \$realtime;
+
+  always @($macro.A_DOUT) begin
+    if (\$realtime - edge_$index < shortest_$index) shortest_$index = \$realtime - edge_$index;
+    if (\$realtime - edge_$index > longest_$index) longest_$index = \$realtime - edge_$index;
+    changes_$index++;
+  end
+
+  final \$display("READ_DELAY $sram %0d %0.4f %0.4f", changes_$index, shortest_$index, longest_$index);
+EOF
+    index=$((index + 1))
+  done
+  echo 'endmodule'
+} > "$work/trc_bist_read_delay.v"
+
 # BUILD
 start=$(date +%s)
-iverilog -g2012 -gspecify -o "$work/bist.vvp" -s trc_bist_tb -s trc_bist_fault \
-  "$here/trc_bist_tb.sv" "$work/trc_bist_fault.v" "$work/netlist_plain.v" $models > "$work/build.log" 2>&1 \
+iverilog -g2012 -gspecify -o "$work/bist.vvp" -s trc_bist_tb -s trc_bist_fault -s trc_bist_read_delay \
+  "$here/trc_bist_tb.sv" "$work/trc_bist_fault.v" "$work/trc_bist_read_delay.v" "$work/netlist_plain.v" $models \
+  > "$work/build.log" 2>&1 \
   || { grep -v -i "warning\|sorry" "$work/build.log" | head -20 || true; fail "compile"; }
 echo "build: $(( $(date +%s) - start )) s"
 
@@ -136,6 +172,16 @@ for run in $runs; do
   fi
   [ "$(grep -c '^MACRO' "$log")" -eq 10 ] || fail "$run run reported $(grep -c '^MACRO' "$log") macros"
   [ "$(grep -c '^BENCH PASS' "$log")" -eq 1 ] || fail "$run run has no BENCH PASS"
+
+  # SRAM READ DELAYS
+  [ "$(grep -c '^READ_DELAY' "$log")" -eq 10 ] || fail "$run run timed $(grep -c '^READ_DELAY' "$log") SRAMs"
+  while read -r sram low high; do
+    read -r changes shortest longest < <(awk -v name="$sram" '$1 == "READ_DELAY" && $2 == name { print $3, $4, $5 }' "$log" || true)
+    echo "  $run read delay $sram: $shortest to $longest ns over $changes changes, SDF $low to $high ns"
+    awk -v changes="$changes" -v shortest="$shortest" -v longest="$longest" -v low="$low" -v high="$high" \
+      'BEGIN { exit !(changes > 0 && shortest >= low - 0.002 && longest <= high + 0.002) }' \
+      || fail "$run run: reads of $sram do not come with the SDF's delay"
+  done < "$work/read_delays.txt"
 done
 
 verdict=pass

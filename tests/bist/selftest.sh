@@ -29,8 +29,10 @@ expect_fail() {
 
 # CASES
 printf '(CELL)\n' > "$work/not_sdf.sdf"
+grep -v "(IOPATH A_CLK A_DOUT" "$sdf" > "$work/no_read_path.sdf"
 expect_fail missing_sdf bash "$here/run.sh" "$netlist" "$work/none.sdf" "$work/missing_sdf"
 expect_fail not_sdf bash "$here/run.sh" "$netlist" "$work/not_sdf.sdf" "$work/not_sdf"
+expect_fail no_read_path bash "$here/run.sh" "$netlist" "$work/no_read_path.sdf" "$work/no_read_path"
 expect_fail no_macro env BIST_FAULT_SRAM=12 bash "$here/run.sh" "$netlist" "$sdf" "$work/no_macro"
 expect_fail fault_missed env BIST_RUNS=fault BIST_INJECT=0 bash "$here/run.sh" "$netlist" "$sdf" "$work/fault_missed"
 
