@@ -34,7 +34,8 @@ report_checks -path_delay min -group_path_count 5 -format end > $view_dir/${corn
 
 # LIBERTY AND DELAYS
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
-write_sdf -no_timestamp $view_dir/${design}_$corner.sdf
+# The BIST check reads the typical figure of each triple, which write_sdf leaves empty by default.
+write_sdf -no_timestamp -include_typ $view_dir/${design}_$corner.sdf
 
 # ABSTRACT AND NETLIST
 if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {

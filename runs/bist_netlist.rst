@@ -184,5 +184,5 @@ Not checked
 - Timing checks are not applied by Icarus (the kit's setup, hold and width checks are read and ignored), so a hold or setup violation shows only where it changes a value.
 - Wires into a flop's D or an SRAM input carry no delay, as above.
 - The read delay module has no path from the BIST clock of its own, so a netlist where A_BIST_CLK and A_CLK differ would time BIST reads from A_BIST_CLK with the A_CLK figures. In this netlist both pins sit on one net.
-- Only the slow-corner SDF has been run. The hand-off notes say the views stage writes delays with no typical value. ``plain_names.py`` stops on such a triple with a Python error (seen on a two-cell file), so the check fails on it rather than reading it.
-- ``make signoff`` does not call the script yet, since the views stage does not write an SDF.
+- Only the slow-corner SDF has been run. ``plain_names.py`` stops on a triple with no typical value with a Python error (seen on a two-cell file), so the check fails on it rather than reading it. The views stage wrote such triples until it was given ``-include_typ``.
+- ``make signoff`` runs the script on the views stage's slow-corner SDF, but no netlist of the gated RTL has been through it yet. The figures above come from the netlist of commit 84ab7fa.
