@@ -2034,6 +2034,7 @@ module trc_tb;
     obs_enable = 1'b1;
     #10000.0;
     fir_check_all();
+    capture_release_while_stopped();
   endtask
 
   // Test mode puts clk on the ADC and SPI domains. adc_clk and spi_sclk stay
@@ -2166,6 +2167,54 @@ module trc_tb;
     end while (after_pair >= 0 && pair_count != after_pair);
     adc_clock_on = 1'b0;
     #1000.0;
+  endtask
+
+  // The capture reset reaches the ADC side through a two-flop synchronizer,
+  // so with adc_clk stopped across the release, the words sampled on the
+  // first two edges after the restart still meet the reset and are dropped.
+  // Both are frame words here, so a capture register that let either one
+  // through gives every channel one sample too many. With zero contexts and
+  // F = 1 each sample moves the NCO phase by exactly 1.
+  task automatic capture_release_while_stopped();
+    logic [15:0] base [8];
+    logic [15:0] value;
+    int first [8];
+    obs_enable = 1'b0;
+    spi_write(FREQUENCY, 16'h0001);
+    set_control(16'h0001);
+    #2000.0;
+    stop_adc_clock(-1);
+    for (int c = 0; c < 8; c++) begin
+      stage(SRAM_SELECT, 16'(c));
+      spi_read(TRACK_PHASE, base[c]);
+    end
+
+    // FRAME WORDS ON THE FIRST TWO EDGES
+    pair_count = 3;
+    adc_drive();
+    slip_pair = 1;
+    for (int c = 0; c < 8; c++) first[c] = in_n[c];
+    set_control(16'h0000);
+    #1000.0;
+    adc_clock_on = 1'b1;
+    #3000.0;
+    stop_adc_clock(3);
+
+    // Each channel gets one sample before the first frame that may be taken
+    for (int c = 0; c < 8; c++) begin
+      int taken;
+      int expected;
+      stage(SRAM_SELECT, 16'(c));
+      spi_read(TRACK_PHASE, value);
+      taken = int'(value - base[c]);
+      expected = settled_samples(c) - first[c] - 1;
+      if (c == 0) note($sformatf("channel 0 took %0d samples after the restart of adc_clk, expected %0d", taken, expected));
+      if (taken != expected)
+        fail($sformatf("channel %0d took %0d samples after a capture reset released with adc_clk stopped, expected %0d",
+                       c, taken, expected));
+    end
+    spi_write(FREQUENCY, 16'h0000);
+    adc_clock_on = 1'b1;
   endtask
 
   task automatic load_equal_contexts(input logic [63:0] word);
