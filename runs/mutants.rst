@@ -50,7 +50,7 @@ With the capture reset held, ``adc_clk`` is stopped, every channel's ``TRACK_PHA
 The capture reset is then cleared, ``adc_clk`` runs for 3 us and stops after pair 3.
 With zero contexts and ``F`` = 1, each sample moves the NCO phase by exactly 1, so ``TRACK_PHASE`` counts the samples that every channel took.
 Each channel must have taken every sample that the bench drove from the first frame after the two dropped words on.
-The section adds about 45 us of simulated time, under half a second of run time.
+The section adds about 50 us of simulated time, under half a second of run time.
 
 The check was run by hand on the real RTL and on a copy with ``assign wr_en = 1'b1;`` in place of ``valid_q`` in ``trc_capture``, both built with Verilator against the kit's SRAM models:
 
@@ -78,7 +78,7 @@ The rerun on commit 771df17 drew the same 30 and 20 mutants and caught survivor 
      - 20 of 20 (100%), 1 proved equivalent, 1 set aside
 
 Survivors 2, 3, 13 and 19 stay, for the reasons above.
-Survivors 2, 13 and 19 are equivalent at the pins, but the proof did not finish within its time.
+By the reasoning above, survivors 2, 13 and 19 change no pin or register. We did not prove this formally, and the sign-off's own proof did not finish within its time.
 Survivor 3 would need a fault that no pin can inject.
 ``signoff run signoff/trc_chip.toml --only lock,design,bench`` on commit 771df17 passed design (14 of 14) and bench (all 12 runs); lock had nothing to compare from this checkout.
 Coverage and the gate-level runs were not repeated for this change.
