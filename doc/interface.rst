@@ -401,6 +401,7 @@ Resets
 A capture reset alone leaves the lanes running; they simply receive no samples until the FIFO fills again, and the track contexts are kept.
 A datapath reset alone keeps the FIFO running, and dispatch reads and drops every pair until the reset is released.
 A capture reset lets the write side start a few cycles before the read side, so the first pairs after it are read from a short backlog at four pairs in five cycles.
+The capture side leaves a capture reset through a two-flop synchronizer on ``adc_clk``, so the words sampled on the first two ``adc_clk`` edges after the release are dropped. With ``adc_clk`` stopped across the release, these are the first two words after it restarts.
 After a datapath reset the track contexts are zero with both PI shifts at 15, which opens the loops; firmware sets "load contexts" to restore them.
 A transfer in the first cycle after any reset ends is accepted normally.
 
