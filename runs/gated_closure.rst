@@ -3,7 +3,7 @@ Clock gating through global route
 
 The first full sign-off (commit 84ab7fa) and a review of the repository after it named the missing clock gates, the lanes' merged frequency-word registers, the BIST broadcast to the top SRAMs and 2,569 hold delay cells as the next work.
 This record follows the gated RTL from synthesis to global route, and the scripted antenna and timing ECO stage on a routed database.
-The detailed route of the gated RTL finished clean only at the end of this work, so the timing figures below come from estimated parasitics.
+The detailed route of the gated RTL finished clean only at the end of this work, so the timing figures below come from estimated parasitics, except those of the eco stage.
 
 Synthesis
 ---------
@@ -121,11 +121,24 @@ It ended with no router marker after eight iterations in 59 minutes on 8 threads
     overflowing edges 0
     router markers 0
 
-The layout picture of the README shows that database.
+The layout picture of the README shows that database after the eco stage and fill.
 
 The eco stage then ran on it.
 The first antenna round found 84 nets over the ratio, took out the decaps beside their pins and placed 179 diodes; the router cleared the 2,265 violations that the diodes caused, and the second round found 8 nets and placed 17 diodes.
-The stage was still in its antenna rounds when this record was written, so its extracted timing and final antenna count are not here.
+The stage went on to its third round and two ECO passes (flow of commit 4425b28, 8 threads, 3 h 4 min with other runs beside it)::
+
+    after routing:      setup WNS -1.555 ns, TNS -194.827 ns, hold WNS -0.442 ns (extracted, nominal RC)
+    antenna round 0: 84 nets, 245 pins, 2309 decap cells removed
+    antenna round 1: 8 nets, 42 pins, 0 decap cells removed
+    antenna round 2: 2 nets, 7 pins, 0 decap cells removed
+    ECO pass 0: 382 cells new or resized, 3003 decap cells removed, 741 nets rerouted, setup WNS -1.377 ns, TNS -284.409 ns, hold WNS 0.001 ns
+    ECO pass 1: 166 cells new or resized, 948 decap cells removed, 379 nets rerouted, setup WNS -1.227 ns, TNS -118.774 ns, hold WNS 0.010 ns
+    router markers 0, antenna nets 1
+
+The ECO passes fixed hold and took 0.33 ns off the worst path. The first pass raised the TNS by 90 ns while it fixed hold, and the second took it down to 119 ns. Why the first pass raised it was not traced.
+One net stayed over the antenna ratio after three rounds.
+The finish, GDS and views stages followed (the views with the SDF fix of commit 47cee25), and the views read the slow corner at setup WNS -1.227 ns, TNS -118.709 ns, hold -0.145 ns, and the fast corner at hold 0.010 ns.
+The full sign-off of that database is in the run record "Sign-off of the gated RTL".
 
 Clock gate enable rates
 -----------------------
@@ -349,5 +362,4 @@ The stage failed on its 15,587 router markers, as it must on that dirty route.
 What was not run
 ----------------
 
-No GDS or sign-off of the gated RTL ran.
-The eco stage has run its antenna round and its repair, legalization and extraction on the old database, not a full pass to a clean route.
+Equivalence and the other checks of the sign-off command ran only on the database of the clean route (run record "Sign-off of the gated RTL").

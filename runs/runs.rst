@@ -178,6 +178,36 @@ Area is standard-cell area without SRAMs and pads.
      - 0 after 8 route iterations
      - 668,254
      - Clock gating through global route
+   * - eco stage on that route: three antenna rounds, two ECO passes, fill, GDS, views
+     - 4425b28, 47cee25
+     - views
+     - -1.227 (extracted)
+     - -118.7
+     - +0.010 (fast corner, extracted)
+     - 0
+     - 0 router markers, 1 antenna net
+     - 668,254
+     - Clock gating through global route
+   * - adders kept as carry trees, repair at 1.0 ns slew, trunk buffers every 200 um
+     - 7574bad
+     - global route (4 threads); detailed route started
+     - -1.307 (global route, both corners)
+     - -55.1
+     - -0.700
+     - 0
+     - 
+     - 693,402
+     - Adder mapping, repair targets and clock-tree spacing
+   * - and free registers held back per unit (dropped)
+     - c37e8a9
+     - global route
+     - -2.199 (global route, both corners)
+     - -83.0
+     - -0.901
+     - 0
+     - 
+     - 693,402
+     - Adder mapping, repair targets and clock-tree spacing
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.
