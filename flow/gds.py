@@ -93,8 +93,10 @@ def box(x0, y0, x1, y1):
     return pya.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu))
 
 
+# Square corners (mode 3), so that a spacing grown around a corner holds in every direction (M2Fil.b counts the
+# diagonal distance).
 def grow(region, distance):
-    return region.sized(round(distance / dbu))
+    return region.sized(round(distance / dbu), 3)
 
 
 front_end = [merged.layer(number, datatype) for number, datatype in (
@@ -162,7 +164,7 @@ for number in metal_fill_layers:
     processor.var("space", round(0.42 / dbu))
     free = pya.Region()
     processor.output("free", free)
-    processor.queue("_output(free, (area & _tile) - (metal0 + metal2 + metal22 + blocked).sized(space))")
+    processor.queue("_output(free, (area & _tile) - (metal0 + metal2 + metal22 + blocked).sized(space, 3))")
     processor.execute(f"fill area on layer {number}")
     free.merge()
 
@@ -170,7 +172,9 @@ for number in metal_fill_layers:
         cell = merged.create_cell(f"{design}_FILL_M{'1' if number == 8 else '2'}_{size:g}")
         cell.shapes(merged.layer(number, 22)).insert(box(0.0, 0.0, size, size))
         step = round((size + gap) / dbu)
-        top.fill_region(free, cell.cell_index(), cell.bbox(), pya.Vector(step, 0), pya.Vector(0, step), None)
+        # A fixed origin keeps every fill square on the 5 nm drawing grid, where a free origin put 24,336 off it.
+        top.fill_region(free, cell.cell_index(), cell.bbox(), pya.Vector(step, 0), pya.Vector(0, step),
+                        pya.Point(0, 0))
         placed = pya.Region()
         for parent in cell.each_parent_inst():
             placed.insert(parent.child_inst().bbox())

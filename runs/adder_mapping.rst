@@ -27,6 +27,10 @@ Its 476 failing endpoints fall into a few classes:
      - clock-gate enables of the staging registers
      - 13
      - -7.5
+   * - ``u_registers``
+     - register file
+     - 35
+     - -15.7
    * - ``u_spi_slave.read_word``
      - SPI read word
      - 10
@@ -153,3 +157,37 @@ After the tree it looked better, and at global route it was worse, so it was dro
 
 Slack after the tree is with placement parasitics, and at global route with the router's estimate.
 In the trial the worst path at global route was lane 1's NCO step (-2.20 ns), whose frequency word had been held back by a buffer although lane 1's gap was only 0.082 ns.
+
+Detailed route
+--------------
+
+The global route of commit 7574bad (no overflow, 1,492 s on 4 threads) went on to the detailed route, started beside other runs on 4 threads, so its run time is not comparable with the 59 minutes of commit e7d828c on 8.
+It ended with no router marker after six iterations (19,133, 12,171, 10,837, 626, 113 and 0) in 7,545 s.
+Extracted in a session of its own and timed at the slow corner before the eco stage, against the same for commit e7d828c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route, before ECO
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Failing endpoints
+     - State bank endpoints failing
+   * - commit e7d828c
+     - -1.505
+     - -191.1
+     - -0.141
+     - 476
+     - 162
+   * - commit 7574bad
+     - -1.745
+     - -144.3
+     - -0.137
+     - 380
+     - 11 (SRAM pins only)
+
+The state banks' staging, capture and collar registers, the register file and the SPI read word no longer fail.
+What is left is control that crosses the chip in one cycle: BIST's ``busy`` flag through a lane's turnaround hold and a bank's ``waiting`` term into the SRAM enables (-1.745 ns) and into the lanes' PI terms (254 endpoints of ``pi_term``, -92.0 ns), and the NCO step from the lane's frequency word (-1.640 ns).
+These need registers in the RTL, beside the SRAMs and in each lane, rather than repair.
+The eco stage was started on this route, and its result is not in this record.
