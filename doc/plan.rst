@@ -372,7 +372,7 @@ Clocks and resets
 - ``det_data`` launches from registers behind a clock gate that opens every other ``clk`` cycle. ``det_clk`` is the divider state registered on the falling edge of ``clk``, so it rises 1.5 periods (10.95 ns) after each launch. With the detector's 6.6 ns setup and 1.0 ns hold, that leaves 4.35 ns for clock-to-output, pad and board on the setup side, and 14.60 - 10.95 - 1.0 = 2.65 ns on the hold side. A launch on the ``clk`` edge before the capture would leave 0.7 ns, which is why the clk/2 phase is used.
 - The ADC bus is captured on the rising edge of ``adc_clk``. The capture flops sit at the west pads on a small local tree. Hold is repaired on the data side, because the tree needs one or two buffer levels (fanout limit 8) against a 0.5 ns minimum input delay. Setup has about 4.5 ns to spare.
 - SPI mode 0 samples MOSI and launches MISO on the rising edge. MISO meets the 18 ns output delay within one 40 ns period. The dummy byte of a read gives the core-side fetch 8 SPI cycles, against about 3 ``clk`` cycles of synchronizer and 2 of fetch.
-- ``rst_n`` is released per domain through a reset synchronizer (``clk`` and ``adc_clk``). The ``clk`` synchronizer's second stage is duplicated, one kept copy for each lane, each SRAM bank, the velocity loop, dispatch with the FIFO read side, deskew, the output packer and the control band, so that each reset tree is buffered where its unit sits. The SPI domain's held command word and toggles are reset by ``rst_n`` directly, because ``spi_sclk`` runs only during transfers and a synchronizer could not release them. ``rst_n`` rises while ``spi_cs_n`` is high, so no ``spi_sclk`` edge meets the release.
+- ``rst_n`` is released per domain through a reset synchronizer (``clk`` and ``adc_clk``). Each synchronizer has two stages and a third that releases the reset. In the ``clk`` synchronizer that third stage is duplicated, one kept copy for each lane, each SRAM bank, the velocity loop, dispatch with the FIFO read side, deskew, the output packer and the control band, so that each reset tree is buffered where its unit sits. The copies follow the second stage, so that every unit leaves reset in the same cycle. The SPI domain's held command word and toggles are reset by ``rst_n`` directly, because ``spi_sclk`` runs only during transfers and a synchronizer could not release them. ``rst_n`` rises while ``spi_cs_n`` is high, so no ``spi_sclk`` edge meets the release.
 
 Crossings:
 

@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and two-flop release.
+// Reset synchronizer with asynchronous assertion, two-flop release and a release stage per copy.
 module trc_reset_sync #(
   parameter int COPIES = 1
 ) (

@@ -188,6 +188,16 @@ Area is standard-cell area without SRAMs and pads.
      - 0 router markers, 1 antenna net
      - 668,254
      - Clock gating through global route
+   * - full sign-off of that database
+     - 47cee25
+     - sign-off, SIGNOFF FAIL with 18 checks passing
+     - -1.521 (sign-off, extracted)
+     - -140.9
+     - -0.127 (det_data output hold, slow corner)
+     - 0
+     - 24,336 fill squares off grid, 31 fill spacings; 0 routing and LVS faults
+     - 668,254
+     - Sign-off of the gated RTL
    * - adders kept as carry trees, repair at 1.0 ns slew, trunk buffers every 200 um
      - 7574bad
      - global route (4 threads); detailed route started

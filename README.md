@@ -13,11 +13,11 @@ The table of runs and the run records are in [runs/](runs/).
 
 The design is **not signed off**.
 The RTL was frozen again at commit ab57ab8, after a review of the first full sign-off: 318 clock gates on every enabled register group, BIST collars that register the controller's broadcast beside each SRAM, a reset copy for each unit, a registered SRAM done flag, and each lane with its own frequency word.
-It passes its testbench, coverage and mutant bars (CI run of commit b44e158).
+It passes its testbench, coverage and mutant bars (CI run of commit b44e158; mutants again on commit 771df17).
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
-The flow has run from RTL to a GDS with pad ring, seal ring and fill, and the sign-off command has run on it in full, but only for the ungated RTL of commit 84ab7fa and its dirty detailed route (run record "First full sign-off").
-The gated RTL has been routed in detail with no router marker left (commit e7d828c, 8 iterations in 59 minutes), from a global route whose timing was not yet met (run record "Clock gating through global route"); no GDS or sign-off of it has been made.
-Since that sign-off the grid lost its TopMetal and slit faults, the GDS gained Metal1 and Metal2 fill to the kit's density (run record "Grid and fill"), every supply pad carries a pin for the drop analysis, and a scripted eco stage on the routed database runs the antenna rounds and timing repair.
+The gated RTL has been taken from RTL to a GDS with pad ring, seal ring and fill on a route with no router marker (route of commit e7d828c, eco stage to views with the flow of commit 47cee25), and the sign-off command has run on it in full (run record "Sign-off of the gated RTL").
+It ended in SIGNOFF FAIL with 18 checks passing, among them equivalence, LVS, routing, the SDC, the static IR drop (6.1 mV at 1.25 times the virus power against 24 mV) and the grid, while setup (-1.52 ns), recovery, clock-pin slew, slew and capacitance, one reset synchronizer, 39 antenna nets, the virus case of the gate-level bench and the GDS script's fill squares stay open.
+Since then synthesis keeps the adders as carry trees, every repair aims at 1.0 ns of slew and the clock trunk has a buffer every 200 um (commit 7574bad), which took the TNS of the detailed route from -191 to -144 ns before any ECO, and the fill squares sit on the drawing grid (commit 0cf72ca); that route has not been through the sign-off yet (run record "Adder mapping, repair targets and clock-tree spacing").
 Known misses stand in the pending list under [signoff/](signoff/), each with its figure.
 Every figure below names the commit and run that made it; figures before detailed routing rest on estimated parasitics.
 
@@ -25,20 +25,20 @@ Every figure below names the commit and run that made it; figures before detaile
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | gated RTL: setup WNS -1.29 ns, TNS -170.6 ns after repair at global route (estimated parasitics); ungated RTL: -3.15 ns on its dirty routing (sign-off, extracted) | `make groute`, commit b09adcd; `signoff run`, commit 84ab7fa |
-| Hold | 50 ps at the fast corner | gated RTL: WNS -0.58 ns after repair at global route (estimated parasitics); ungated RTL: -0.09 ns, 38 endpoints (sign-off, extracted) | `make groute`, commit b09adcd; `signoff run`, commit 84ab7fa |
-| Retimed samples | at least 198 MS/s (locked goal) | 200.81 MS/s; the virus holds 205.42 | `make function` in CI, commit b44e158 |
-| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 26,061 cells without buffers and ties (28,429 in all, with 318 clock gates) | `make synth`, commit ab57ab8 |
-| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | 26,061 cells, size check passes | `make size` in CI, commit b44e158 |
+| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS -1.52 ns, 397 endpoints, 140.9 ns in all (sign-off, extracted); the route of commit 7574bad reads -1.75 ns and TNS -144.3 ns extracted before its eco stage | `make signoff`, commit 47cee25; extraction of the route of commit 7574bad |
+| Hold | 50 ps at the fast corner | met at the fast corner; det_data output hold -0.13 ns at the slow corner (sign-off, extracted) | `make signoff`, commit 47cee25 |
+| Retimed samples | at least 198 MS/s (locked goal) | 200.81 MS/s; the virus holds 205.41 | `make signoff`, commit 47cee25 |
+| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,447 cells without buffers and ties (29,986 in all, with 318 clock gates) | `make synth`, commit 7574bad |
+| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, commit 47cee25 |
 | Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make function` in CI, commit b44e158 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make function` in CI, commit b44e158 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run --only mutants`, commit 771df17 |
 | Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | `tests/latency`, commit b91fba5 |
-| Starting utilization | 53% | 41.1% (pad-limited core, listed in pending) | `make check` in CI, commit b44e158 |
-| Virus power | at least 1.3 x the sustained standard-cell power | 1.039 x (37.24 against 35.85 mW) on the gated netlist after the clock tree, without parasitics, an estimate (listed in pending) | `tests/power` with the virus of commit b51e94d on the clock-tree netlist of commit 7e76c69 |
-| Scan | six chains, every flop | 1,000 to 1,001 flops in each chain | `make check` in CI, commit b44e158 |
+| Starting utilization | 53% | 42.7% (pad-limited core, listed in pending) | `make place`, commit 7574bad |
+| Virus power | at least 1.3 x the sustained standard-cell power | 1.051 x (48.25 against 45.92 mW) on the final netlist with extracted parasitics (listed in pending) | `tests/power`, commit 47cee25 |
+| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist | `make signoff`, commit 47cee25 |
 | Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make floorplan` |
-| Static IR drop | 24 mV at 1.25 x virus power | 17.7 mV on VSS and 14.2 mV on VDD at the virus power of 80.4 mW, so 22.1 mV at 1.25 x | `signoff run`, commit 84ab7fa |
-| Timing in every mode, DRC, LVS | signed off | SIGNOFF FAIL: 19 checks pass; gatesim, crossings, routing, antenna, drc, lvs, slack, clocks, electrical and sdc fail (pending list) | `signoff run`, commit 84ab7fa |
+| Static IR drop | 24 mV at 1.25 x virus power | 4.88 mV on VDD and 3.90 mV on VSS, so 6.10 mV at 1.25 x | `make signoff`, commit 47cee25 |
+| Timing in every mode, DRC, LVS | signed off | SIGNOFF FAIL: 18 checks pass; slack, electrical, clocks, crossings, antenna, gatesim and drc open (pending list) | `make signoff`, commit 47cee25 |
 
 ## Use
 
