@@ -43,7 +43,7 @@ Routing, LVS and the SDC check pass in every item, and failed only because their
      - test=virus from seed 1 on both netlists: track 1 at 24.74 MS/s against the bench's 24.75
    * - drc
      - open
-     - 24,336 Metal1 fill squares off the 5 nm grid and 31 Metal2 fill spacings under 0.42 um; density, the grid and the routing pass
+     - 24,336 Metal1 fill squares off the 5 nm grid and 31 Metal2 fill spacings under 0.42 um; density, the grid and the routing pass (passes with the fixed fill, see below)
 
 The figures it recorded (``runs/signoff.csv``)::
 
@@ -54,11 +54,18 @@ Causes
 ------
 
 - The setup misses are the classes of the extracted route that the run record "Adder mapping, repair targets and clock-tree spacing" lists, after two ECO passes. The recovery misses come from the reset copies through weak gates on long nets, which the slew target of that record is meant to stop.
-- The reset synchronizer fault is in the RTL. The 17 reset copies were taken from the first stage instead of from the second, so every copy has one synchronizing stage of its own. Each copy needs the full two stages, or the copies must follow the second stage.
+- The reset synchronizer fault is in the RTL. The 17 reset copies were taken from the first stage instead of from the second, so every copy had one synchronizing stage of its own. The copies now follow the second stage as a third (commit 1141e16), and the testbench passes on that RTL (17 of 17, ``signoff run --only design,bench``).
 - The det_data output hold miss at the slow corner was not traced.
 - The flow's own antenna check counted 1 net where the sign-off counts 39, and the difference was not traced.
-- The virus bound is missed by 0.01 MS/s on one track from seed 1, on both netlists alike, while the RTL bench passes the same run. Whether that seed's random start alone lowers track 1's rate was not traced.
+- The virus misses its per-track bound from seed 1 on both netlists (tracks 1, 3 and 4 at 23.73 to 24.74 MS/s), while the RTL bench, whose SRAM model starts at zero, passes. The turnarounds of the virus load per-wrap words of wraps 0 to 8, and the bench writes only the skew words of four channels at wraps 1 to 4, so a random start gives random integrators. A bench that runs BIST first (which leaves every word at zero) passed from seeds 1, 2, 3 and all ones on both netlists in a separate build, but it lengthens the virus run by about 3,000 cycles, past the 20,000 that the specification allows, so it was not taken into the bench.
 - The DRC faults were made by the GDS script's square fill: its fill origin was free, so squares fell off the 5 nm grid, and its spacings were grown with cut corners, which the diagonal check counts. Commit 0cf72ca fixes both.
+
+DRC after the fill fix
+----------------------
+
+The GDS script of commit 0cf72ca was run again on the same final database (``make gds`` in a worktree at commit 47cee25 with that script, 235 s), and ``signoff run --only drc`` on the new GDS found nothing: every rule of the kit's deck passes, and the check failed only on its pending row, now removed.
+The densities were Activ 38.54%, GatPoly 19.35%, Metal1 45.50%, Metal2 41.67%, TopMetal1 50.82% and TopMetal2 43.36%.
+The check took 3,426 s beside other runs.
 
 Project's own checks
 --------------------

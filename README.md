@@ -13,10 +13,11 @@ The table of runs and the run records are in [runs/](runs/).
 
 The design is **not signed off**.
 The RTL was frozen again at commit ab57ab8, after a review of the first full sign-off: 318 clock gates on every enabled register group, BIST collars that register the controller's broadcast beside each SRAM, a reset copy for each unit, a registered SRAM done flag, and each lane with its own frequency word.
-It passes its testbench, coverage and mutant bars (CI run of commit b44e158; mutants again on commit 771df17).
+One sign-off finding changed it since: the reset copies now follow the synchronizer's second stage (commit 1141e16, the freeze commit now).
+It passes its testbench, coverage and mutant bars (CI run of commit 727895a; mutants 26 of 30 and 20 of 20 on commit 771df17).
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
 The gated RTL has been taken from RTL to a GDS with pad ring, seal ring and fill on a route with no router marker (route of commit e7d828c, eco stage to views with the flow of commit 47cee25), and the sign-off command has run on it in full (run record "Sign-off of the gated RTL").
-It ended in SIGNOFF FAIL with 18 checks passing, among them equivalence, LVS, routing, the SDC, the static IR drop (6.1 mV at 1.25 times the virus power against 24 mV) and the grid, while setup (-1.52 ns), recovery, clock-pin slew, slew and capacitance, one reset synchronizer, 39 antenna nets, the virus case of the gate-level bench and the GDS script's fill squares stay open.
+It ended in SIGNOFF FAIL with 18 checks passing, among them equivalence, LVS, routing, the SDC, the static IR drop (6.1 mV at 1.25 times the virus power against 24 mV) and the grid, while setup (-1.52 ns), recovery, clock-pin slew, slew and capacitance, one reset synchronizer, 39 antenna nets and the virus case of the gate-level bench stay open. Its DRC faults were all in the GDS script's fill squares, and the kit's deck passes on the GDS written again with the fixed script (commit 0cf72ca).
 Since then synthesis keeps the adders as carry trees, every repair aims at 1.0 ns of slew and the clock trunk has a buffer every 200 um (commit 7574bad), which took the TNS of the detailed route from -191 to -144 ns before any ECO, and the fill squares sit on the drawing grid (commit 0cf72ca); that route has not been through the sign-off yet (run record "Adder mapping, repair targets and clock-tree spacing").
 Known misses stand in the pending list under [signoff/](signoff/), each with its figure.
 Every figure below names the commit and run that made it; figures before detailed routing rest on estimated parasitics.
@@ -38,7 +39,7 @@ Every figure below names the commit and run that made it; figures before detaile
 | Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist | `make signoff`, commit 47cee25 |
 | Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make floorplan` |
 | Static IR drop | 24 mV at 1.25 x virus power | 4.88 mV on VDD and 3.90 mV on VSS, so 6.10 mV at 1.25 x | `make signoff`, commit 47cee25 |
-| Timing in every mode, DRC, LVS | signed off | SIGNOFF FAIL: 18 checks pass; slack, electrical, clocks, crossings, antenna, gatesim and drc open (pending list) | `make signoff`, commit 47cee25 |
+| Timing in every mode, DRC, LVS | signed off | SIGNOFF FAIL: 18 checks pass; slack, electrical, clocks, crossings, antenna, gatesim and drc open (pending list); drc passes on the same database with the fill of commit 0cf72ca | `make signoff`, commit 47cee25; `signoff run --only drc` on the GDS of commit 0cf72ca's script |
 
 ## Use
 
