@@ -505,16 +505,20 @@ The grid is a TopMetal1 and TopMetal2 ring joined to all five VDD and five VSS p
 Each supply pad reaches its ring through fingers at most 20 um wide with 5 um gaps, since TopMetal wider than 30 um would need slits, and the fingers keep 2 um from the core straps.
 The ring runs unbroken past the keep-out, 2 um outside the core.
 A first estimate at placement, with an assumed 137 mW virus power, gave 14.4 mV on VDD and 14.5 mV on VSS at 1.25 times that power, inside the 24 mV budget; the sign-off drop on the real virus activity is still to come.
-The virus (``+test=virus``) runs for 19,700 core cycles and keeps every unit busy at once:
+The virus (``+test=virus``) runs for 19,700 core cycles from time zero, inside the requirements' 20,000, and prints its length as ``FIGURE virus_cycles``.
+It starts with BIST under the datapath reset, because the turnarounds load per-wrap words that the run never writes, and a random start would leave them with random integrators, phases and skews that cost some tracks their rate.
+March C- ends on a zero background, so every word then loads skew 0, both PI shifts 0 and a zero integrator.
+The loop settings and the first profile word are staged over SPI while BIST runs, and the profile and skew words are written after it, before the datapath reset is released.
+The load then starts at about cycle 8,800 (``FIGURE virus_load_start_ns``, where the power window opens) and keeps every unit busy at once:
 
 - Every channel receives samples at the full ADC rate. The samples come in blocks of two frames, and each is the block's random value or its complement, alternating from pair to pair, from frame to frame and again every fourth frame. A channel's samples then change almost every bit in three frames of four, a lane's successive samples in about three steps of four, and each sample FIFO word overwrites its complement. Every sample is 16 or more in magnitude, and each block flips a quarter of the bits of the one before.
 - The velocity loop is enabled with both shifts at 0 and F starts near +0.47 symbols per sample, so many samples take two strobes. The lanes then retime more samples than the detector bus can carry, the deskew FIFOs stay full and every slot carries a sample (205.41 MS/s).
 - A tach edge comes every 256 to 263 cycles, the fastest rate the interface allows with a low byte that varies, and each edge reseeds the loop from profile words near the same F.
 - A ``wrap_end`` edge comes every 64 cycles, exactly the budget of the turnaround before it.
-- At the start of the load, SPI writes per-wrap words with skew -1 and both PI shifts 0 for channels 2, 3, 6 and 7 at wraps 1 to 4. WRAP is written back to 0 after every SPI transfer of the load, so the turnarounds stay within wraps 0 to 4, and the other channels keep skew 0. Each lane takes its channels in steps of two, so the delay that it hands to the deskew buffer changes with every sample, as it does in the sustained read with its per-track skews. Firmware writes WRAP only under the datapath reset. The bench writes it during the load in place of a full table of 256 words per channel, which would take about 4 ms of SPI.
-- SPI transfers run for the whole load. After the skew words, each round writes one wrap's words again, reads back the skew and PI shifts (the fields that a save keeps), reads a profile word and reads STATUS, FREQUENCY and TRACK_PHASE, and the fields read must match.
+- Channels 2, 3, 6 and 7 hold per-wrap words with skew -1 and both PI shifts 0 at wraps 1 to 4, written before the load. WRAP is written back to 0 after every SPI transfer of the load, so the turnarounds stay within wraps 0 to 6 while the transfers run, and the other channels keep the skew 0 that BIST left. Each lane takes its channels in steps of two, so the delay that it hands to the deskew buffer changes with every sample, as it does in the sustained read with its per-track skews. Firmware writes WRAP only under the datapath reset. The bench writes it during the load in place of a full table of 256 words per channel, which would take about 4 ms of SPI.
+- SPI transfers run through the load and stop in its last 20 us. Each round writes one wrap's words again, reads back the skew and PI shifts (the fields that a save keeps), reads a profile word and reads STATUS, FREQUENCY and TRACK_PHASE, and the fields read must match.
 
-The run fails if det_data carries fewer than 198 retimed samples per microsecond, or any track fewer than 24.75 MS/s, counted from 3 us after the load starts.
+The run fails if det_data carries fewer than 198 retimed samples per microsecond, or any track fewer than 24.75 MS/s, counted from 3 us after the load starts, or if BIST reports a failure, or if the run takes more than 20,000 core cycles.
 On the ungated netlist the clock tree and the flops' internal power make 85% of the standard-cell power, so no workload reaches the 1.3 there.
 On the clock-gated netlist after clock-tree synthesis (bench of commit b51e94d, typical corner, no SPEF, an estimate) the virus draws 37.24 mW against the sustained read's 35.85 mW, a ratio of 1.039.
 Both workloads carry 200 MS/s, so the sample path's gates open at the same rates, and 22.6 mW of the sustained read follows the clocks alone.

@@ -42,7 +42,7 @@ module trc_tb;
   logic        tach = 1'b0;
   logic        wrap_end = 1'b0;
   logic        spi_sclk = 1'b0;
-  logic        spi_cs_n = 1'b1;
+  logic        spi_cs_n = 1'b0;
   logic        spi_mosi = 1'b0;
   wire         spi_miso;
   logic        test_mode = 1'b0;
@@ -73,6 +73,7 @@ module trc_tb;
   // CLOCKS
   real clk_period = 7.3;
   real nominal_period = 7.3;
+  int  core_cycles = 0;                     // rising clk edges from time zero
 
   initial begin
     if (!$value$plusargs("period_ns=%f", nominal_period)) nominal_period = 7.3;
@@ -81,6 +82,7 @@ module trc_tb;
     forever begin
       #(clk_period / 2.0);
       clk = ~clk;
+      if (clk) core_cycles++;
     end
   end
 
@@ -276,6 +278,12 @@ module trc_tb;
   logic [31:0] spi_word;
   logic [31:0] spi_reply;
   real         spi_cs_hold;
+
+  // spi_cs_n starts low and rises at 1 ns. Its clear of the SPI bit counter is
+  // a level on the chip, but the simulation models see it only on the rising
+  // edge, and a counter left at its random start value garbles the first
+  // transfer.
+  initial #1.0 spi_cs_n = 1'b1;
 
   // One process drives the pins for every transfer, because Verilator copies
   // a task with delays into each caller and hundreds of copies of the pin
@@ -1202,27 +1210,30 @@ module trc_tb;
   // Channels 2, 3, 6 and 7 load VIRUS_WORD and the others keep skew 0. A lane
   // takes its channels in steps of two, so the delay that it hands to the
   // deskew buffer alternates between 8 and 7 forward (all four bits) and
-  // between 8 and 9 reverse.
-  task automatic virus_spread_write(input int address);
+  // between 8 and 9 reverse. Odd and even wraps take the channels in opposite
+  // orders, which saves a SRAM_SELECT write per wrap.
+  task automatic virus_spread_write(input int address, input bit rewind);
     stage(SRAM_ADDRESS, 16'(address));
-    virus_rewind();
+    if (rewind) virus_rewind();
     for (int k = 0; k < 4; k++) begin
       if (!stage_known[2 + k] || stage_value[2 + k] !== VIRUS_WORD[16 * k +: 16]) begin
         stage(SRAM_DATA0 + k, VIRUS_WORD[16 * k +: 16]);
-        virus_rewind();
+        if (rewind) virus_rewind();
       end
     end
-    for (int c = 0; c < 8; c++) begin
-      if ((c / 2) % 2 == 0) continue;
-      stage(SRAM_SELECT, 16'(c));
-      virus_rewind();
+    for (int k = 0; k < 8; k++) begin
+      int channel;
+      channel = (address % 2 == 1) ? k : 7 - k;
+      if ((channel / 2) % 2 == 0) continue;
+      stage(SRAM_SELECT, 16'(channel));
+      if (rewind) virus_rewind();
       spi_write(SRAM_COMMAND, 16'h0001);
-      virus_rewind();
+      if (rewind) virus_rewind();
     end
   endtask
 
   // WRAP is written back to 0 after every SPI transfer of the load, which
-  // keeps the turnarounds within wraps 0 to 4. Firmware writes WRAP only under
+  // keeps the turnarounds within wraps 0 to 6. Firmware writes WRAP only under
   // the datapath reset, but a full table of 256 words per channel would take
   // about 4 ms of SPI, far longer than the run. A turnaround in the same cycle
   // wins, and the next write pulls the wrap back.
@@ -1232,29 +1243,61 @@ module trc_tb;
 
   task automatic test_virus();
     real stop_time;
+    real bist_ready;
     real rate_start;
     real rate;
     int  iteration;
+    int  polls;
+    string rates;
     logic [15:0] value;
+    logic [31:0] profile [2];
     stop_time = 19700.0 * clk_period;
     watchdog_ns = stop_time + 5000.0;
     adc_mode = ADC_TOGGLE;
     obs_enable = 1'b0;
     reset_chip(60.0);
 
-    // PROFILE WORDS
-    // A tach gap of 256 to 263 cycles reads address 1, with frac 0 to 7.
-    for (int sram = 8; sram < 10; sram++) begin
-      logic [31:0] word;
-      word = random_word();
-      word[15:0] = (sram == 8) ? 16'h7800 : 16'h7400;
-      profile_words[sram - 8][1] = word;
-      sram_write(sram, 1, {32'h0, word});
-    end
+    // BIST
+    // The turnarounds load words that the run never writes, which hold anything
+    // after a random start, and a random skew or integrator costs a track its
+    // rate. March C- ends on a solid background of zeros, so after BIST every
+    // such word loads skew 0, both PI shifts 0 and a zero integrator.
+    // A read takes the register 320 ns after it starts, so the STATUS read
+    // may start 150 ns before BIST's 2,566 cycles are up.
+    spi_write(CONTROL, control_shadow | 16'h0020);
+    bist_ready = $realtime + 2566.0 * clk_period - 150.0;
 
-    // LOOP SETTINGS
+    // LOOP SETTINGS AND STAGING
+    // BIST refuses only the SRAM commands, so the registers, the first
+    // profile word and the top slice of the skew words are staged while it
+    // runs. A tach gap of 256 to 263 cycles
+    // reads profile address 1, with frac 0 to 7.
     spi_write(VELOCITY_GAIN, 16'h0000);
     spi_write(FREQUENCY, 16'h7800);
+    for (int k = 0; k < 2; k++) begin
+      profile[k] = random_word();
+      profile[k][15:0] = (k == 0) ? 16'h7800 : 16'h7400;
+      profile_words[k][1] = profile[k];
+    end
+    stage(SRAM_DATA0 + 3, VIRUS_WORD[63:48]);
+    stage(SRAM_SELECT, 16'd8);
+    stage(SRAM_ADDRESS, 16'd1);
+    stage(SRAM_DATA0, profile[0][15:0]);
+    stage(SRAM_DATA0 + 1, profile[0][31:16]);
+    if ($realtime < bist_ready) #(bist_ready - $realtime);
+    polls = 0;
+    do begin
+      spi_read(STATUS, value);
+      polls++;
+    end while (value[0] && polls < 10);
+    if (value[2:0] !== 3'b010) fail($sformatf("STATUS %04h after BIST before the virus, expected done without fail", value));
+
+    // PROFILE WORDS
+    for (int sram = 8; sram < 10; sram++) sram_write(sram, 1, {32'h0, profile[sram - 8]});
+
+    // SKEW WORDS
+    // They go in under the datapath reset, where no turnaround moves WRAP.
+    for (int address = 1; address <= VIRUS_WRAPS; address++) virus_spread_write(address, 1'b0);
 
     // FULL LOAD
     set_control(16'h000C);
@@ -1277,14 +1320,13 @@ module trc_tb;
     join_none
 
     // SPI TRAFFIC
-    // The skew words go in first. Each round then writes one wrap's words
-    // again, reads back the fields that a save keeps (skew and PI shifts),
-    // reads a profile word and reads STATUS, FREQUENCY and TRACK_PHASE.
-    for (int address = 1; address <= VIRUS_WRAPS; address++) virus_spread_write(address);
+    // Each round writes one wrap's words again, reads back the fields that a
+    // save keeps (skew and PI shifts), reads a profile word and reads STATUS,
+    // FREQUENCY and TRACK_PHASE.
     iteration = 0;
     while ($realtime < stop_time - 20000.0) begin
       int channel;
-      virus_spread_write(1 + iteration % VIRUS_WRAPS);
+      virus_spread_write(1 + iteration % VIRUS_WRAPS, 1'b1);
       if ($realtime >= stop_time - 20000.0) break;
 
       // Skew word read-back
@@ -1331,7 +1373,7 @@ module trc_tb;
       virus_rewind();
       iteration++;
     end
-    while ($realtime < stop_time) #1000.0;
+    if ($realtime < stop_time) #(stop_time - $realtime);
 
     // RATE
     rate_on = 1'b0;
@@ -1340,11 +1382,18 @@ module trc_tb;
     note($sformatf("%0d frames, %0d retimed samples, %0d tach edges, %0d SPI rounds", frames_seen, samples_total,
                    tach_edges, iteration));
     if (rate < 198.0) fail($sformatf("virus carries %0.2f retimed samples per us, below 198", rate));
+    rates = "";
     for (int t = 0; t < 8; t++) begin
       real track_rate;
       track_rate = rate_track[t] * 1000.0 / ($realtime - rate_start);
+      rates = {rates, $sformatf(" %0.2f", track_rate)};
       if (track_rate < 24.75) fail($sformatf("track %0d carries %0.2f MS/s under the virus, below 24.75", t, track_rate));
     end
+    note($sformatf("MS/s by track:%s", rates));
+
+    // RUN LENGTH
+    $display("FIGURE virus_cycles %0d", core_cycles);
+    if (core_cycles > 20000) fail($sformatf("virus run takes %0d core cycles, above 20000", core_cycles));
   endtask
 
   function automatic logic [15:0] expected_seed(logic [31:0] profile, int period);
