@@ -90,7 +90,8 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	@cat $(@D)/cts.rpt
 
 # GLOBAL ROUTE
-# The routing stages get more threads than the others. Their results depend on the count.
+# The routing stages get more threads than the others, and detailed routing, which is most of the run time, the
+# most. Their results depend on the count.
 ROUTE_THREADS = 8
 ROUTE_REPAIR = 1
 ANTENNA_DIODE = sg13g2_antennanp
@@ -119,9 +120,10 @@ $(BUILD)/groute/groute.odb: $(BUILD)/groute/inputs.sha
 # stubborn-tile iteration of 7 to 20 minutes on those 4, so it stops after the tenth. Empty runs it to its last.
 # A route with markers left fails the stage.
 DETAILED_ROUTE_END_ITERATION = 10
+DETAILED_ROUTE_THREADS = 12
 DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 DECAP_GAP_FILL = sg13g2_fill_2 sg13g2_fill_1
-ROUTE_SETTINGS = $(COMMON_SETTINGS) ROUTING_LAYERS DETAILED_ROUTE_END_ITERATION DECAP_CELLS DECAP_GAP_FILL
+ROUTE_SETTINGS = $(COMMON_SETTINGS) ROUTING_LAYERS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_THREADS DECAP_CELLS DECAP_GAP_FILL
 export GROUTE_ODB = $(BUILD)/groute/groute.odb
 export GROUTE_REPORT = $(BUILD)/groute/groute.rpt
 export DETAILED_ROUTE_END_ITERATION DECAP_CELLS DECAP_GAP_FILL
@@ -129,7 +131,7 @@ export DETAILED_ROUTE_END_ITERATION DECAP_CELLS DECAP_GAP_FILL
 $(BUILD)/route/inputs.sha: FORCE $(BUILD)/groute/groute.odb
 	$(call stamp,$(BUILD)/groute/groute.odb flow/route.tcl flow/common.tcl $(KIT_VIEWS),$(ROUTE_SETTINGS))
 
-$(BUILD)/route/route.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD)/route/route.odb: THREADS = $(DETAILED_ROUTE_THREADS)
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	@start=$$(date +%s); \
 	STAGE_DIR=$(@D) $(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || \
@@ -144,17 +146,18 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 # decaps in the same way around new and resized cells, and reroutes their nets.
 ANTENNA_ROUNDS = 3
 DECAP_CLEARANCE = 8
+TIE_REACH = 30
 ECO_PASSES = 2
 ECO_SETTINGS = $(CTS_SETTINGS) REPAIR_DESIGN_ARGS ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS DECAP_CLEARANCE \
-               ECO_PASSES DETAILED_ROUTE_END_ITERATION RCX_RULES
+               ECO_PASSES DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_THREADS RCX_RULES TIE_REACH TIE_CELLS MACRO_PIN_HALO
 export ROUTE_ODB = $(BUILD)/route/route.odb
-export ANTENNA_ROUNDS DECAP_CLEARANCE ECO_PASSES
+export ANTENNA_ROUNDS DECAP_CLEARANCE ECO_PASSES TIE_REACH
 
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/route.odb
 	$(call stamp,$(BUILD)/route/route.odb $(SDC) flow/eco.tcl flow/extract.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \
 	  $(RCX_RULES),$(ECO_SETTINGS))
 
-$(BUILD)/eco/eco.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD)/eco/eco.odb: THREADS = $(DETAILED_ROUTE_THREADS)
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	@start=$$(date +%s); \
 	STAGE_DIR=$(@D) $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || \

@@ -56,11 +56,12 @@ proc snapshot {} {
   return $result
 }
 
+# New, resized and moved cells
 proc changed_insts {before} {
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
       lappend changed $inst
     }
   }
@@ -191,6 +192,86 @@ proc clear_decaps {report_file reach} {
   return [list [llength $sinks] $removed]
 }
 
+# TIE CELLS AT THE SRAM PINS
+# Placement left 906 of the tie cells on the SRAMs' byte-mask and delay pins more than 30 um from their pins, some
+# 400 um away, and a tie cell cannot drive that far (2.9 ns of slew at the slow corner against the macro pins'
+# 0.6 ns). Each goes back beside its pin, outside the pin-side halo, and only their nets are routed again.
+proc far_ties {reach} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(TIE_CELLS)} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[lindex $loads 0] getAvgXY] found pin_x pin_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > [um $reach]} {
+      lappend result [list $inst [lindex $loads 0]]
+    }
+  }
+  return $result
+}
+
+set before [snapshot]
+set far [far_ties $::env(TIE_REACH)]
+set tie_log "tie cells at SRAM pins: [llength $far] moved"
+if {[llength $far] > 0} {
+  # The incremental router sees only moves made after it starts.
+  global_route -start_incremental
+  foreach pair $far {
+    lassign $pair inst pin
+    set box [[$pin getInst] getBBox]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+      set y [expr {[$box yMin] - [um $::env(MACRO_PIN_HALO)] - [um $::env(ROW_HEIGHT)]}]
+    } else {
+      set y [expr {[$box yMax] + [um $::env(MACRO_PIN_HALO)]}]
+    }
+    $inst setLocation $pin_x $y
+  }
+  lassign [legalize_and_reroute $before $route_args] changed removed rerouted
+  append tie_log ", $removed decap cells removed, $rerouted nets rerouted, [llength [far_ties $::env(TIE_REACH)]] still farther than $::env(TIE_REACH) um"
+}
+
+# TIMING ECO
+# Repair on the extracted parasitics of the routed design, then reroute only the nets of new and resized cells.
+set routed_summary [extracted_timing routed]
+set eco_log {}
+for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  if {$setup >= 0.0 && $hold >= [sta::time_ui_sta $::env(HOLD_MARGIN)]} {
+    break
+  }
+  set before [snapshot]
+  global_route -start_incremental
+  # Repair leaves constant nets alone, so test_mode, which case analysis holds low, and the nets that it decides
+  # reached the reset and clock muxes across the core with 6.9 ns of slew. The case analysis is lifted for the design
+  # repair only.
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
+  lassign [legalize_and_reroute $before $route_args] changed removed rerouted
+  set summary [extracted_timing eco$pass]
+  lappend eco_log "ECO pass $pass: $changed cells new or resized, $removed decap cells removed, $rerouted nets rerouted, $summary"
+}
+
+# The rounds follow the timing ECO, because its reroutes can break the rule again on nets that a round had
+# already cleared.
 set antenna_log {}
 for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
   set nets [check_antennas -report_file $stage_dir/antenna_round$round.rpt]
@@ -208,26 +289,6 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
 }
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 
-# TIMING ECO
-# Repair on the extracted parasitics of the routed design, then reroute only the nets of new and resized cells.
-set routed_summary [extracted_timing routed]
-set eco_log {}
-for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  if {$setup >= 0.0 && $hold >= [sta::time_ui_sta $::env(HOLD_MARGIN)]} {
-    break
-  }
-  set before [snapshot]
-  global_route -start_incremental
-  repair_design {*}$::env(REPAIR_DESIGN_ARGS)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
-  lassign [legalize_and_reroute $before $route_args] changed removed rerouted
-  set summary [extracted_timing eco$pass]
-  lappend eco_log "ECO pass $pass: $changed cells new or resized, $removed decap cells removed, $rerouted nets rerouted, $summary"
-}
-
 set markers [count_lines $stage_dir/drc.rpt {^\s*violation type}]
 set final_summary [extracted_timing eco]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
@@ -239,7 +300,7 @@ report_checks -path_delay max -group_path_count 1 -format end > $stage_dir/group
 write_db $stage_dir/eco.unchecked.odb
 set report [open $stage_dir/eco.rpt w]
 puts $report "after routing:      $routed_summary (extracted, nominal RC)"
-foreach line [concat $antenna_log $eco_log] {
+foreach line [concat [list $tie_log] $eco_log $antenna_log] {
   puts $report $line
 }
 puts $report "after ECO:          $final_summary (extracted, nominal RC)"
