@@ -193,9 +193,9 @@ proc clear_decaps {report_file reach} {
 }
 
 # TIE CELLS AT THE SRAM PINS
-# Placement left 906 of the tie cells on the SRAMs' byte-mask and delay pins more than 30 um from their pins, some
-# 400 um away, and a tie cell cannot drive that far (2.9 ns of slew at the slow corner against the macro pins'
-# 0.6 ns). Each goes back beside its pin, outside the pin-side halo, and only their nets are routed again.
+# Placement puts the tie cells of the SRAMs' byte-mask and delay pins beside their pins and holds them there, but its
+# legalization leaves a few in crowded rows up to 36 um away. Each one farther than TIE_REACH goes back beside its
+# pin, outside the pin-side halo, and only their nets are routed again.
 proc far_ties {reach} {
   set result {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -232,6 +232,8 @@ if {[llength $far] > 0} {
   global_route -start_incremental
   foreach pair $far {
     lassign $pair inst pin
+    # Placement leaves these cells FIRM, and legalization would not move them off the cells they land on.
+    $inst setPlacementStatus PLACED
     set box [[$pin getInst] getBBox]
     lassign [$pin getAvgXY] found pin_x pin_y
     if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {

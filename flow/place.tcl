@@ -156,6 +156,44 @@ foreach inst [$block getInsts] {
 }
 puts "capture registers at SRAM pins: $captured"
 
+# TIE CELLS AT THE SRAM PINS
+# The floorplan gives each byte-mask and delay pin of the SRAMs a tie cell of its own, but global placement left 813
+# of them more than 30 um from their pins, some 500 um away, too far to meet the macro pins' 0.6 ns slew limit. Each
+# goes to its pin's column in the first row outside the pin-side halo. This comes before the zone ports, which had
+# put 98 buffers on tie nets that crossed a zone.
+proc sram_ties {} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(TIE_CELLS)} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      lappend result [list $inst [lindex $loads 0]]
+    }
+  }
+  return $result
+}
+
+set row [um $::env(ROW_HEIGHT)]
+set pin_gap [um $::env(MACRO_PIN_HALO)]
+foreach pair [sram_ties] {
+  lassign $pair tie pin
+  set macro [$pin getInst]
+  set box [$macro getBBox]
+  set y [expr {[$macro getOrient] eq "MX" ? [$box yMax] + $pin_gap : [$box yMin] - $pin_gap - $row}]
+  move_to_pin $tie [lindex [$pin getAvgXY] 1] $y
+}
+
 if {$::env(SCAN_STITCH_TCL) ne ""} {
   source $::env(SCAN_STITCH_TCL)
 }
@@ -406,6 +444,12 @@ if {[catch {check_placement -verbose} result]} {
   fail "illegal placement: $result"
 }
 
+# The tie cells stay where legalization put them. Left free, they were pushed out again by the later legalizations,
+# as the clock tree and hold repair fill the same rows: 84 were beyond 30 um after the clock tree stage.
+foreach pair [sram_ties] {
+  [lindex $pair 0] setPlacementStatus FIRM
+}
+
 # SUPPLY CHECK
 supply_connections
 foreach net {VDD VSS} {
@@ -417,6 +461,22 @@ foreach net {VDD VSS} {
 set problems [macro_problems [list $::env(STATE_SRAM) $::env(PROFILE_SRAM)]]
 if {[llength $problems] > 0} {
   fail "illegal macro placement: [join $problems {; }]"
+}
+
+# TIE REACH
+set tie_count 0
+set far_ties 0
+set tie_worst 0
+foreach pair [sram_ties] {
+  lassign $pair tie pin
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$tie getLocation] x y
+  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  incr tie_count
+  if {$distance > [um $::env(TIE_REACH)]} {
+    incr far_ties
+  }
+  set tie_worst [expr {max($tie_worst, $distance)}]
 }
 
 # TIMING
@@ -491,6 +551,8 @@ puts $report [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns (slow cor
   $setup_slack $setup_tns $hold_slack]
 puts $report [format "cell area %.0f um2, free area %.0f um2, utilization %.3f" $cell_area $free_area $utilization]
 puts $report "cells inside their bands: [join $containment {, }]"
+puts $report [format "tie cells at SRAM pins %d, %d farther than %s um, farthest %.1f um" \
+  $tie_count $far_ties $::env(TIE_REACH) [to_um $tie_worst]]
 close $report
 
 write_db $stage_dir/place.odb
