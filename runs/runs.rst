@@ -218,6 +218,66 @@ Area is standard-cell area without SRAMs and pads.
      - 
      - 693,402
      - Adder mapping, repair targets and clock-tree spacing
+   * - base RTL rebuilt to global route
+     - 7d60747
+     - global route
+     - -0.138 (global route, both corners)
+     - -0.486
+     - -0.548
+     - 0
+     - 
+     - 692,977
+     - Slew at global route: ties, test mode and clock wires
+   * - clock wires limited to 250 um after the tree (dropped)
+     - 7d60747 and a trial
+     - global route
+     - -0.315 (global route, both corners)
+     - 
+     - -1.331 (before repair)
+     - 0
+     - 
+     - 
+     - Slew at global route: ties, test mode and clock wires
+   * - registered datapath reset (not landed)
+     - a trial on 7d60747
+     - global route
+     - -0.295 (global route, both corners)
+     - 
+     - -1.77 (1,267 end points)
+     - 0
+     - 
+     - 
+     - Slew at global route: ties, test mode and clock wires
+   * - base RTL, eco tie step, test-mode repair, antenna rounds last
+     - 3d256b4
+     - eco (stopped by the log check)
+     - -0.281 (eco, extracted)
+     - -2.965
+     - +0.040
+     - 0
+     - 
+     - 692,977
+     - Sign-off after the eco repairs and tie placement
+   * - tie cells placed beside their SRAM pins
+     - ff34d08
+     - global route
+     - -0.132 (global route, both corners)
+     - -0.330
+     - -0.082
+     - 0
+     - 
+     - 691,199
+     - Sign-off after the eco repairs and tie placement
+   * - tie placement, eco fallback message suppressed
+     - d35277f
+     - sign-off
+     - -1.228 (sign-off, extracted)
+     - -14.58
+     - +0.045 (fast corner)
+     - 0
+     - clean
+     - 691,199
+     - Sign-off after the eco repairs and tie placement
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.

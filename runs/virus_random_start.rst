@@ -19,7 +19,7 @@ On the RTL both faults were present at once, and we did not run them apart.
 Fix
 ---
 
-The bench of commit 867f4d2 changes the virus and the SPI pin:
+The bench of commit 49bb008 changes the virus and the SPI pin:
 
 - ``spi_cs_n`` starts low and rises at 1 ns, so its edge clears the counter before the first transfer.
 - The virus starts BIST under the datapath reset. March C- ends on a zero background, so every word that the run does not write loads skew 0, both PI shifts 0 and a zero integrator.
@@ -32,7 +32,7 @@ A trial with BIST in front of the old sequence ran about 3,000 cycles past the l
 Results
 -------
 
-All runs use the bench of commit 867f4d2 unless the column says otherwise.
+All runs use the bench of commit 49bb008 unless the column says otherwise.
 
 .. list-table::
    :header-rows: 1
