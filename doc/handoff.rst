@@ -63,71 +63,62 @@ Note the following about the timing views:
 
 - The timing models, the SDF and the slack reports describe func mode, with ``test_mode`` held low as the flow times it.
 - The extraction does not annotate the timer by itself. Until commit a7dcead the views' slack reports and timing models therefore had no wire parasitics, and the slow corner read +0.876 ns of setup slack on the database of commit 84ab7fa. With the SPEF read back it reads -2.369 ns, as the route stage reported for that database.
-- The SDF files are written for a gate-level BIST simulation of ``trc_chip.v`` at 137 MHz. Every delay holds a minimum and a maximum with no typical value, so the simulator must be told which one to take (Icarus Verilog: ``-Tmin`` or ``-Tmax``).
+- The SDF files are written for a gate-level BIST simulation of ``trc_chip.v`` at 137 MHz. Every delay is a triple with its typical figure filled (``write_sdf -include_typ``), which the BIST check reads.
 - The SDF also gives the wires to the bond pads, which the netlists leave out. A simulator that annotates it will report those instances as missing.
 - The flat instance names keep the dots of the RTL hierarchy (``u_core.u_spi_slave.shift[8]_reg``), escaped in the SDF. Icarus Verilog 13.0 reads those dots as hierarchy and finds none of these cells. On a two-cell test it annotated once the dots were replaced in both the netlist and the SDF.
 
 Results
 -------
 
-The last complete run is the first full sign-off of commit 84ab7fa (run record "First full sign-off").
-Its layout comes from a detailed route that was stopped after its second iteration, so the routing, LVS, DRC and timing figures describe shorts and detours as much as the design.
-The right-hand column is filled from the run record of the final run.
+The figures come from ``make signoff`` on a checkout of commit d35277f (run record "Sign-off after the eco repairs and tie placement"). Its synthesis, placement and clock trees were built earlier from the same inputs, and every later stage ran in that make; a rebuild with ``build/`` empty has not been run on this commit.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Specification
-     - Commit 84ab7fa, first full sign-off
-     - Final run
+     - Commit d35277f
    * - Sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 19 checks pass and 10 fail
-     -
+     - SIGNOFF OPEN (26 passed; open: slack, clocks, electrical)
    * - Setup, slow corner, func and bist
      - 7.30 ns, 0.22 ns uncertainty
-     - WNS -3.15 ns, 2,057 endpoints
-     -
-   * - Hold, fast corner
-     - 50 ps
-     - WNS -0.09 ns, 38 endpoints
-     -
+     - WNS -1.228 ns, 58 endpoints, TNS -14.58 ns
+   * - Hold, every mode
+     - 50 ps at the fast corner
+     - +0.045 ns fast, +0.062 ns slow
    * - Static IR drop at 1.25 times the virus power
      - 24 mV
-     - 22.1 mV on VSS (17.7 mV on VSS and 14.2 mV on VDD at 80.4 mW)
-     -
+     - 4.82 mV on VSS (3.85 mV on VSS and 3.58 mV on VDD at 44.5 mW)
    * - Virus against sustained standard-cell power
      - at least 1.3
-     - 0.992
-     -
+     - 1.071
    * - Router markers after detailed routing
      - 0
-     - 15,088
-     -
+     - 0
    * - DRC (the kit's deck on the GDS)
      - clean
-     - fails, see the open items
-     -
+     - clean
    * - LVS
      - clean
-     - 1,805 shorts
-     -
+     - clean
    * - Antenna
      - clean
-     - 97 nets
-     -
+     - clean
+   * - Slew, capacitance and fanout
+     - the libraries' limits
+     - 3 slew, 1 capacitance and 2 fanout misses
+   * - Clock-pin slew
+     - 150 ps
+     - 470 ps (91 of 6,016 pins over)
    * - Scan shift through all six chains
      - every flop
-     - passes, 923 and 924 shift cycles
-     -
+     - passes, 1,000 and 1,001 shift cycles
    * - BIST simulation on the final netlist with SDF
      - passes
-     - not run
-     -
+     - passes at the slow corner, and reports the forced fault against its SRAM
 
-The views stage of commit 33ce25c ran on the final database of commit 84ab7fa in 248 s on 3 threads.
-Its own slack reports (func mode, extracted) read as below. They are the flow's view of that database, and the sign-off command's figures in the table above are the ones that count.
+The views stage's own slack reports (func mode, extracted at nominal capacitance) read as below. They are the flow's view of that database, and the sign-off command's figures above are the ones that count.
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +128,13 @@ Its own slack reports (func mode, extracted) read as below. They are the flow's 
      - Setup TNS
      - Hold WNS
    * - slow
-     - -2.369 ns
-     - -840.6 ns
-     - -0.166 ns
+     - -0.754 ns
+     - -4.546 ns
+     - +0.039 ns
    * - fast
-     - +1.647 ns
+     - +3.083 ns
      - 0
-     - -0.107 ns
+     - +0.031 ns
 
 Open items
 ----------
@@ -155,18 +146,18 @@ Each miss stands in the pending list under ``signoff/`` with its figure. In shor
 
    * - Item
      - Cause and state
-   * - slack, electrical, clocks
-     - Measured on the dirty routing of commit 84ab7fa. The gated RTL of commit ab57ab8 has reached global route with no overflow but not met timing there, and no clean route has been through sign-off yet.
-   * - routing, lvs, antenna
-     - Shorts and spacing faults of the stopped detailed route. The antenna rounds now run in the eco stage, which takes out the decaps beside each pin that needs a diode; no routed run has measured them.
-   * - drc
-     - The routing faults of commit 84ab7fa. The grid's TopMetal and slit faults and the Metal1 and Metal2 density are fixed on the grid alone and on that route's GDS, and the whole deck has not run on a GDS of the gated RTL.
-   * - sdc, crossings, gatesim
-     - Fixed in the constraints, the chain order and the testbench, but not yet measured on a routed run.
+   * - slack
+     - The eco stage's design repair places ``sg13g2_buf_1`` repeaters judged at the extraction's nominal capacitance. At the sign-off's slow corner, with 1.12 times that capacitance, one of them on the datapath reset's fanout tree makes the -1.228 ns path to lane 0's settings registers.
+   * - electrical
+     - Two more such repeaters drive state bank 2's data pins at 1.5 ns, the one above carries 305.8 fF, and two of lane 0's gated-clock roots have 16 loads.
+   * - clocks
+     - Clock buffers crowd beside the SRAMs and lane 0's gated trees, and 91 clock pins see more than 150 ps at the typical corner. A wire limit applied after the tree was built upset its balance (run record "Slew at global route"), so the limit must act inside the tree builder.
    * - utilization
-     - 41.1% against the 53% starting target, because the outline is pad-limited.
+     - 42.5% against the 53% starting target, because the outline is pad-limited.
    * - power
-     - The virus draws 1.039 times the sustained workload's standard-cell power against at least 1.3 on the gated netlist after the clock tree (an estimate without parasitics). Both workloads carry every track at full rate, and most of the power follows the clocks.
+     - The virus draws 1.071 times the sustained workload's standard-cell power against at least 1.3. Both workloads carry every track at full rate, and the clock network draws 19.3 of the sustained read's 43.9 mW.
+   * - release
+     - The ``--release`` run on the same build ends in SIGNOFF FAIL (26 passed; failed: slack, clocks, electrical), since release allows nothing open.
 
 Rebuilding
 ----------
@@ -180,7 +171,7 @@ Everything is rebuilt from a clean checkout with the installed tools.
     make signoff
 
 ``make signoff`` runs every stage from synthesis to the GDS and the views, then the sign-off command (``signoff run signoff/trc_chip.toml --record``) and the project's own checks, and prints one verdict per check.
-It takes several hours. The routing stages run on 8 threads and the others on 4.
+It takes several hours. Global route runs on 8 threads, detailed route and the eco stage on 12, and the other stages on 4.
 Each stage keeps its database, logs and reports under ``build/trc_chip/STAGE``, the sign-off command's report is in ``build/trc_chip/signoff`` and the own checks' logs are in ``build/trc_chip/own``.
 A stage reruns only when the content of its inputs or settings changes.
 
@@ -271,5 +262,4 @@ Both are generated by the views stage from the final database, not from the floo
 - The scan chain list gives every chain cell by cell from ``scan_in`` to ``scan_out``, with the shift cycle at each cell, its clock edge and the clock tree where it starts. Each chain is traced back from its output pad, and every clock is followed to the ``clk`` pad as ``test_mode`` sets the muxes. The stage fails when a chain does not reach its own input pad, when a scan flop is on no chain, or when a flop does not shift with ``scan_en`` high.
 - The scan description sums up the chains, the lockup latches with the registers on each side, the falling-edge registers and the tester settings in shift mode. The tester timing is read from the shift-mode SDC, and the stage fails when it differs from the port budgets in the sign-off configuration.
 
-On the database of commit 84ab7fa the pad list holds 71 pads, and the six chains take 923 or 924 shift cycles with 5 lockup latches, as the scan shift simulation of that netlist measured. The gated RTL's placement has chains of 1,000 and 1,001 flops.
-Chains 3 to 5 of that database still end on ``adc_clk`` and ``spi_sclk`` registers, which the chain order of commit e8b75f8 corrects.
+On the final database of commit d35277f the pad list holds 71 pads (19 west, 23 east, 11 south and 18 north), and the six chains take 1,000 or 1,001 shift cycles with 11 lockup latches in all, as the scan shift simulation of that netlist measured.

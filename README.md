@@ -4,7 +4,7 @@ trc_chip is the eight-track timing-recovery chip of a serpentine tape drive, bui
 It takes two 6-bit ADC samples per 100 MHz `adc_clk` cycle, recovers symbol timing on every track with an interpolator, a Mueller-Muller detector and a PI loop per track and a shared velocity loop, swaps each wrap's loop state in ten SRAM macros at every turnaround, and sends retimed samples to the detector chip on an 18-bit bus with a forwarded 68.5 MHz clock.
 The core runs at 137 MHz (7.30 ns) with two timing lanes, inside a 71-pad ring.
 
-![Final layout of the gated RTL after the eco stage and fill (route of commit e7d828c, eco to views with the flow of commit 47cee25)](doc/final.png)
+![Final layout after the eco stage and fill (make signoff, commit d35277f)](doc/final.png)
 
 The specification is the plan with its interface specification, and the design review and the integration notes stand beside them in [doc/](doc/).
 The table of runs and the run records are in [runs/](runs/).
@@ -14,11 +14,15 @@ The table of runs and the run records are in [runs/](runs/).
 The design is **not signed off**.
 The RTL was frozen again at commit ab57ab8, after a review of the first full sign-off: 318 clock gates on every enabled register group, BIST collars that register the controller's broadcast beside each SRAM, a reset copy for each unit, a registered SRAM done flag, and each lane with its own frequency word.
 One sign-off finding changed it since: the reset copies now follow the synchronizer's second stage (commit 1141e16, the freeze commit now).
-It passes its testbench, coverage and mutant bars (CI run of commit 727895a; mutants 26 of 30 and 20 of 20 on commit 771df17).
+It passes its testbench, coverage and mutant bars in the sign-off below.
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
-The gated RTL has been taken from RTL to a GDS with pad ring, seal ring and fill on a route with no router marker (route of commit e7d828c, eco stage to views with the flow of commit 47cee25), and the sign-off command has run on it in full (run record "Sign-off of the gated RTL").
-It ended in SIGNOFF FAIL with 18 checks passing, among them equivalence, LVS, routing, the SDC, the static IR drop (6.1 mV at 1.25 times the virus power against 24 mV) and the grid, while setup (-1.52 ns), recovery, clock-pin slew, slew and capacitance, one reset synchronizer, 39 antenna nets and the virus case of the gate-level bench stay open. Its DRC faults were all in the GDS script's fill squares, and the kit's deck passes on the GDS written again with the fixed script (commit 0cf72ca).
-Since then synthesis keeps the adders as carry trees, every repair aims at 1.0 ns of slew and the clock trunk has a buffer every 200 um (commit 7574bad), which took the TNS of the detailed route from -191 to -144 ns before any ECO, and the fill squares sit on the drawing grid (commit 0cf72ca); that route has not been through the sign-off yet (run record "Adder mapping, repair targets and clock-tree spacing").
+
+`make signoff` ran on a checkout of commit d35277f from global route to the GDS with pad ring, seal ring and fill, the views, the sign-off command and the own checks, on synthesis, placement and clock trees built earlier from the same inputs, whose stamps matched (run record "Sign-off after the eco repairs and tie placement").
+The sign-off command passes DRC, LVS, routing, antennas, crossings, the gate-level bench from random starts, equivalence, the grid and the static IR drop (4.82 mV at 1.25 times the virus power against 24 mV), among the 26 checks that pass.
+Three stay open in the pending list: setup at the slow corner (-1.228 ns on 58 endpoints, from `sg13g2_buf_1` repeaters that the eco stage placed on long wires), three slew, one capacitance and two fanout misses, and clock-pin slew up to 470 ps against 150 ps.
+Of the own checks, the power ratio fails (1.071 against 1.3) and the others pass.
+With the pending rows of commit 84194ed the sign-off command ends in SIGNOFF OPEN (26 passed; open: slack, clocks, electrical), and `--release` in SIGNOFF FAIL (26 passed; failed: slack, clocks, electrical).
+Release 1.0 is therefore not made ([CHANGELOG.md](CHANGELOG.md)).
 Known misses stand in the pending list under [signoff/](signoff/), each with its figure.
 Every figure below names the commit and run that made it; figures before detailed routing rest on estimated parasitics.
 
@@ -26,20 +30,26 @@ Every figure below names the commit and run that made it; figures before detaile
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS -1.52 ns, 397 endpoints, 140.9 ns in all (sign-off, extracted); the route of commit 7574bad reads -1.75 ns and TNS -144.3 ns extracted before its eco stage | `make signoff`, commit 47cee25; extraction of the route of commit 7574bad |
-| Hold | 50 ps at the fast corner | met at the fast corner; det_data output hold -0.13 ns at the slow corner (sign-off, extracted) | `make signoff`, commit 47cee25 |
-| Retimed samples | at least 198 MS/s (locked goal) | 200.81 MS/s; the virus holds 205.41 | `make signoff`, commit 47cee25 |
-| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,447 cells without buffers and ties (29,986 in all, with 318 clock gates) | `make synth`, commit 7574bad |
-| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, commit 47cee25 |
-| Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make function` in CI, commit b44e158 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run --only mutants`, commit 771df17 |
-| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | `tests/latency`, commit b91fba5 |
-| Starting utilization | 53% | 42.7% (pad-limited core, listed in pending) | `make place`, commit 7574bad |
-| Virus power | at least 1.3 x the sustained standard-cell power | 1.051 x (48.25 against 45.92 mW) on the final netlist with extracted parasitics (listed in pending) | `tests/power`, commit 47cee25 |
-| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist | `make signoff`, commit 47cee25 |
-| Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make floorplan` |
-| Static IR drop | 24 mV at 1.25 x virus power | 4.88 mV on VDD and 3.90 mV on VSS, so 6.10 mV at 1.25 x | `make signoff`, commit 47cee25 |
-| Timing in every mode, DRC, LVS | signed off | SIGNOFF FAIL: 18 checks pass; slack, electrical, clocks, crossings, antenna, gatesim and drc open (pending list); drc passes on the same database with the fill of commit 0cf72ca | `make signoff`, commit 47cee25; `signoff run --only drc` on the GDS of commit 0cf72ca's script |
+| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS -1.228 ns, 58 endpoints, 14.58 ns in all (sign-off, extracted); +2.08 ns typical, +3.14 ns fast | `make signoff`, commit d35277f |
+| Hold | 50 ps at the fast corner | +0.045 ns fast, +0.062 ns slow, every mode | `make signoff`, commit d35277f |
+| Recovery and removal | met | met, recovery +0.74 ns | `make signoff`, commit d35277f |
+| Retimed samples | at least 198 MS/s (locked goal) | 200.77 MS/s; the virus holds 205.38 in 19,700 cycles | `make signoff`, commit d35277f |
+| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,466 cells without buffers and ties (29,968 in all, with 318 clock gates) | `make signoff`, commit d35277f |
+| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, commit d35277f |
+| Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make signoff`, commit d35277f |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 20 of 20 | `make signoff`, commit d35277f |
+| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | `make signoff`, commit d35277f |
+| Starting utilization | 53% | 42.5% (pad-limited core, listed in pending) | `make signoff`, commit d35277f |
+| Virus power | at least 1.3 x the sustained standard-cell power | 1.071 x (46.99 against 43.88 mW) on the final netlist with extracted parasitics (listed in pending) | `make signoff`, commit d35277f |
+| Clock gating | every enabled register group | 318 gates, 92.0% of flop clock pins behind a gate | `make signoff`, commit d35277f |
+| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist | `make signoff`, commit d35277f |
+| BIST on the final netlist | every SRAM passes, a forced fault is reported | passes with the slow SDF at 7.30 ns, fault reported against its SRAM | `make signoff`, commit d35277f |
+| Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make signoff`, commit d35277f |
+| Static IR drop | 24 mV at 1.25 x virus power | 3.58 mV on VDD and 3.85 mV on VSS, so 4.82 mV at 1.25 x | `make signoff`, commit d35277f |
+| Slew, capacitance, fanout | the libraries' limits | 3 slew, 1 capacitance and 2 fanout misses (listed in pending) | `make signoff`, commit d35277f |
+| Clock-pin slew | 150 ps | 470 ps, 91 of 6,016 pins over (listed in pending) | `make signoff`, commit d35277f |
+| DRC, LVS, antennas | clean | clean | `make signoff`, commit d35277f |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open: slack, clocks, electrical) | `signoff run` on the build of commit d35277f with the pending rows of commit 84194ed |
 
 ## Use
 
@@ -56,7 +66,7 @@ make model                       # regenerates tests/cases from the reference mo
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 `build/` should be a link to a folder outside the checkout (for example under /var/cache), so that a clean run starts empty.
 Each stage writes its database and reports under `build/trc_chip/STAGE` and reruns only when the content of its inputs or settings changes.
-`make signoff` takes several hours; the routing stages run on 8 threads and the others on 4.
+`make signoff` takes several hours. Global route runs on 8 threads, detailed route and the eco stage on 12, and the other stages on 4.
 
 The project's own checks, which `make signoff` runs after the sign-off command:
 
