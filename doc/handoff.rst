@@ -70,7 +70,7 @@ Note the following about the timing views:
 Results
 -------
 
-The figures come from ``make signoff`` on a checkout of commit d35277f (run record "Sign-off after the eco repairs and tie placement"). Its synthesis, placement and clock trees were built earlier from the same inputs, and every later stage ran in that make; a rebuild with ``build/`` empty has not been run on this commit.
+The figures come from ``make signoff`` on a checkout of commit d35277f (run record "Sign-off after the eco repairs and tie placement"). Its synthesis, placement and clock trees were built earlier from the same inputs, and every later stage ran in that make. A rebuild of commit 84194ed, whose flow is that of commit d35277f, with ``build/`` empty gave the same synthesized netlist and placement database byte for byte and the same clock-tree and global-route reports, while the global-route databases differ in some bytes. It had not reached detailed routing when these notes were written.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Sign-off after the eco repairs and tie placement
 
 The RTL is that of commit 7d60747 throughout.
 We ran ``make signoff`` on the flow of commit 3d256b4, with the eco steps of the run record "Slew at global route: ties, test mode and clock wires", from a clean checkout with ``build/`` empty, and then on commit d35277f, which places the SRAM tie cells beside their pins before routing and keeps the eco stage's fallback legalization from stopping the stage.
-The second run took synthesis, the floorplan and the grid from the first run and placement and the clock trees from the trial below, whose stamps matched its inputs, and ran every stage from global route on itself. Its detailed route ran under commit ff34d08, whose route inputs are those of commit d35277f.
+The second run took synthesis, the floorplan and the grid from the first run and placement and the clock trees from the trial below, whose stamps matched its inputs, and ran every stage from global route on itself. Its detailed route ran under commit ff34d08, whose route inputs are those of commit d35277f. A rebuild of commit 84194ed, whose flow is that of commit d35277f, with ``build/`` empty gave the same synthesized netlist and placement database byte for byte and the same clock-tree and global-route reports, while the global-route databases differ in some bytes. It had not reached detailed routing when this record was written.
 
 Flow of commit 3d256b4
 ----------------------
