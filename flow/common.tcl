@@ -38,6 +38,21 @@ proc read_constraints {} {
   source $::env(WIRE_RC_TCL)
 }
 
+# The sign-off times its slow corner on the extracted capacitance scaled by 1.12 and its fast corner by 0.88 (max and
+# min RC, the C_UNIT line of its SPEF), so the flow's extracted SPEF is read the same way: a copy whose C_UNIT line
+# carries the corner's factor.
+proc scale_spef {source target factor} {
+  set handle [open $source]
+  set text [read $handle]
+  close $handle
+  if {![regsub -line {^\*C_UNIT\s+1\s+PF$} $text "*C_UNIT $factor PF" text]} {
+    fail "$source: no '*C_UNIT 1 PF' line to scale"
+  }
+  set handle [open $target w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
 proc supply_connections {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -23,9 +23,10 @@ set_false_path -to [get_ports {det_data[*]}]
 set_false_path -hold -to [get_clocks det_launch]
 
 proc slack_summary {} {
-  return [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+  return [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance violations" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
 }
 
 proc extracted_timing {name} {
@@ -36,8 +37,19 @@ proc extracted_timing {name} {
     fail "extraction of $name: $result"
   }
   file delete $::env(EXTRACT_ODB)
-  read_spef -corner slow $::env(EXTRACT_SPEF)
-  read_spef -corner fast $::env(EXTRACT_SPEF)
+  # The SPEF annotates every routed net, but the nets that repair makes or changes get no extraction until the next
+  # pass. Without an estimate the resizer times them with wire load models, that is with no wire at all: the run of
+  # commit d35277f put sg13g2_buf_1 cells on 300 fF nets this way and lost 2.3 ns in its first pass. So placement
+  # estimates are made first, for every net, and the SPEF then replaces them on the routed nets; only nets changed
+  # after this read are estimated. Estimating again each time also clears the nets that legalization and rerouting
+  # marked as changed, which repair would otherwise refuse to start on (EST-0104).
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set scaled $::env(STAGE_DIR)/$name.$corner.spef
+    scale_spef $::env(EXTRACT_SPEF) $scaled $::env(CAP_SCALE_$corner)
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
   return [slack_summary]
 }
 
@@ -253,13 +265,16 @@ if {[llength $far] > 0} {
 }
 
 # TIMING ECO
-# Repair on the extracted parasitics of the routed design, then reroute only the nets of new and resized cells.
+# Repair on the extracted parasitics of the routed design, at the sign-off's corner scaling, then reroute only the
+# nets of new and resized cells. A pass follows while setup, hold, slew or capacitance is missed, since the nets that
+# a pass makes are only estimated until the next extraction.
 set routed_summary [extracted_timing routed]
 set eco_log {}
 for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  if {$setup >= 0.0 && $hold >= [sta::time_ui_sta $::env(HOLD_MARGIN)]} {
+  if {$setup >= 0.0 && $hold >= [sta::time_ui_sta $::env(HOLD_MARGIN)] &&
+      [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     break
   }
   set before [snapshot]
@@ -306,11 +321,11 @@ report_checks -path_delay max -group_path_count 1 -format end > $stage_dir/group
 # REPORT
 write_db $stage_dir/eco.unchecked.odb
 set report [open $stage_dir/eco.rpt w]
-puts $report "after routing:      $routed_summary (extracted, nominal RC)"
+puts $report "after routing:      $routed_summary (extracted; capacitance times $::env(CAP_SCALE_slow) slow, $::env(CAP_SCALE_fast) fast)"
 foreach line [concat [list $tie_log] $eco_log $antenna_log] {
   puts $report $line
 }
-puts $report "after ECO:          $final_summary (extracted, nominal RC)"
+puts $report "after ECO:          $final_summary (extracted; capacitance times $::env(CAP_SCALE_slow) slow, $::env(CAP_SCALE_fast) fast)"
 puts $report "legalizations with every cell free $::free_legalizations"
 puts $report "router markers $markers, antenna nets $antenna_nets"
 close $report

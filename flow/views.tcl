@@ -19,8 +19,11 @@ read_constraints
 # PARASITICS
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $view_dir/${design}_$corner.spef
-# The extraction does not annotate the timer, so the SPEF is read back before the slack and the delays are taken.
+write_spef $view_dir/${design}_nominal.spef
+# The corner's SPEF carries the sign-off's capacitance factor for this corner in its C_UNIT line. The extraction does
+# not annotate the timer, so the SPEF is read back before the slack and the delays are taken.
+scale_spef $view_dir/${design}_nominal.spef $view_dir/${design}_$corner.spef $::env(CAP_SCALE_$corner)
+file delete $view_dir/${design}_nominal.spef
 read_spef $view_dir/${design}_$corner.spef
 
 # SLACK AT THIS CORNER
