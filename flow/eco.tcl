@@ -37,18 +37,12 @@ proc extracted_timing {name} {
     fail "extraction of $name: $result"
   }
   file delete $::env(EXTRACT_ODB)
-  # The SPEF annotates every routed net, but the nets that repair makes or changes get no extraction until the next
-  # pass. Without an estimate the resizer times them with wire load models, that is with no wire at all: the run of
-  # commit d35277f put sg13g2_buf_1 cells on 300 fF nets this way and lost 2.3 ns in its first pass. So placement
-  # estimates are made first, for every net, and the SPEF then replaces them on the routed nets; only nets changed
-  # after this read are estimated. Estimating again each time also clears the nets that legalization and rerouting
-  # marked as changed, which repair would otherwise refuse to start on (EST-0104).
-  estimate_parasitics -placement
+  set ::scaled_spefs {}
   foreach corner {slow fast} {
     set scaled $::env(STAGE_DIR)/$name.$corner.spef
     scale_spef $::env(EXTRACT_SPEF) $scaled $::env(CAP_SCALE_$corner)
     read_spef -corner $corner $scaled
-    file delete $scaled
+    dict set ::scaled_spefs $corner $scaled
   }
   return [slack_summary]
 }
@@ -279,6 +273,17 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   }
   set before [snapshot]
   global_route -start_incremental
+  # The SPEF annotates every routed net, but the nets that repair makes or changes get no extraction until the next
+  # pass. Without an estimate the resizer times them with wire load models, that is with no wire at all: the run of
+  # commit d35277f put sg13g2_buf_1 cells on 300 fF nets this way and lost 2.3 ns in its first pass. So every net is
+  # first estimated from the global route, which also clears the nets that legalization and rerouting marked as
+  # changed (repair refuses to start on those, EST-0104), and the extracted SPEF then replaces the estimate on the
+  # routed nets. Repair then routes and estimates only the nets that it changes. With placement estimates in place of
+  # the global route's, repair_timing stopped on GRT-0703 inside the incremental global route.
+  estimate_parasitics -global_routing
+  dict for {corner scaled} $::scaled_spefs {
+    read_spef -corner $corner $scaled
+  }
   # Repair leaves constant nets alone, so test_mode, which case analysis holds low, and the nets that it decides
   # reached the reset and clock muxes across the core with 6.9 ns of slew. The case analysis is lifted for the design
   # repair only.
@@ -317,6 +322,10 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
   > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $stage_dir/hold.rpt
 report_checks -path_delay max -group_path_count 1 -format end > $stage_dir/groups.rpt
+
+foreach scaled [glob -nocomplain $stage_dir/*.slow.spef $stage_dir/*.fast.spef] {
+  file delete $scaled
+}
 
 # REPORT
 write_db $stage_dir/eco.unchecked.odb
