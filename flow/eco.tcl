@@ -104,6 +104,33 @@ proc clear_decaps_near {insts reach} {
   return $removed
 }
 
+# The global router learns of nets only while its incremental mode is on, and repair runs before that mode starts. So
+# each net of a changed cell that has no route guide yet, that is a net made by repair, is made again under a new
+# name with the same pins once the mode is on, and is routed with the rest.
+proc recreate_new_nets {before pass} {
+  set block [ord::get_db_block]
+  set seen {}
+  foreach inst [changed_insts $before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$net getName]
+      if {[dict exists $seen $name] || [llength [$net getGuides]] > 0 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      dict set seen $name 1
+      set fresh [odb::dbNet_create $block ${name}_eco$pass]
+      foreach pin [$net getITerms] {
+        $pin disconnect
+        $pin connect $fresh
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 # Only new and resized cells move in legalization. The cells that it moves anyway and the changed ones have their
 # wires taken out, and the router connects them again.
 set free_legalizations 0
@@ -159,6 +186,16 @@ proc legalize_and_reroute {before route_args} {
     }
   }
   global_route -end_incremental
+  # A net without a guide would be left unrouted by the detailed router.
+  set unguided {}
+  foreach net [dict values $nets] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided] > 0} {
+    fail "[llength $unguided] changed nets have no route guide after the incremental global route: [lrange $unguided 0 9]"
+  }
   detailed_route {*}$route_args
   return [list [llength $changed] $removed [dict size $nets]]
 }
@@ -272,15 +309,16 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
     break
   }
   set before [snapshot]
-  global_route -start_incremental
   # The SPEF annotates every routed net, but the nets that repair makes or changes get no extraction until the next
   # pass. Without an estimate the resizer times them with wire load models, that is with no wire at all: the run of
   # commit d35277f put sg13g2_buf_1 cells on 300 fF nets this way and lost 2.3 ns in its first pass. So every net is
-  # first estimated from the global route, which also clears the nets that legalization and rerouting marked as
-  # changed (repair refuses to start on those, EST-0104), and the extracted SPEF then replaces the estimate on the
-  # routed nets. Repair then routes and estimates only the nets that it changes. With placement estimates in place of
-  # the global route's, repair_timing stopped on GRT-0703 inside the incremental global route.
-  estimate_parasitics -global_routing
+  # first estimated from placement, which also clears the nets that legalization and rerouting marked as changed
+  # (repair refuses to start on those, EST-0104), and the extracted SPEF then replaces the estimate on the routed
+  # nets; only the nets that repair changes are estimated. The incremental global route starts after repair, and the
+  # changed cells are moved by a site and back, so that it reroutes their nets. Two other orders failed on the
+  # routed database of commit ab27613: with the global route started first, repair_timing stopped on GRT-0703 inside
+  # it; with global-route estimates, the router's pin access crashed at the end of the incremental route.
+  estimate_parasitics -placement
   dict for {corner scaled} $::scaled_spefs {
     read_spef -corner $corner $scaled
   }
@@ -292,6 +330,14 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
+  global_route -start_incremental
+  set site [um $::env(SITE_WIDTH)]
+  foreach inst [changed_insts $before] {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $site}] $y
+    $inst setLocation $x $y
+  }
+  recreate_new_nets $before $pass
   lassign [legalize_and_reroute $before $route_args] changed removed rerouted
   set summary [extracted_timing eco$pass]
   lappend eco_log "ECO pass $pass: $changed cells new or resized, $removed decap cells removed, $rerouted nets rerouted, $summary"
