@@ -15,6 +15,7 @@ set_case_analysis 0 [get_ports test_mode]
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $::env(BACKEND_DONT_USE)
+set_dont_use $::env(ECO_DONT_USE)
 set block [ord::get_db_block]
 
 # With both corners in one session, the generated clocks mix the two corners' latencies up to their source pins, so
@@ -37,12 +38,11 @@ proc extracted_timing {name} {
     fail "extraction of $name: $result"
   }
   file delete $::env(EXTRACT_ODB)
-  set ::scaled_spefs {}
   foreach corner {slow fast} {
     set scaled $::env(STAGE_DIR)/$name.$corner.spef
     scale_spef $::env(EXTRACT_SPEF) $scaled $::env(CAP_SCALE_$corner)
     read_spef -corner $corner $scaled
-    dict set ::scaled_spefs $corner $scaled
+    file delete $scaled
   }
   return [slack_summary]
 }
@@ -102,33 +102,6 @@ proc clear_decaps_near {insts reach} {
     }
   }
   return $removed
-}
-
-# The global router learns of nets only while its incremental mode is on, and repair runs before that mode starts. So
-# each net of a changed cell that has no route guide yet, that is a net made by repair, is made again under a new
-# name with the same pins once the mode is on, and is routed with the rest.
-proc recreate_new_nets {before pass} {
-  set block [ord::get_db_block]
-  set seen {}
-  foreach inst [changed_insts $before] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set name [$net getName]
-      if {[dict exists $seen $name] || [llength [$net getGuides]] > 0 || [llength [$net getBTerms]] > 0} {
-        continue
-      }
-      dict set seen $name 1
-      set fresh [odb::dbNet_create $block ${name}_eco$pass]
-      foreach pin [$net getITerms] {
-        $pin disconnect
-        $pin connect $fresh
-      }
-      odb::dbNet_destroy $net
-    }
-  }
 }
 
 # Only new and resized cells move in legalization. The cells that it moves anyway and the changed ones have their
@@ -298,7 +271,7 @@ if {[llength $far] > 0} {
 # TIMING ECO
 # Repair on the extracted parasitics of the routed design, at the sign-off's corner scaling, then reroute only the
 # nets of new and resized cells. A pass follows while setup, hold, slew or capacitance is missed, since the nets that
-# a pass makes are only estimated until the next extraction.
+# a pass makes are timed without wire until the next extraction.
 set routed_summary [extracted_timing routed]
 set eco_log {}
 for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
@@ -309,19 +282,14 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
     break
   }
   set before [snapshot]
-  # The SPEF annotates every routed net, but the nets that repair makes or changes get no extraction until the next
-  # pass. Without an estimate the resizer times them with wire load models, that is with no wire at all: the run of
-  # commit d35277f put sg13g2_buf_1 cells on 300 fF nets this way and lost 2.3 ns in its first pass. So every net is
-  # first estimated from placement, which also clears the nets that legalization and rerouting marked as changed
-  # (repair refuses to start on those, EST-0104), and the extracted SPEF then replaces the estimate on the routed
-  # nets; only the nets that repair changes are estimated. The incremental global route starts after repair, and the
-  # changed cells are moved by a site and back, so that it reroutes their nets. Two other orders failed on the
-  # routed database of commit ab27613: with the global route started first, repair_timing stopped on GRT-0703 inside
-  # it; with global-route estimates, the router's pin access crashed at the end of the incremental route.
-  estimate_parasitics -placement
-  dict for {corner scaled} $::scaled_spefs {
-    read_spef -corner $corner $scaled
-  }
+  global_route -start_incremental
+  # The nets that repair makes are timed without wire until the next extraction, since resizer estimates and the
+  # incremental global route did not work together here: with placement estimates, repair_timing stopped on
+  # GRT-0703 inside the incremental route; with global-route estimates, the router's pin access crashed at the end of
+  # the incremental route; and with the route started after repair, the detailed route then failed its connectivity
+  # check (routed database of commit ab27613). So the passes go on while slew or capacitance is missed, and
+  # sg13g2_buf_1, whose long-wire repeaters broke the slew and capacitance limits in the sign-off of commit d35277f,
+  # is kept out of the repair.
   # Repair leaves constant nets alone, so test_mode, which case analysis holds low, and the nets that it decides
   # reached the reset and clock muxes across the core with 6.9 ns of slew. The case analysis is lifted for the design
   # repair only.
@@ -330,14 +298,6 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
-  global_route -start_incremental
-  set site [um $::env(SITE_WIDTH)]
-  foreach inst [changed_insts $before] {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $site}] $y
-    $inst setLocation $x $y
-  }
-  recreate_new_nets $before $pass
   lassign [legalize_and_reroute $before $route_args] changed removed rerouted
   set summary [extracted_timing eco$pass]
   lappend eco_log "ECO pass $pass: $changed cells new or resized, $removed decap cells removed, $rerouted nets rerouted, $summary"
@@ -368,10 +328,6 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
   > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $stage_dir/hold.rpt
 report_checks -path_delay max -group_path_count 1 -format end > $stage_dir/groups.rpt
-
-foreach scaled [glob -nocomplain $stage_dir/*.slow.spef $stage_dir/*.fast.spef] {
-  file delete $scaled
-}
 
 # REPORT
 write_db $stage_dir/eco.unchecked.odb
