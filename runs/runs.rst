@@ -278,6 +278,16 @@ Area is standard-cell area without SRAMs and pads.
      - clean
      - 691,199
      - Sign-off after the eco repairs and tie placement
+   * - clock fanout and pin-slew repair, eco on scaled extraction
+     - ad4d50f
+     - sign-off
+     - +0.059 (sign-off, extracted)
+     - 0
+     - +0.064 (fast corner)
+     - 0
+     - clean
+     - 691,199
+     - Sign-off with the clock repair and the scaled eco
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.

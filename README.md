@@ -4,7 +4,7 @@ trc_chip is the eight-track timing-recovery chip of a serpentine tape drive, bui
 It takes two 6-bit ADC samples per 100 MHz `adc_clk` cycle, recovers symbol timing on every track with an interpolator, a Mueller-Muller detector and a PI loop per track and a shared velocity loop, swaps each wrap's loop state in ten SRAM macros at every turnaround, and sends retimed samples to the detector chip on an 18-bit bus with a forwarded 68.5 MHz clock.
 The core runs at 137 MHz (7.30 ns) with two timing lanes, inside a 71-pad ring.
 
-![Final layout after the eco stage and fill (make signoff, commit d35277f)](doc/final.png)
+![Final layout after the eco stage and fill (make signoff, commit ad4d50f)](doc/final.png)
 
 The specification is the plan with its interface specification, and the design review and the integration notes stand beside them in [doc/](doc/).
 The table of runs and the run records are in [runs/](runs/).
@@ -17,11 +17,12 @@ One sign-off finding changed it since: the reset copies now follow the synchroni
 It passes its testbench, coverage and mutant bars in the sign-off below.
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
 
-`make signoff` ran on a checkout of commit d35277f from global route to the GDS with pad ring, seal ring and fill, the views, the sign-off command and the own checks, on synthesis, placement and clock trees built earlier from the same inputs, whose stamps matched (run record "Sign-off after the eco repairs and tie placement").
-The sign-off command passes DRC, LVS, routing, antennas, crossings, the gate-level bench from random starts, equivalence, the grid and the static IR drop (4.82 mV at 1.25 times the virus power against 24 mV), among the 26 checks that pass.
-Three stay open in the pending list: setup at the slow corner (-1.228 ns on 58 endpoints, from `sg13g2_buf_1` repeaters that the eco stage placed on long wires), three slew, one capacitance and two fanout misses, and clock-pin slew up to 470 ps against 150 ps.
-Of the own checks, the power ratio fails (1.071 against 1.3) and the others pass.
-With the pending rows of commit 84194ed the sign-off command ends in SIGNOFF OPEN (26 passed; open: slack, clocks, electrical), and `--release` in SIGNOFF FAIL (26 passed; failed: slack, clocks, electrical).
+`make signoff` ran on a build that began empty on a checkout of commit ab27613 and ran synthesis through detailed routing there; the eco stage, fill, the GDS with pad ring, seal ring and fill, the views, the sign-off command and the own checks ran on commit ad4d50f, whose inputs to the earlier stages are the same (run record "Sign-off with the clock repair and the scaled eco").
+Synthesis and placement gave the netlist and database of commit d35277f byte for byte.
+The sign-off command passes setup and hold in every mode and corner (setup WNS +0.059 ns at the slow corner, hold +0.064 ns at the fast one), DRC, LVS, routing, crossings, the gate-level bench from random starts, equivalence, the grid and the static IR drop (5.09 mV at 1.25 times the virus power against 24 mV), among the 24 checks that pass.
+Open in the pending list: three SRAM data pins over the slew limit (0.770 ns against 0.595 ns at worst), clock-pin slew up to 337.5 ps against 150 ps (29 of 6,016 pins), and two nets over the antenna ratio (248.5 against 200).
+Of the own checks, the power ratio fails (1.069 against 1.3) and the port-register skew fails (0.40 ns against 0.10 ns at the ADC and detector port registers, from the clock-tree stage's new slew buffers); the others pass.
+With the pending rows of that commit the sign-off command ended in SIGNOFF FAIL (24 passed; failed: antenna, which had no row, and slack, whose row had nothing left under it; open: clocks, electrical). With the rows of commit c436a0d, a run of the slack, antenna, electrical and clocks checks alone on the same build ended in SIGNOFF PARTIAL (1 passed; open: antenna, clocks, electrical). The full run with those rows and `--release` were not run on this build; with rows still pending, `--release` cannot pass.
 Release 1.0 is therefore not made ([CHANGELOG.md](CHANGELOG.md)).
 Known misses stand in the pending list under [signoff/](signoff/), each with its figure.
 Every figure below names the commit and run that made it; figures before detailed routing rest on estimated parasitics.
@@ -30,26 +31,27 @@ Every figure below names the commit and run that made it; figures before detaile
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS -1.228 ns, 58 endpoints, 14.58 ns in all (sign-off, extracted); +2.08 ns typical, +3.14 ns fast | `make signoff`, commit d35277f |
-| Hold | 50 ps at the fast corner | +0.045 ns fast, +0.062 ns slow, every mode | `make signoff`, commit d35277f |
-| Recovery and removal | met | met, recovery +0.74 ns | `make signoff`, commit d35277f |
-| Retimed samples | at least 198 MS/s (locked goal) | 200.77 MS/s; the virus holds 205.38 in 19,700 cycles | `make signoff`, commit d35277f |
-| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,466 cells without buffers and ties (29,968 in all, with 318 clock gates) | `make signoff`, commit d35277f |
-| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, commit d35277f |
-| Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make signoff`, commit d35277f |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 20 of 20 | `make signoff`, commit d35277f |
-| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | `make signoff`, commit d35277f |
-| Starting utilization | 53% | 42.5% (pad-limited core, listed in pending) | `make signoff`, commit d35277f |
-| Virus power | at least 1.3 x the sustained standard-cell power | 1.071 x (46.99 against 43.88 mW) on the final netlist with extracted parasitics (listed in pending) | `make signoff`, commit d35277f |
-| Clock gating | every enabled register group | 318 gates, 92.0% of flop clock pins behind a gate | `make signoff`, commit d35277f |
-| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist | `make signoff`, commit d35277f |
-| BIST on the final netlist | every SRAM passes, a forced fault is reported | passes with the slow SDF at 7.30 ns, fault reported against its SRAM | `make signoff`, commit d35277f |
-| Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make signoff`, commit d35277f |
-| Static IR drop | 24 mV at 1.25 x virus power | 3.58 mV on VDD and 3.85 mV on VSS, so 4.82 mV at 1.25 x | `make signoff`, commit d35277f |
-| Slew, capacitance, fanout | the libraries' limits | 3 slew, 1 capacitance and 2 fanout misses (listed in pending) | `make signoff`, commit d35277f |
-| Clock-pin slew | 150 ps | 470 ps, 91 of 6,016 pins over (listed in pending) | `make signoff`, commit d35277f |
-| DRC, LVS, antennas | clean | clean | `make signoff`, commit d35277f |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open: slack, clocks, electrical) | `signoff run` on the build of commit d35277f with the pending rows of commit 84194ed |
+| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS +0.059 ns in func and bist (sign-off, extracted) | `make signoff`, commit ad4d50f |
+| Hold | 50 ps at the fast corner | +0.064 ns fast, every mode | `make signoff`, commit ad4d50f |
+| Recovery and removal | met | met, recovery +0.58 ns | `make signoff`, commit ad4d50f |
+| Retimed samples | at least 198 MS/s (locked goal) | 200.77 MS/s; the virus holds 205.38 in 19,700 cycles | `make signoff`, commit ad4d50f |
+| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,466 cells without buffers and ties (29,968 in all, with 318 clock gates) | `make signoff`, commit ad4d50f |
+| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, commit ad4d50f |
+| Coverage | 90% lines and branches | coverage check passes (99.1% of lines, 97.1% of branches on commit d35277f, same RTL) | `make signoff`, commit ad4d50f |
+| Mutants | 26 of 30, 14 of 20 in control | mutants check passes (26 of 30 and 20 of 20 on commit d35277f, same RTL and bench) | `make signoff`, commit ad4d50f |
+| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | own check on commit ad4d50f (side by side with `make signoff`) |
+| Starting utilization | 53% | 42.5% (pad-limited core, listed in pending) | `make signoff`, commit ad4d50f |
+| Virus power | at least 1.3 x the sustained standard-cell power | 1.069 x (50.15 against 46.93 mW) on the final netlist with extracted parasitics (listed in pending) | own check on commit ad4d50f |
+| Clock gating | every enabled register group | 318 gates, 92.0% of flop clock pins behind a gate | own check on commit ad4d50f |
+| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist | own check on commit ad4d50f |
+| BIST on the final netlist | every SRAM passes, a forced fault is reported | passes with the slow SDF at 7.30 ns (463 s, 12,937 cycles), fault reported against its SRAM (532 s) | own check on commit ad4d50f |
+| Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make signoff`, commit ad4d50f |
+| Static IR drop | 24 mV at 1.25 x virus power | 3.77 mV on VDD and 4.07 mV on VSS, so 5.09 mV at 1.25 x | `make signoff`, commit ad4d50f |
+| Slew, capacitance, fanout | the libraries' limits | 3 slew misses at state bank 2's data pins (0.770 ns against 0.595 ns), capacitance and fanout met (listed in pending) | `make signoff`, commit ad4d50f |
+| Clock-pin slew | 150 ps | 337.5 ps, 29 of 6,016 pins over (listed in pending) | `make signoff`, commit ad4d50f |
+| DRC, LVS, antennas | clean | DRC and LVS clean; 2 nets over the antenna ratio (248.5 against 200, listed in pending) | `make signoff`, commit ad4d50f |
+| Port-register skew | 100 ps at the ADC and detector port registers | 0.40 ns at both groups, slow corner (listed in pending) | own check on commit ad4d50f |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL with the rows of commit ad4d50f (24 passed; failed: antenna, slack on a stale row; open: clocks, electrical) | `make signoff`, commit ad4d50f |
 
 ## Use
 
