@@ -65,6 +65,9 @@ CTS_GATED_MARGIN = 0.05
 CTS_FANOUT_LIMIT = 8
 CTS_PIN_SLEW = 0.10
 CTS_REPAIR_BUFFER = sg13g2_buf_8
+# The registers at these ports are left to the tree builder, which balances each port's group, since a slew buffer on
+# part of a group skews it.
+PORT_REGISTER_PORTS = adc_data* adc_frame det_data* spi_mosi spi_miso
 SRAM_CLOCK_PIN = A_CLK
 SHIFT_SDC = constraints/shift.sdc
 SETUP_MARGIN = 0.0
@@ -76,17 +79,17 @@ CTS_SETTINGS = $(COMMON_SETTINGS) SDC SETUP_UNCERTAINTY DERATE_EARLY DERATE_LATE
                LIB_MACROS_FAST BACKEND_DONT_USE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS \
                CTS_ROOT_BUFFER CTS_NDR CTS_BALANCE_BUFFER CTS_BALANCE_MARGIN CTS_BALANCE_LIMIT CTS_GATED_MARGIN \
                SRAM_CLOCK_PIN SHIFT_SDC SETUP_MARGIN HOLD_MARGIN REPAIR_SETUP_ARGS REPAIR_HOLD_ARGS \
-               CTS_FANOUT_LIMIT CTS_PIN_SLEW CTS_REPAIR_BUFFER
+               CTS_FANOUT_LIMIT CTS_PIN_SLEW CTS_REPAIR_BUFFER PORT_REGISTER_PORTS
 export PLACE_ODB = $(BUILD)/place/place.odb
 export BACKEND_DONT_USE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER
-export CTS_NDR CTS_FANOUT_LIMIT CTS_PIN_SLEW CTS_REPAIR_BUFFER
+export CTS_NDR CTS_FANOUT_LIMIT CTS_PIN_SLEW CTS_REPAIR_BUFFER PORT_REGISTER_PORTS
 export CTS_BALANCE_BUFFER CTS_BALANCE_MARGIN CTS_BALANCE_LIMIT CTS_GATED_MARGIN SRAM_CLOCK_PIN SHIFT_SDC
 export SETUP_MARGIN HOLD_MARGIN REPAIR_SETUP_ARGS REPAIR_HOLD_ARGS
 
 # The tree and the functional repair come first. Shift-mode hold is repaired in a second session, because each
 # session can hold only one set of constraints.
 $(BUILD)/cts/inputs.sha: FORCE $(BUILD)/place/place.odb
-	$(call stamp,$(BUILD)/place/place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/shift_hold.tcl flow/common.tcl \
+	$(call stamp,$(BUILD)/place/place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/clock_repair.tcl flow/shift_hold.tcl flow/common.tcl \
 	  $(KIT_VIEWS) $(FAST_VIEWS),$(CTS_SETTINGS))
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
@@ -114,7 +117,7 @@ export CTS_ODB = $(BUILD)/cts/cts.odb
 export ROUTE_REPAIR ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
 
 $(BUILD)/groute/inputs.sha: FORCE $(BUILD)/cts/cts.odb
-	$(call stamp,$(BUILD)/cts/cts.odb $(SDC) flow/groute.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS),$(GROUTE_SETTINGS))
+	$(call stamp,$(BUILD)/cts/cts.odb $(SDC) flow/groute.tcl flow/clock_repair.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS),$(GROUTE_SETTINGS))
 
 # Pin access and the incremental routes after each repair run on the routing stages' thread count.
 $(BUILD)/groute/groute.odb: THREADS = $(ROUTE_THREADS)
@@ -155,16 +158,19 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 # Each antenna round takes the decaps out beside the pins named by the checker, up to DECAP_CLEARANCE um to either
 # side and one row up and down, which leaves room for a diode. Each ECO pass repairs on extracted parasitics, clears
 # decaps in the same way around new and resized cells, and reroutes their nets.
-ANTENNA_ROUNDS = 3
+# Three rounds left 2 of 125 nets over the ratio on the route of commit ab27613.
+ANTENNA_ROUNDS = 5
 DECAP_CLEARANCE = 8
 TIE_REACH = 30
 ECO_PASSES = 3
 # Kept out of the eco stage's repair, whose new nets are timed without wire until the next extraction.
 ECO_DONT_USE = sg13g2_buf_1
-ECO_SETTINGS = $(CTS_SETTINGS) CAP_SCALE_slow CAP_SCALE_fast ECO_DONT_USE REPAIR_DESIGN_ARGS ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS DECAP_CLEARANCE \
+ECO_STRONG_BUFFER = sg13g2_buf_8
+ECO_STRONG_INVERTER = sg13g2_inv_8
+ECO_SETTINGS = $(CTS_SETTINGS) CAP_SCALE_slow CAP_SCALE_fast ECO_DONT_USE ECO_STRONG_BUFFER ECO_STRONG_INVERTER REPAIR_DESIGN_ARGS ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS DECAP_CLEARANCE \
                ECO_PASSES DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_THREADS RCX_RULES TIE_REACH TIE_CELLS MACRO_PIN_HALO
 export ROUTE_ODB = $(BUILD)/route/route.odb
-export ANTENNA_ROUNDS DECAP_CLEARANCE ECO_PASSES TIE_REACH ECO_DONT_USE
+export ANTENNA_ROUNDS DECAP_CLEARANCE ECO_PASSES TIE_REACH ECO_DONT_USE ECO_STRONG_BUFFER ECO_STRONG_INVERTER
 
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/route.odb
 	$(call stamp,$(BUILD)/route/route.odb $(SDC) flow/eco.tcl flow/extract.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_repair.tcl
 
 set stage_dir $::env(STAGE_DIR)
 
@@ -47,70 +48,8 @@ set_false_path -hold -to [get_clocks det_launch]
 # at the typical corner against 150 ps (sign-off of commit d35277f). Each clock buffer with more than CTS_FANOUT_LIMIT
 # loads hands them to new buffers, a group of at most that many nearby loads each; then each group of nearby clock
 # pins whose slow-corner slew, on placement estimates, exceeds CTS_PIN_SLEW gets a buffer of its own beside it.
-proc clock_nets {} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clk* [$inst getName]] || ![[$inst getMaster] isCore]} {
-      continue
-    }
-    set output [$inst getFirstOutput]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend nets [$output getNet]
-    }
-  }
-  return $nets
-}
-
-# Groups of at most `size` load pins (dbITerms), each within `diameter` um in x and y of its first pin, taken from
-# left to right.
-proc pin_groups {iterms size diameter} {
-  set points {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    lappend points [list $iterm $x $y]
-  }
-  set points [lsort -integer -index 1 $points]
-  set reach [um $diameter]
-  set groups {}
-  while {[llength $points] > 0} {
-    lassign [lindex $points 0] seed x0 y0
-    set group {}
-    set rest {}
-    foreach point $points {
-      lassign $point iterm x y
-      if {[llength $group] < $size && abs($x - $x0) <= $reach && abs($y - $y0) <= $reach} {
-        lappend group $point
-      } else {
-        lappend rest $point
-      }
-    }
-    lappend groups $group
-    set points $rest
-  }
-  return $groups
-}
-
-# One buffer for a group of loads, at their centre; returns its name.
-set clock_repair_count 0
-proc buffer_group {group cell} {
-  set xs [lmap point $group {lindex $point 1}]
-  set ys [lmap point $group {lindex $point 2}]
-  set x [to_um [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]]
-  set y [to_um [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
-  set pins [lmap point $group {
-    set iterm [lindex $point 0]
-    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }]
-  set name clock_repair_$::clock_repair_count
-  incr ::clock_repair_count
-  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name $name \
-    -net_name ${name}_net
-  return $name
-}
-
+# Placement estimates miss the detours around the SRAMs, so the global-route stage repeats the slew repair on its own
+# estimates.
 set fanout_buffers 0
 foreach net [clock_nets] {
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -118,33 +57,23 @@ foreach net [clock_nets] {
     continue
   }
   foreach group [pin_groups $loads $::env(CTS_FANOUT_LIMIT) 1e9] {
-    buffer_group $group $::env(CTS_REPAIR_BUFFER)
+    buffer_group $group $::env(CTS_REPAIR_BUFFER) clock_repair
     incr fanout_buffers
   }
 }
 
 estimate_parasitics -placement
-set slew_limit [sta::time_ui_sta $::env(CTS_PIN_SLEW)]
+set port_clock_pins [port_register_clock_pins $::env(PORT_REGISTER_PORTS)]
 set slew_buffers 0
 for {set round 0} {$round < 3} {incr round} {
-  set over {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $::env(CTS_PIN_SLEW)} {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict lappend over [[$iterm getNet] getName] $iterm
-    }
-  }
-  if {[dict size $over] == 0} {
+  set added [buffer_slow_clock_pins $::env(CTS_PIN_SLEW) $port_clock_pins clock_repair]
+  if {$added == 0} {
     break
   }
-  dict for {net_name iterms} $over {
-    foreach group [pin_groups $iterms $::env(CTS_FANOUT_LIMIT) $::env(CTS_CLUSTER_DIAMETER)] {
-      buffer_group $group $::env(CTS_REPAIR_BUFFER)
-      incr slew_buffers
-    }
-  }
+  incr slew_buffers $added
   estimate_parasitics -placement
 }
+
 # MACRO TREE BALANCE
 # The tree builder gives the SRAMs and the clock gate a tree of their own, which reached them about 1.4 ns ahead of
 # the registers without being balanced. Buffers go in front of that tree, one at a time, until the SRAM clock pins
@@ -269,18 +198,10 @@ supply_connections
 # REPORT
 estimate_parasitics -placement
 set repair_summary [slack_summary]
-set worst_pin_slew 0.0
-set pins_over 0
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  set worst_pin_slew [expr {max($worst_pin_slew, $slew)}]
-  if {$slew > $::env(CTS_PIN_SLEW)} {
-    incr pins_over
-  }
-}
+lassign [clock_pin_slew $::env(CTS_PIN_SLEW)] worst_pin_slew pins_over
 set clock_repair_summary [format \
-  "clock repair: %d buffers for fanout, %d for pin slew; worst clock-pin slew %.3f ns (slow, estimated), %d pins over %s ns" \
-  $fanout_buffers $slew_buffers $worst_pin_slew $pins_over $::env(CTS_PIN_SLEW)]
+  "clock repair: %d buffers for fanout, %d for pin slew; worst clock-pin slew %.3f ns (slow, estimated), %d pins over %s ns, %d port-register clock pins left out" \
+  $fanout_buffers $slew_buffers $worst_pin_slew $pins_over $::env(CTS_PIN_SLEW) [dict size $port_clock_pins]]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $stage_dir/hold.rpt

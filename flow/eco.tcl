@@ -23,11 +23,65 @@ set block [ord::get_db_block]
 set_false_path -to [get_ports {det_data[*]}]
 set_false_path -hold -to [get_clocks det_launch]
 
+# Pins (dbITerms) over their slew or capacitance limit, leaving out the pads, whose pins carry the board's load.
+proc core_electrical_violations {} {
+  set file $::env(STAGE_DIR)/electrical.rpt
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+  set block [ord::get_db_block]
+  set found {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      fail "no instance $inst_name from the electrical report"
+    }
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set found [$inst findITerm $pin_name] 1
+  }
+  close $stream
+  return [dict keys $found]
+}
+
 proc slack_summary {} {
-  return [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance violations" \
+  set pins [core_electrical_violations]
+  return [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d core pins over slew or capacitance" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength $pins]]
+}
+
+# Repair leaves some long nets over the slew limit with their weak driver, because it buffers on its own estimate
+# of the net (state bank 2's A_DIN[42] to [44], three sg13g2_buf_2 at 420 um around the macro, 0.78 ns against
+# 0.595 ns on the extraction of commit ad4d50f). Buffers and inverters that drive a pin still over its limit are
+# sized up to ECO_STRONG_BUFFER and ECO_STRONG_INVERTER. Returns the number of cells sized.
+proc size_up_drivers {pins} {
+  set sized {}
+  foreach iterm $pins {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set strong $::env(ECO_STRONG_BUFFER)
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set strong $::env(ECO_STRONG_INVERTER)
+    } else {
+      continue
+    }
+    if {$master ne $strong && ![dict exists $sized [$inst getName]]} {
+      replace_cell [get_cells [$inst getName]] $strong
+      dict set sized [$inst getName] 1
+    }
+  }
+  return [dict size $sized]
 }
 
 proc extracted_timing {name} {
@@ -277,8 +331,7 @@ set eco_log {}
 for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  if {$setup >= 0.0 && $hold >= [sta::time_ui_sta $::env(HOLD_MARGIN)] &&
-      [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  if {$setup >= 0.0 && $hold >= [sta::time_ui_sta $::env(HOLD_MARGIN)] && [llength [core_electrical_violations]] == 0} {
     break
   }
   set before [snapshot]
@@ -296,11 +349,12 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   unset_case_analysis [get_ports test_mode]
   repair_design {*}$::env(REPAIR_DESIGN_ARGS)
   set_case_analysis 0 [get_ports test_mode]
+  set sized [size_up_drivers [core_electrical_violations]]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
   lassign [legalize_and_reroute $before $route_args] changed removed rerouted
   set summary [extracted_timing eco$pass]
-  lappend eco_log "ECO pass $pass: $changed cells new or resized, $removed decap cells removed, $rerouted nets rerouted, $summary"
+  lappend eco_log "ECO pass $pass: $changed cells new or resized ($sized drivers sized up), $removed decap cells removed, $rerouted nets rerouted, $summary"
 }
 
 # The rounds follow the timing ECO, because its reroutes can break the rule again on nets that a round had

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_repair.tcl
 
 set stage_dir $::env(STAGE_DIR)
 
@@ -46,6 +47,25 @@ estimate_parasitics -global_routing
 set global_summary [slack_summary]
 puts "after global route: $global_summary"
 
+# CLOCK-PIN SLEW
+# Leaf nets that pass around an SRAM are far longer routed than placement estimates them. On the global route of
+# commit ab27613 the collar registers of state banks 2, 4 and 6 read 0.2 to 0.39 ns of slow-corner slew where the
+# clock-tree stage had estimated 0.08 to 0.09 ns, and the sign-off measured up to 337.5 ps at the typical corner
+# against 150 ps. The same repair as in the clock-tree stage runs here on the global route's estimates.
+set port_clock_pins [port_register_clock_pins $::env(PORT_REGISTER_PORTS)]
+set route_slew_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  global_route -start_incremental
+  set added [buffer_slow_clock_pins $::env(CTS_PIN_SLEW) $port_clock_pins clock_route_repair]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_clock$round.rpt
+  estimate_parasitics -global_routing
+  incr route_slew_buffers $added
+  if {$added == 0} {
+    break
+  }
+}
+
 # REPAIR AT GLOBAL ROUTE
 if {$::env(ROUTE_REPAIR)} {
   repair_design {*}$::env(REPAIR_DESIGN_ARGS)
@@ -61,6 +81,10 @@ if {$::env(ROUTE_REPAIR)} {
   estimate_parasitics -global_routing
 }
 set repaired_summary [slack_summary]
+lassign [clock_pin_slew $::env(CTS_PIN_SLEW)] worst_pin_slew pins_over
+set clock_summary [format "clock repair: %d buffers for pin slew; worst clock-pin slew %.3f ns (slow), %d pins over %s ns" \
+  $route_slew_buffers $worst_pin_slew $pins_over $::env(CTS_PIN_SLEW)]
+puts $clock_summary
 set overflow 0
 foreach file [glob -nocomplain $stage_dir/congestion*.rpt] {
   incr overflow [count_lines $file {^\s*violation type}]
@@ -83,5 +107,6 @@ write_db $stage_dir/groute.odb
 set report [open $stage_dir/groute.rpt w]
 puts $report "after global route: $global_summary (global route parasitics)"
 puts $report "after repair:       $repaired_summary (global route parasitics)"
+puts $report "$clock_summary (global route parasitics)"
 puts $report "overflowing edges $overflow"
 close $report
