@@ -56,6 +56,9 @@ set port_clock_pins [port_register_clock_pins $::env(PORT_REGISTER_PORTS)]
 set route_slew_buffers 0
 for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
+  # insert_buffer looks for a legal site through the detailed placer, which stopped on signal 8 when it had not run
+  # in this session.
+  detailed_placement
   set added [buffer_slow_clock_pins $::env(CTS_PIN_SLEW) $port_clock_pins clock_route_repair]
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_clock$round.rpt
