@@ -33,17 +33,28 @@ proc core_electrical_violations {} {
   set found {}
   set stream [open $file]
   foreach line [split [read $stream] "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    if {![string match *VIOLATED* $line]} {
       continue
     }
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      fail "unread line in the electrical report: $line"
+    }
+    # The report prints names without the escapes that the database keeps before brackets.
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       fail "no instance $inst_name from the electrical report"
     }
     if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
       continue
     }
-    dict set found [$inst findITerm $pin_name] 1
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      fail "no pin $pin_name on $inst_name from the electrical report"
+    }
+    dict set found $iterm 1
   }
   close $stream
   return [dict keys $found]
