@@ -158,19 +158,22 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 # Each antenna round takes the decaps out beside the pins named by the checker, up to DECAP_CLEARANCE um to either
 # side and one row up and down, which leaves room for a diode. Each ECO pass repairs on extracted parasitics, clears
 # decaps in the same way around new and resized cells, and reroutes their nets.
-# Three rounds left 2 of 125 nets over the ratio on the route of commit ab27613.
+# Three rounds left 2 of 125 nets over the ratio on the route of commit ab27613. A net that is still over the ratio
+# after a round's diode gets ANTENNA_BUFFER beside its violating pins in the next round.
 ANTENNA_ROUNDS = 5
+ANTENNA_BUFFER = sg13g2_buf_4
 DECAP_CLEARANCE = 8
 TIE_REACH = 30
 ECO_PASSES = 3
+ECO_ROUTE_RETRIES = 2
 # Kept out of the eco stage's repair, whose new nets are timed without wire until the next extraction.
 ECO_DONT_USE = sg13g2_buf_1
 ECO_STRONG_BUFFER = sg13g2_buf_8
 ECO_STRONG_INVERTER = sg13g2_inv_8
-ECO_SETTINGS = $(CTS_SETTINGS) CAP_SCALE_slow CAP_SCALE_fast ECO_DONT_USE ECO_STRONG_BUFFER ECO_STRONG_INVERTER REPAIR_DESIGN_ARGS ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS DECAP_CLEARANCE \
+ECO_SETTINGS = $(CTS_SETTINGS) CAP_SCALE_slow CAP_SCALE_fast ECO_DONT_USE ECO_STRONG_BUFFER ECO_STRONG_INVERTER ANTENNA_BUFFER ECO_ROUTE_RETRIES REPAIR_DESIGN_ARGS ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS DECAP_CLEARANCE \
                ECO_PASSES DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_THREADS RCX_RULES TIE_REACH TIE_CELLS MACRO_PIN_HALO
 export ROUTE_ODB = $(BUILD)/route/route.odb
-export ANTENNA_ROUNDS DECAP_CLEARANCE ECO_PASSES TIE_REACH ECO_DONT_USE ECO_STRONG_BUFFER ECO_STRONG_INVERTER
+export ANTENNA_ROUNDS ANTENNA_BUFFER ECO_ROUTE_RETRIES DECAP_CLEARANCE ECO_PASSES TIE_REACH ECO_DONT_USE ECO_STRONG_BUFFER ECO_STRONG_INVERTER
 
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/route.odb
 	$(call stamp,$(BUILD)/route/route.odb $(SDC) flow/eco.tcl flow/extract.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \

@@ -23,6 +23,16 @@ set block [ord::get_db_block]
 set_false_path -to [get_ports {det_data[*]}]
 set_false_path -hold -to [get_clocks det_launch]
 
+# An instance named in a report. Reports print names without the escapes that the database keeps before brackets.
+proc reported_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 # Pins (dbITerms) over their slew or capacitance limit, leaving out the pads, whose pins carry the board's load.
 proc core_electrical_violations {} {
   set file $::env(STAGE_DIR)/electrical.rpt
@@ -39,11 +49,7 @@ proc core_electrical_violations {} {
     if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
       fail "unread line in the electrical report: $line"
     }
-    # The report prints names without the escapes that the database keeps before brackets.
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
+    set inst [reported_inst $inst_name]
     if {$inst eq "NULL"} {
       fail "no instance $inst_name from the electrical report"
     }
@@ -117,6 +123,46 @@ if {$::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 set_routing_layers -signal $::env(ROUTING_LAYERS)
+
+# The incremental route can stall on a crowded corner. In the eco stage of commit 63b4200 it kept 54 markers through
+# the last six of its ten iterations at the south-east corner of state bank 0, where the control band's nets turn
+# around the macro. The nets named in the markers then lose their wires and are routed again, up to ECO_ROUTE_RETRIES
+# times.
+proc route_changes {route_args} {
+  set block [ord::get_db_block]
+  detailed_route {*}$route_args
+  for {set retry 0} {$retry < $::env(ECO_ROUTE_RETRIES)} {incr retry} {
+    set handle [open $::env(STAGE_DIR)/drc.rpt]
+    set names [regexp -all -inline {net:(\S+)} [read $handle]]
+    close $handle
+    set nets {}
+    foreach {match name} $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        fail "no net $name from the router's marker report"
+      }
+      if {![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+    if {[dict size $nets] == 0} {
+      break
+    }
+    puts "route retry $retry: [dict size $nets] nets in the router's markers routed again"
+    incr ::route_retries
+    foreach net [dict values $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route {*}$route_args
+  }
+}
+set route_retries 0
 
 # Every instance's master and location, so that new, resized and moved cells can be found after a repair.
 proc snapshot {} {
@@ -234,7 +280,7 @@ proc legalize_and_reroute {before route_args} {
   if {[llength $unguided] > 0} {
     fail "[llength $unguided] changed nets have no route guide after the incremental global route: [lrange $unguided 0 9]"
   }
-  detailed_route {*}$route_args
+  route_changes $route_args
   return [list [llength $changed] $removed [dict size $nets]]
 }
 
@@ -249,10 +295,11 @@ proc clear_decaps {report_file reach} {
   close $handle
   set sinks {}
   foreach {match inst_name} $pins {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL"} {
-      lappend sinks $inst
+    set inst [reported_inst $inst_name]
+    if {$inst eq "NULL"} {
+      fail "no instance $inst_name from $report_file"
     }
+    lappend sinks $inst
   }
   set decaps {}
   foreach inst [$block getInsts] {
@@ -276,6 +323,51 @@ proc clear_decaps {report_file reach} {
     }
   }
   return [list [llength $sinks] $removed]
+}
+
+# Each net of an antenna report with the pins (dbITerms) under which a ratio is violated.
+proc antenna_violations {report_file} {
+  set handle [open $report_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set found {}
+  set net ""
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
+      set inst [reported_inst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        fail "no pin $inst_name/$pin_name from $report_file"
+      }
+      set pin [$inst findITerm $pin_name]
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$pin eq ""} {
+        fail "a violation without its pin in $report_file: $line"
+      }
+      dict set found $net $pin 1
+    }
+  }
+  return $found
+}
+
+# A net that a diode did not clear in the round before gets a buffer beside each violating pin, so that its long
+# wire ends on the larger gate of ANTENNA_BUFFER. A diode left net21020 at a ratio of 218.8 on Metal2 for two rounds
+# (the eco stage of commit 63b4200), with its wire ending on a hold delay cell of 0.109 um2 of gate.
+set antenna_buffer_count 0
+proc buffer_antenna_pins {pins} {
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set name antenna_buffer_$::antenna_buffer_count
+    incr ::antenna_buffer_count
+    insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) \
+      -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      -location [list [to_um $x] [to_um $y]] -buffer_name $name -net_name ${name}_net
+  }
 }
 
 # TIE CELLS AT THE SRAM PINS
@@ -357,10 +449,13 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   # Repair leaves constant nets alone, so test_mode, which case analysis holds low, and the nets that it decides
   # reached the reset and clock muxes across the core with 6.9 ns of slew. The case analysis is lifted for the design
   # repair only.
+  # The violations are also read before repair, because the nets that repair touches lose their extracted parasitics
+  # and read as unloaded after it (no driver was sized in the eco stage of commit 63b4200).
+  set over [core_electrical_violations]
   unset_case_analysis [get_ports test_mode]
   repair_design {*}$::env(REPAIR_DESIGN_ARGS)
   set_case_analysis 0 [get_ports test_mode]
-  set sized [size_up_drivers [core_electrical_violations]]
+  set sized [size_up_drivers [concat $over [core_electrical_violations]]]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
   lassign [legalize_and_reroute $before $route_args] changed removed rerouted
@@ -371,18 +466,38 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
 # The rounds follow the timing ECO, because its reroutes can break the rule again on nets that a round had
 # already cleared.
 set antenna_log {}
+set previous {}
 for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
-  set nets [check_antennas -report_file $stage_dir/antenna_round$round.rpt]
+  set report_file $stage_dir/antenna_round$round.rpt
+  set nets [check_antennas -report_file $report_file]
   if {$nets == 0} {
     break
   }
-  lassign [clear_decaps $stage_dir/antenna_round$round.rpt $::env(DECAP_CLEARANCE)] sinks removed
+  set violations [antenna_violations $report_file]
+  set repeated {}
+  dict for {net pins} $violations {
+    if {[dict exists $previous $net]} {
+      lappend repeated {*}[dict keys $pins]
+    }
+  }
+  set previous $violations
+  if {[llength $repeated] > 0} {
+    set before [snapshot]
+    global_route -start_incremental
+    # insert_buffer finds a legal site through the detailed placer, which must have run in the session.
+    detailed_placement
+    buffer_antenna_pins $repeated
+    lassign [legalize_and_reroute $before $route_args] changed removed rerouted
+    lappend antenna_log "antenna round $round: $nets nets, [llength $repeated] pins buffered on nets that a diode did not clear, $removed decap cells removed, $rerouted nets rerouted"
+    continue
+  }
+  lassign [clear_decaps $report_file $::env(DECAP_CLEARANCE)] sinks removed
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
   supply_connections
   if {[catch {check_placement -verbose} result]} {
     fail "illegal placement after antenna round $round: $result"
   }
-  detailed_route {*}$route_args
+  route_changes $route_args
   lappend antenna_log "antenna round $round: $nets nets, $sinks pins, $removed decap cells removed"
 }
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
@@ -402,7 +517,7 @@ foreach line [concat [list $tie_log] $eco_log $antenna_log] {
   puts $report $line
 }
 puts $report "after ECO:          $final_summary (extracted; capacitance times $::env(CAP_SCALE_slow) slow, $::env(CAP_SCALE_fast) fast)"
-puts $report "legalizations with every cell free $::free_legalizations"
+puts $report "legalizations with every cell free $::free_legalizations, route retries $::route_retries"
 puts $report "router markers $markers, antenna nets $antenna_nets"
 close $report
 if {$markers > 0} {
