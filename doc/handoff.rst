@@ -142,6 +142,8 @@ The views stage's own slack reports (func mode, extracted, with each corner's ca
 Open items
 ----------
 
+The flow of commit 3d5ca11, which repairs clock-pin slew again at global route, leaves the port registers to the tree builder and adds driver sizing, antenna buffers and route retries to the eco stage, stops in the eco stage with router markers beside the south-east corner of state bank 0 (run record "Clock slew at global route and the eco at state bank 0's corner"). Until that is fixed, the views above are rebuilt from commit ad4d50f, not from the head of the branch.
+
 Each miss stands in the pending list under ``signoff/`` with its figure. In short:
 
 .. list-table::

@@ -288,6 +288,26 @@ Area is standard-cell area without SRAMs and pads.
      - clean
      - 691,199
      - Sign-off with the clock repair and the scaled eco
+   * - clock slew repair at global route, port registers left out
+     - 63b4200
+     - eco (failed, 108 router markers)
+     - -0.025 (eco, extracted)
+     - -0.07
+     - +0.024 (eco, extracted)
+     - 0
+     - 108 markers
+     - 691,199
+     - Clock slew at global route and the eco at state bank 0's corner
+   * - eco with marker retries, antenna buffers, driver sizing
+     - 3d5ca11
+     - eco (failed, 1 router markers)
+     - -0.157 (eco, extracted)
+     - -0.26
+     - +0.020 (eco, extracted)
+     - 0
+     - 1 markers
+     - 691,199
+     - Clock slew at global route and the eco at state bank 0's corner
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.

@@ -11,6 +11,8 @@ Still open: three SRAM data pins over the slew limit, clock-pin slew up to 337.5
 - RTL frozen at commit 1141e16: two timing lanes, 318 clock gates, BIST collars beside each SRAM, a reset copy for each unit that follows the synchronizer's second stage.
 
 ### Flow
+- Global route: the clock-pin slew repair runs again on the global route's estimates, which see the leaf nets that pass around an SRAM; the port registers get no slew buffer in either stage (commits 663375a and fcf8398).
+- Eco stage: it counts only core pins as slew and capacitance violations, sizes up the buffers and inverters that repair leaves over the limit, buffers the pins of a net that a diode left over the antenna ratio, routes the nets of the router's markers again, and runs up to 5 antenna rounds (commits 663375a, 63b4200 and 3d5ca11). No sign-off has run on these commits yet (run record "Clock slew at global route and the eco at state bank 0's corner").
 - Clock trees: no clock buffer drives more than 8 loads, and clock pins over 0.10 ns of slow-corner slew on placement estimates get a buffer beside them (commit ab27613).
 - Eco stage: the extraction is read with the sign-off's corner scaling (capacitance 1.12 slow, 0.88 fast), up to 3 passes go on while slew or capacitance is missed, and `sg13g2_buf_1` is kept out of its repair (commits ab27613 and ad4d50f). Views: each corner's SPEF carries its factor (commit ab27613).
 - Tie cells of the SRAM byte-mask and delay pins are placed beside their pins after global placement and held there (commit ff34d08).

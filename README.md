@@ -24,6 +24,10 @@ Open in the pending list: three SRAM data pins over the slew limit (0.770 ns aga
 Of the own checks, the power ratio fails (1.069 against 1.3) and the port-register skew fails (0.40 ns against 0.10 ns at the ADC and detector port registers, from the clock-tree stage's new slew buffers); the others pass.
 With the pending rows of that commit the sign-off command ended in SIGNOFF FAIL (24 passed; failed: antenna, which had no row, and slack, whose row had nothing left under it; open: clocks, electrical). With the rows of commit c436a0d, a run of the slack, antenna, electrical and clocks checks alone on the same build ended in SIGNOFF PARTIAL (1 passed; open: antenna, clocks, electrical). The full run with those rows and `--release` were not run on this build; with rows still pending, `--release` cannot pass.
 Release 1.0 is therefore not made ([CHANGELOG.md](CHANGELOG.md)).
+
+The flow has changed since that run, to close the open items: from commit 663375a the global-route stage buffers slow clock pins on its own estimates and leaves the port registers to the tree builder, and the eco stage sizes up weak drivers, buffers the pins of nets that a diode does not clear, and routes the nets of the router's markers again (commit 3d5ca11).
+On a build begun empty at commit 63b4200, with the eco stage on commit 3d5ca11, global route reached no overflow with a worst clock-pin slew of 0.161 ns (slow, estimated, at a port register), but the eco stage failed with 1 router marker (a Metal5 short) beside the south-east corner of state bank 0 (run record "Clock slew at global route and the eco at state bank 0's corner").
+So `make signoff` on this commit stops at the eco stage, and the GDS, views and figures below are those of commit ad4d50f.
 Known misses stand in the pending list under [signoff/](signoff/), each with its figure.
 Every figure below names the commit and run that made it; figures before detailed routing rest on estimated parasitics.
 
