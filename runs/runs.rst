@@ -292,7 +292,7 @@ Area is standard-cell area without SRAMs and pads.
      - 63b4200
      - eco (failed, 108 router markers)
      - -0.025 (eco, extracted)
-     - -0.07
+     - -0.073
      - +0.024 (eco, extracted)
      - 0
      - 108 markers
@@ -302,7 +302,7 @@ Area is standard-cell area without SRAMs and pads.
      - 3d5ca11
      - eco (failed, 1 router markers)
      - -0.157 (eco, extracted)
-     - -0.26
+     - -0.260
      - +0.020 (eco, extracted)
      - 0
      - 1 markers
