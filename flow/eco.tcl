@@ -452,11 +452,15 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   # The violations are also read before repair, because the nets that repair touches lose their extracted parasitics
   # and read as unloaded after it (no driver was sized in the eco stage of commit 63b4200).
   set over [core_electrical_violations]
+  # The margins are smaller than at placement, since the parasitics are extracted, and every net that repair
+  # touches reads as unloaded afterwards. The setup margin covers the wire of the nets that the pass makes: on the
+  # route of commit 3d5ca11 the resizer ended its passes at -0.028, -0.030 and +0.005 ns, and the extraction after
+  # them read -1.857, -0.163 and -0.170 ns.
   unset_case_analysis [get_ports test_mode]
-  repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+  repair_design {*}$::env(ECO_REPAIR_DESIGN_ARGS)
   set_case_analysis 0 [get_ports test_mode]
   set sized [size_up_drivers [concat $over [core_electrical_violations]]]
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
   lassign [legalize_and_reroute $before $route_args] changed removed rerouted
   set summary [extracted_timing eco$pass]
@@ -500,6 +504,20 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
   route_changes $route_args
   lappend antenna_log "antenna round $round: $nets nets, $sinks pins, $removed decap cells removed"
 }
+
+# CLOSING SIZING
+# A pass that buffers a long net can leave the new driver over its limit once the net is routed, and no pass
+# follows the last one (state bank 2's A_DIN[42] behind a sg13g2_buf_2 290 um away, 0.88 ns against 0.595 ns, on
+# the route of commit 3d5ca11). Such drivers are sized up in place after the antenna rounds.
+set closing_log "closing sizing: none needed"
+set over [core_electrical_violations]
+if {[llength $over] > 0} {
+  set before [snapshot]
+  global_route -start_incremental
+  set sized [size_up_drivers $over]
+  lassign [legalize_and_reroute $before $route_args] changed removed rerouted
+  set closing_log "closing sizing: [llength $over] core pins over, $sized drivers sized up, $removed decap cells removed, $rerouted nets rerouted"
+}
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 
 set markers [count_lines $stage_dir/drc.rpt {^\s*violation type}]
@@ -513,7 +531,7 @@ report_checks -path_delay max -group_path_count 1 -format end > $stage_dir/group
 write_db $stage_dir/eco.unchecked.odb
 set report [open $stage_dir/eco.rpt w]
 puts $report "after routing:      $routed_summary (extracted; capacitance times $::env(CAP_SCALE_slow) slow, $::env(CAP_SCALE_fast) fast)"
-foreach line [concat [list $tie_log] $eco_log $antenna_log] {
+foreach line [concat [list $tie_log] $eco_log $antenna_log [list $closing_log]] {
   puts $report $line
 }
 puts $report "after ECO:          $final_summary (extracted; capacitance times $::env(CAP_SCALE_slow) slow, $::env(CAP_SCALE_fast) fast)"
