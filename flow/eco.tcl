@@ -460,7 +460,9 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   repair_design {*}$::env(ECO_REPAIR_DESIGN_ARGS)
   set_case_analysis 0 [get_ports test_mode]
   set sized [size_up_drivers [concat $over [core_electrical_violations]]]
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
+  # Buffer removal is skipped, because its slew estimate crashed the resizer (signal 11 in
+  # Resizer::stitchTrees under UnbufferMove) in the second pass on the route of commit 3d5ca11.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal {*}$::env(REPAIR_SETUP_ARGS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
   lassign [legalize_and_reroute $before $route_args] changed removed rerouted
   set summary [extracted_timing eco$pass]
