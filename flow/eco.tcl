@@ -118,6 +118,24 @@ proc extracted_timing {name} {
   return [slack_summary]
 }
 
+# The resizer buffers a net along its global route, and it stops with RSZ-0074 on a net whose route does not reach
+# every pin. That stopped the third pass of the eco stage of commit f8ff3df (a lane net whose route reached 1
+# of its 4 pins). The step then ends there, the pass goes on with the changes made so far, and the report names the step.
+# Any other error stops the stage.
+proc resizer_step {label args} {
+  suppress_message RSZ 74
+  set failed [catch {{*}$args} message]
+  unsuppress_message RSZ 74
+  if {!$failed} {
+    return {}
+  }
+  if {![string match *RSZ-0074* $message]} {
+    fail "$label repair: $message"
+  }
+  puts "$label repair stopped: $message"
+  return [list $label]
+}
+
 set route_args [list -output_drc $stage_dir/drc.rpt -verbose 1]
 if {$::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -457,16 +475,18 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   # route of commit 3d5ca11 the resizer ended its passes at -0.028, -0.030 and +0.005 ns, and the extraction after
   # them read -1.857, -0.163 and -0.170 ns.
   unset_case_analysis [get_ports test_mode]
-  repair_design {*}$::env(ECO_REPAIR_DESIGN_ARGS)
+  set stops [resizer_step design repair_design {*}$::env(ECO_REPAIR_DESIGN_ARGS)]
   set_case_analysis 0 [get_ports test_mode]
   set sized [size_up_drivers [concat $over [core_electrical_violations]]]
   # Buffer removal is skipped, because its slew estimate crashed the resizer (signal 11 in
-  # Resizer::stitchTrees under UnbufferMove) in the second pass on the route of commit 3d5ca11.
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal {*}$::env(REPAIR_SETUP_ARGS)
+  # Resizer::stitchTrees under UnbufferMove) in the second pass of the eco stage of commit 63f56cc.
+  lappend stops {*}[resizer_step setup repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -skip_buffer_removal {*}$::env(REPAIR_SETUP_ARGS)]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
   lassign [legalize_and_reroute $before $route_args] changed removed rerouted
   set summary [extracted_timing eco$pass]
-  lappend eco_log "ECO pass $pass: $changed cells new or resized ($sized drivers sized up), $removed decap cells removed, $rerouted nets rerouted, $summary"
+  set stopped [expr {[llength $stops] > 0 ? " ([join $stops {, }] repair stopped on RSZ-0074)" : ""}]
+  lappend eco_log "ECO pass $pass: $changed cells new or resized ($sized drivers sized up)$stopped, $removed decap cells removed, $rerouted nets rerouted, $summary"
 }
 
 # The rounds follow the timing ECO, because its reroutes can break the rule again on nets that a round had
