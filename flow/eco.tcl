@@ -101,6 +101,55 @@ proc size_up_drivers {pins} {
   return [dict size $sized]
 }
 
+# Setup repair could not buffer some weak drivers of long nets (RSZ-0075, makeBufferedNet failed), such as the
+# sg13g2_nand3b_1 on state bank 6's A_WEN path with 0.91 ns of slew and 1.02 ns of delay on the route of commit
+# 3d5ca11. On the worst setup paths, each gate other than a buffer or inverter whose output slew exceeds
+# ECO_SLOW_STAGE_SLEW gets ECO_STAGE_BUFFER beside it, driving all its loads. Returns the number of buffers.
+proc buffer_slow_stages {} {
+  set file $::env(STAGE_DIR)/slow_stages.rpt
+  sta::redirect_file_begin $file
+  report_checks -path_delay max -slack_max 0 -group_path_count $::env(ECO_STAGE_PATHS) -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3
+  sta::redirect_file_end
+  set block [ord::get_db_block]
+  set drivers {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s+\d+\s+[\d.]+\s+([\d.]+)\s+[-\d.]+\s+[-\d.]+ [v^] (\S+)/(\S+) \((\S+)\)$} $line -> slew inst_name pin_name master]} {
+      continue
+    }
+    if {$slew <= $::env(ECO_SLOW_STAGE_SLEW) || [regexp {^sg13g2_(buf|inv|IOPad|slgcp|lgcp)} $master]} {
+      continue
+    }
+    set inst [reported_inst $inst_name]
+    if {$inst eq "NULL"} {
+      fail "no instance $inst_name from $file"
+    }
+    dict set drivers [$inst getName] [list $inst $pin_name]
+  }
+  close $stream
+  set count 0
+  dict for {name entry} $drivers {
+    lassign $entry inst pin_name
+    set net [[$inst findITerm $pin_name] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set buffer eco_stage_$count
+    insert_buffer -buffer_cell $::env(ECO_STAGE_BUFFER) -load_pins $loads -location [list [to_um $x] [to_um $y]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    incr count
+  }
+  return $count
+}
+
 proc extracted_timing {name} {
   set ::env(EXTRACT_ODB) $::env(STAGE_DIR)/$name.odb
   set ::env(EXTRACT_SPEF) $::env(STAGE_DIR)/$name.spef
@@ -527,18 +576,21 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
   lappend antenna_log "antenna round $round: $nets nets, $sinks pins, $removed decap cells removed"
 }
 
-# CLOSING SIZING
+# CLOSING REPAIR
 # A pass that buffers a long net can leave the new driver over its limit once the net is routed, and no pass
 # follows the last one (state bank 2's A_DIN[42] behind a sg13g2_buf_2 290 um away, 0.88 ns against 0.595 ns, on
-# the route of commit 3d5ca11). Such drivers are sized up in place after the antenna rounds.
-set closing_log "closing sizing: none needed"
+# the route of commit 3d5ca11). Such drivers are sized up in place after the antenna rounds, and the slow gates of
+# failing setup paths are buffered.
+set closing_log "closing repair: none needed"
 set over [core_electrical_violations]
-if {[llength $over] > 0} {
+if {[llength $over] > 0 || [sta::worst_slack_cmd max] < 0.0} {
   set before [snapshot]
   global_route -start_incremental
   set sized [size_up_drivers $over]
+  detailed_placement
+  set stage_buffers [buffer_slow_stages]
   lassign [legalize_and_reroute $before $route_args] changed removed rerouted
-  set closing_log "closing sizing: [llength $over] core pins over, $sized drivers sized up, $removed decap cells removed, $rerouted nets rerouted"
+  set closing_log "closing repair: [llength $over] core pins over, $sized drivers sized up, $stage_buffers slow gates buffered on failing setup paths, $removed decap cells removed, $rerouted nets rerouted"
 }
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 
