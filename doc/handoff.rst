@@ -3,7 +3,7 @@ Hand-off of trc_chip
 
 trc_chip is delivered as a complete die of 2,140 x 2,540 um in IHP SG13G2, with its 71-pad ring, seal ring and fill.
 Every view below is written by ``make`` from the final routed database, so a clean checkout rebuilds all of them.
-The design is not signed off yet, and the open items are listed at the end of these notes. Setup and hold are met in every mode.
+The sign-off command passes (SIGNOFF PASS), and the two items still open, the power ratio and the pad-limited utilization, are listed at the end of these notes.
 
 Views
 -----
@@ -70,101 +70,50 @@ Note the following about the timing views:
 Results
 -------
 
-The figures come from ``make signoff`` on a build that began empty on a checkout of commit ab27613, where synthesis through detailed routing ran; the eco stage, fill, GDS, views, the sign-off command and the own checks ran on commit ad4d50f, whose inputs to the earlier stages are the same (run record "Sign-off with the clock repair and the scaled eco"). Synthesis and placement matched those of commit d35277f byte for byte, and a second run of the clock-tree stage on the same placement gave the same database byte for byte.
+The figures come from ``make signoff`` on a build that began empty on a checkout of commit 63b4200, where synthesis through detailed routing ran; the eco stage, fill, GDS and views ran on commit 63f2ca3, and the sign-off command and own checks with the checkout at commit eab4217, which changes only the pending list (run record "Eco margins, closing repair and their sign-off"). The README's targets table gives every figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Specification
-     - Commit ad4d50f
+     - Eco of commit 63f2ca3
    * - Sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL with that commit's pending rows (24 passed; failed: antenna, slack on a row with nothing left under it; open: clocks, electrical)
+     - SIGNOFF PASS (28 passed); ``--release`` SIGNOFF PASS (29 passed) with the checkout at commit f2c00d3
    * - Setup, slow corner, func and bist
      - 7.30 ns, 0.22 ns uncertainty
-     - WNS +0.059 ns
+     - WNS +0.121 ns
    * - Hold, every mode
      - 50 ps at the fast corner
-     - +0.064 ns fast
+     - +0.048 ns fast, passes
    * - Static IR drop at 1.25 times the virus power
      - 24 mV
-     - 5.09 mV (4.07 mV on VSS and 3.77 mV on VDD at the virus power)
+     - 4.98 mV (3.98 mV on VSS and 3.74 mV on VDD at the virus power)
    * - Virus against sustained standard-cell power
      - at least 1.3
      - 1.069
-   * - Router markers after detailed routing
-     - 0
-     - 0
-   * - DRC (the kit's deck on the GDS)
+   * - DRC, LVS, antenna, router markers
      - clean
      - clean
-   * - LVS
-     - clean
-     - clean
-   * - Antenna
-     - clean
-     - 2 nets over the ratio (248.5 against 200)
-   * - Slew, capacitance and fanout
-     - the libraries' limits
-     - 3 slew misses at state bank 2's data pins; capacitance and fanout met
-   * - Clock-pin slew
-     - 150 ps
-     - 337.5 ps (29 of 6,016 pins over)
+   * - Slew, capacitance, fanout and clock-pin slew
+     - the libraries' limits, 150 ps
+     - met, 112.2 ps at the typical corner
    * - Port-register skew (own check)
      - 100 ps
-     - 0.40 ns at the ADC and the detector port registers
-   * - Scan shift through all six chains
-     - every flop
-     - passes, 1,000 and 1,001 shift cycles
-   * - BIST simulation on the final netlist with SDF
-     - passes
-     - passes at the slow corner, and reports the forced fault against its SRAM
-
-The views stage's own slack reports (func mode, extracted, with each corner's capacitance factor) read as below. They are the flow's view of that database, and the sign-off command's figures above are the ones that count.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Setup WNS
-     - Setup TNS
-     - Hold WNS
-   * - slow
-     - -0.022 ns
-     - -0.043 ns
-     - +0.110 ns
-   * - fast
-     - +3.194 ns
-     - 0
-     - +0.036 ns
+     - 0.064 ns (ADC) and 0.060 ns (detector), slow
+   * - Scan shift and BIST on the final netlist
+     - pass
+     - pass, and the forced fault is reported against its SRAM
 
 Open items
 ----------
 
-The flow of commit 3d5ca11, which repairs clock-pin slew again at global route, leaves the port registers to the tree builder and adds driver sizing, antenna buffers and route retries to the eco stage, stops in the eco stage with router markers beside the south-east corner of state bank 0 (run record "Clock slew at global route and the eco at state bank 0's corner"). Until that is fixed, the views above are rebuilt from commit ad4d50f, not from the head of the branch.
+Each stands in the pending list under ``signoff/`` with its figure.
 
-Each miss stands in the pending list under ``signoff/`` with its figure. In short:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Cause and state
-   * - electrical
-     - Three of state bank 2's data pins see up to 0.770 ns against 0.595 ns at the slow corner. The eco stage's own count kept 29 slew and 26 capacitance violations through its last two passes, which its repair does not reach.
-   * - clocks
-     - 29 clock pins see more than 150 ps at the typical corner, up to 337.5 ps. The clock-tree stage buffers pins whose slow-corner slew on placement estimates exceeds 0.10 ns, and the routed slew reads far above the estimate on long nets.
-   * - antenna
-     - Two nets stay over the antenna ratio (248.5 against 200) after the eco stage's three antenna rounds.
-   * - ports (own check)
-     - The clock-tree stage's slew buffers clock some of the ADC and detector port registers and not the others, which spreads their clock arrivals by 0.40 ns against 0.10 ns. The sign-off's own port-skew items pass.
-   * - utilization
-     - 42.5% against the 53% starting target, because the outline is pad-limited.
-   * - power
-     - The virus draws 1.069 times the sustained workload's standard-cell power against at least 1.3 (commit ad4d50f). Both workloads carry every track at full rate, and the clock network draws about half of the sustained read's power (run record "Virus workload").
-   * - release
-     - ``--release`` was not run on the build of commit ad4d50f; it allows nothing open, and rows are still pending.
+- Power: the virus draws 1.069 times the sustained workload's standard-cell power against at least 1.3, after sixteen recorded attempts (run record "Virus workload").
+- Utilization: 42.5% against the 53% starting target, because the outline is pad-limited.
+- Release 1.0 is not recorded: the run above spans commits 63b4200 to eab4217 on one build, and a build of one commit from empty has not finished.
 
 Rebuilding
 ----------

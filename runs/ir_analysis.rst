@@ -1,9 +1,9 @@
 Static IR drop under the power virus
 ====================================
 
-The sign-off command's drop check ran on the final database of commit d35277f, in the ``make signoff`` run of the record "Sign-off after the eco repairs and tie placement".
-It passed on both nets: 3.58 mV on VDD and 3.85 mV on VSS at the virus power, which is 4.82 mV at 1.25 times that power against the specification's 24 mV, and against the 19.2 mV that the plan gives the virus power itself.
-The tables and drop maps below are written by ``tests/ir/record.py`` from that check's own voltage and current files (``runs/ir/ir_record_d35277f.rst``, generated and not edited).
+The sign-off command's drop check ran on the final database of the eco of commit 63f2ca3, in the ``make signoff`` run of the record "Eco margins, closing repair and their sign-off".
+It passed on both nets: 3.74 mV on VDD and 3.98 mV on VSS at the virus power, which is 4.98 mV at 1.25 times that power against the specification's 24 mV, and against the 19.2 mV that the plan gives the virus power itself.
+The tables and drop maps below are written by ``tests/ir/record.py`` from that check's own voltage and current files (``runs/ir/ir_record_63f2ca3.rst``, generated and not edited).
 
 Workloads
 ---------
@@ -20,62 +20,70 @@ Power by unit and by group, from ``tests/power`` on the final netlist with its s
      - Sustained
      - Virus
      - Ratio
-   * - lanes 0 and 1
-     - 12.53
-     - 14.12
-     - 1.127
+   * - capture
+     - 0.201
+     - 0.289
+     - 1.439
+   * - lane 0
+     - 6.549
+     - 7.370
+     - 1.125
+   * - lane 1
+     - 6.390
+     - 7.242
+     - 1.133
+   * - velocity loop
+     - 0.580
+     - 0.785
+     - 1.353
    * - deskew and release FIFOs
-     - 7.10
-     - 7.50
-     - 1.056
-   * - state and profile banks
-     - 1.24
-     - 1.42
-     - 1.147
-   * - capture, sample FIFO, dispatch
-     - 2.14
-     - 2.50
-     - 1.172
-   * - velocity loop, tach model, turnaround
-     - 0.80
-     - 1.03
-     - 1.299
-   * - output, SPI, registers, BIST
-     - 0.80
-     - 0.84
-     - 1.050
+     - 7.215
+     - 7.615
+     - 1.055
+   * - output
+     - 0.496
+     - 0.492
+     - 0.991
+   * - state banks
+     - 1.029
+     - 1.236
+     - 1.201
+   * - profile banks
+     - 0.225
+     - 0.214
+     - 0.949
    * - clock tree buffers
-     - 18.30
-     - 18.45
-     - 1.008
+     - 20.574
+     - 20.708
+     - 1.006
    * - other cells (fill, decaps, repair buffers)
-     - 0.98
-     - 1.12
-     - 1.140
+     - 1.056
+     - 1.209
+     - 1.145
    * - SRAM macros
-     - 0.23
-     - 0.42
+     - 0.225
+     - 0.418
      - 1.856
    * - pads
-     - 47.19
-     - 48.24
+     - 47.203
+     - 48.247
      - 1.022
 
-By group, the clock network draws 19.25 and 19.41 mW, sequential cells 15.08 and 16.85 mW and combinational cells 9.55 and 10.73 mW, so the standard cells draw 43.88 mW in the sustained read and 46.99 mW under the virus (1.071, against the 1.3 that the specification asks, listed in pending).
-The drop check reads 44.5 mW on each net, the standard cells and the SRAMs without the pads.
+By group, the clock network draws 21.53 and 21.66 mW, sequential cells 15.20 and 17.00 mW and combinational cells 10.17 and 11.45 mW, so the standard cells draw 46.89 mW in the sustained read and 50.11 mW under the virus (1.069, against the 1.3 that the specification asks, listed in pending).
+The drop check reads 46.4 mW on each net, the standard cells and the SRAMs without the pads.
 
 Drop and pad currents
 ---------------------
 
-- Each net is fed at the bond pads of its five supply pads on TopMetal2. The west, south and east pads carry 19% to 27% of each net's 37.1 mA each, and the two north pads 12% to 15% each.
-- The north-east pair, which feeds around the keep-out, carries 4.55 mA on VDD and 4.35 mA on VSS, and the cells within 60 um of the keep-out see less drop than the core as a whole (worst 2.23 and 2.76 mV).
-- The worst VDD drop (3.58 mV) sits among decap cells in the west column at (518, 956) um. The worst VSS drop (3.85 mV) is in the channel of lane band 0 at (639, 802) um, at a clock buffer of state SRAM 0's capture clock.
-- The lane cells see no more drop than the rest on VDD (95th percentile 2.62 against 2.61 mV) and a little more on VSS (3.25 against 3.14 mV), so the lanes' switching cluster is not where the drop peaks.
+- Each net is fed at the bond pads of its five supply pads on TopMetal2. The west, south and east pads carry 19% to 27% of each net's 38.7 mA each, and the two north pads 12% to 15% each.
+- The north-east pair, which feeds around the keep-out, carries 4.73 mA on VDD and 4.52 mA on VSS, and the cells within 60 um of the keep-out see less drop than the core as a whole (worst 2.30 and 2.83 mV).
+- The worst VDD drop (3.74 mV) sits among decap cells and lane 0 registers in the west column at (510, 957) um. The worst VSS drop (3.98 mV) is in the channel of lane band 0 at (646, 802) um, beside a clock buffer of state SRAM 0's capture clock.
+- The lane cells see no more drop than the rest on VDD (95th percentile 2.77 against 2.74 mV) and a little more on VSS (3.42 against 3.28 mV), so the lanes' switching cluster is not where the drop peaks.
 
 Current density
 ---------------
 
-Every wire and via segment of the grid with a width of its own is within the kit's DC current density (technology LEF, ``DCCURRENTDENSITY AVERAGE``). The worst is Metal1 at 28.4% of its limit on VSS and 27.1% on VDD, then TopVia2 at 16.3% at the pad joins, and every other layer and via is under 6%.
+Every wire and via segment of the grid with a width of its own is within the kit's DC current density (technology LEF, ``DCCURRENTDENSITY AVERAGE``). The worst is Metal1 at 30.2% of its limit on VSS and 27.1% on VDD, and the generated tables below give every layer and via.
 The kit gives these limits for 105 C, below the slow corner's 125 C.
 Segments on cell, pad and SRAM pin shapes have no wire to give their width and were not checked (up to 7.6 mA on the pad pins), so electromigration at the pins was not checked.
 
@@ -83,6 +91,6 @@ Not run
 -------
 
 - The drop is static with ideal supplies at the pads. Package and bond-wire resistance and dynamic drop were not analysed.
-- The figures hold for the database of commit d35277f. The record of the sign-off of commit 47cee25 read 4.88 and 3.90 mV at 46.6 mW, before the adder mapping of commit 7574bad.
+- The figures hold for the database of the eco of commit 63f2ca3. The sign-off of commit d35277f read 3.58 and 3.85 mV at 44.5 mW.
 
-.. include:: ir/ir_record_d35277f.rst
+.. include:: ir/ir_record_63f2ca3.rst

@@ -308,6 +308,26 @@ Area is standard-cell area without SRAMs and pads.
      - 1 markers
      - 691,199
      - Clock slew at global route and the eco at state bank 0's corner
+   * - eco margins, no buffer removal, RSZ-0074 kept from stopping the stage
+     - 66f9f04
+     - sign-off (SIGNOFF FAIL)
+     - -0.124 (sign-off)
+     - -0.124
+     - +0.048 (fast corner)
+     - 0
+     - clean
+     - 691,199
+     - Eco margins, closing repair and their sign-off
+   * - closing repair of slow gates, sg13g2_buf_8 antenna buffer
+     - 63f2ca3 (sign-off at eab4217)
+     - sign-off (SIGNOFF PASS)
+     - +0.121 (sign-off)
+     - 0
+     - +0.048 (fast corner)
+     - 0
+     - clean
+     - 691,199
+     - Eco margins, closing repair and their sign-off
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.

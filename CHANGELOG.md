@@ -2,15 +2,16 @@
 
 ## Unreleased
 
-Release 1.0 is not made yet.
-`make signoff` on a build begun empty at commit ab27613, with the eco stage and everything after it on commit ad4d50f (run record "Sign-off with the clock repair and the scaled eco"), met setup and hold in every mode (+0.059 ns and +0.064 ns) and passed DRC and LVS, and ended in SIGNOFF FAIL (24 passed; failed: antenna, slack on a row with nothing left under it; open: clocks, electrical).
-Still open: three SRAM data pins over the slew limit, clock-pin slew up to 337.5 ps, two nets over the antenna ratio, the power ratio (1.069 against 1.3), the port-register skew of the own ports check and the pad-limited utilization.
-`--release` was not run on that build. The README's figures come from that run.
+Release 1.0 is not recorded yet: the run below is not one build of one commit from empty.
+`make signoff` on a build begun empty at commit 63b4200, with the eco stage through the views on commit 63f2ca3 and the sign-off with the pending list of commit eab4217 (run record "Eco margins, closing repair and their sign-off"), ended in SIGNOFF PASS (28 passed), and `--release` on that build at commit f2c00d3 ended in SIGNOFF PASS (29 passed).
+Setup +0.121 ns, hold +0.048 ns, IR 4.98 mV at 1.25 times the virus power.
+Still open in the pending list: the power ratio (1.069 against 1.3) and the pad-limited utilization.
 
 ### Design
 - RTL frozen at commit 1141e16: two timing lanes, 318 clock gates, BIST collars beside each SRAM, a reset copy for each unit that follows the synchronizer's second stage.
 
 ### Flow
+- Eco stage: repair margins for extracted parasitics (slew 20%, capacitance 10%, setup 0.10 ns), no buffer removal, a resizer step that stops on RSZ-0074 ends without stopping the stage, a closing repair after the antenna rounds that sizes drivers and buffers slow gates of failing setup paths, and sg13g2_buf_8 as the antenna buffer (commits 63f56cc, f8ff3df, 66f9f04 and 63f2ca3).
 - Global route: the clock-pin slew repair runs again on the global route's estimates, which see the leaf nets that pass around an SRAM; the port registers get no slew buffer in either stage (commits 663375a and fcf8398).
 - Eco stage: it counts only core pins as slew and capacitance violations, sizes up the buffers and inverters that repair leaves over the limit, buffers the pins of a net that a diode left over the antenna ratio, routes the nets of the router's markers again, and runs up to 5 antenna rounds (commits 663375a, 63b4200 and 3d5ca11). No sign-off has run on these commits yet (run record "Clock slew at global route and the eco at state bank 0's corner").
 - Clock trees: no clock buffer drives more than 8 loads, and clock pins over 0.10 ns of slow-corner slew on placement estimates get a buffer beside them (commit ab27613).
