@@ -37,12 +37,14 @@ run_check latency bash tests/latency/run.sh "$out/latency"
 run_check utilization make -s check CHECK_ODB="$odb"
 run_check ir_record openroad -python -no_init -no_splash -exit tests/ir/record.py "$build/signoff" "$odb" \
   "$out/ir_record"
+# BIST through the SPI port on the routed netlist, once with the slow and once with the fast corner's SDF.
 run_check bist bash tests/bist/run.sh "$netlist" "$build/views/${design}_slow.sdf" "$out/bist"
+run_check bist_fast bash tests/bist/run.sh "$netlist" "$build/views/${design}_fast.sdf" "$out/bist_fast"
 run_check gating bash tests/gating/share.sh "$netlist"
 
 # SUMMARY
 status=0
-for name in signoff scan xprop power ports latency utilization ir_record bist gating; do
+for name in signoff scan xprop power ports latency utilization ir_record bist bist_fast gating; do
   printf '%-12s %s\n' "$name" "${verdict[$name]}"
   [ "${verdict[$name]}" = pass ] || status=1
 done
