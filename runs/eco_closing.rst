@@ -97,6 +97,6 @@ The sign-off command (version 1.6d) on this build, with the pending rows of comm
 Not run or not read
 -------------------
 
-- A build begun empty on the commit of the figures and finished. The stages before the eco ran on commits d020363 and 63b4200 with the same inputs. A build begun empty on commit eab4217 had reached its sign-off stage when these records were written; its result is not part of them.
+- A build begun empty on the commit of the figures and finished. The stages before the eco ran on commits d020363 and 63b4200 with the same inputs. A build begun empty on commit eab4217 had reached its sign-off stage when these records were written; its result is not part of them. That build finished later, and the record "Release 1.0: clean builds of one commit" gives its result.
 - The cause of RSZ-0074 on that lane net was not found; the stage goes on without the rest of that pass's design repair.
 - Why the corner of state bank 0 routed clean here was not studied. The passes rebuilt fewer nets, and the closing repair reroutes 6.

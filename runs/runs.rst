@@ -328,6 +328,26 @@ Area is standard-cell area without SRAMs and pads.
      - clean
      - 691,199
      - Eco margins, closing repair and their sign-off
+   * - first clean build of one commit, from empty
+     - eab4217
+     - sign-off (SIGNOFF PASS), ``--release`` SIGNOFF PASS
+     - +0.121 (sign-off)
+     - 0
+     - +0.048 (fast corner)
+     - 0
+     - clean
+     - 691,199
+     - Release 1.0: clean builds of one commit
+   * - release 1.0 build, from empty
+     - ebd4756
+     - sign-off (SIGNOFF PASS), ``--release`` SIGNOFF PASS
+     - +0.121 (sign-off)
+     - 0
+     - +0.048 (fast corner)
+     - 0
+     - clean
+     - 691,199
+     - Release 1.0: clean builds of one commit
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.

@@ -1,11 +1,11 @@
 # Changelog
 
-## Unreleased
+## 1.0 (commit ebd4756)
 
-Release 1.0 is not recorded yet: the run below is not one build of one commit from empty.
-`make signoff` on a build begun empty at commit 63b4200, with the eco stage through the views on commit 63f2ca3 and the sign-off with the pending list of commit eab4217 (run record "Eco margins, closing repair and their sign-off"), ended in SIGNOFF PASS (28 passed), and `--release` on that build at commit f2c00d3 ended in SIGNOFF PASS (29 passed).
-Setup +0.121 ns, hold +0.048 ns, IR 4.98 mV at 1.25 times the virus power.
-Still open in the pending list: the power ratio (1.069 against 1.3) and the pad-limited utilization.
+Release 1.0 is commit ebd4756: its figures come from `make signoff` on a checkout of that commit with `build/` empty (run record "Release 1.0: clean builds of one commit").
+The sign-off command ended in SIGNOFF PASS (28 passed), and `signoff run signoff/trc_chip.toml --release` on the same build in SIGNOFF PASS (29 passed).
+Setup +0.121 ns at the slow corner in func and bist, hold +0.048 ns at the fast corner in every mode, static IR drop 4.98 mV at 1.25 times the virus power against 24 mV, DRC and LVS clean.
+The own checks pass but power, so `make signoff` ends with an error. Open in the pending list: the power ratio (1.069 against 1.3) and the pad-limited utilization (42.5% against 53%).
 
 ### Design
 - RTL frozen at commit 1141e16: two timing lanes, 318 clock gates, BIST collars beside each SRAM, a reset copy for each unit that follows the synchronizer's second stage.
@@ -13,7 +13,7 @@ Still open in the pending list: the power ratio (1.069 against 1.3) and the pad-
 ### Flow
 - Eco stage: repair margins for extracted parasitics (slew 20%, capacitance 10%, setup 0.10 ns), no buffer removal, a resizer step that stops on RSZ-0074 ends without stopping the stage, a closing repair after the antenna rounds that sizes drivers and buffers slow gates of failing setup paths, and sg13g2_buf_8 as the antenna buffer (commits 63f56cc, f8ff3df, 66f9f04 and 63f2ca3).
 - Global route: the clock-pin slew repair runs again on the global route's estimates, which see the leaf nets that pass around an SRAM; the port registers get no slew buffer in either stage (commits 663375a and fcf8398).
-- Eco stage: it counts only core pins as slew and capacitance violations, sizes up the buffers and inverters that repair leaves over the limit, buffers the pins of a net that a diode left over the antenna ratio, routes the nets of the router's markers again, and runs up to 5 antenna rounds (commits 663375a, 63b4200 and 3d5ca11). No sign-off has run on these commits yet (run record "Clock slew at global route and the eco at state bank 0's corner").
+- Eco stage: it counts only core pins as slew and capacitance violations, sizes up the buffers and inverters that repair leaves over the limit, buffers the pins of a net that a diode left over the antenna ratio, routes the nets of the router's markers again, and runs up to 5 antenna rounds (commits 663375a, 63b4200 and 3d5ca11; run record "Clock slew at global route and the eco at state bank 0's corner").
 - Clock trees: no clock buffer drives more than 8 loads, and clock pins over 0.10 ns of slow-corner slew on placement estimates get a buffer beside them (commit ab27613).
 - Eco stage: the extraction is read with the sign-off's corner scaling (capacitance 1.12 slow, 0.88 fast), up to 3 passes go on while slew or capacitance is missed, and `sg13g2_buf_1` is kept out of its repair (commits ab27613 and ad4d50f). Views: each corner's SPEF carries its factor (commit ab27613).
 - Tie cells of the SRAM byte-mask and delay pins are placed beside their pins after global placement and held there (commit ff34d08).
@@ -21,4 +21,5 @@ Still open in the pending list: the power ratio (1.069 against 1.3) and the pad-
 - Detailed route and the eco stage run on 12 threads, global route on 8 and the other stages on 4 (commit 3d256b4).
 
 ### Verification
+- `make signoff` runs BIST on the routed netlist with the fast corner's SDF as well as with the slow corner's (commit ebd4756).
 - The virus run starts with BIST under the datapath reset, so it passes the gate-level bench from random starts within 19,700 cycles (commit 49bb008).

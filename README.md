@@ -4,49 +4,50 @@ trc_chip is the eight-track timing-recovery chip of a serpentine tape drive, bui
 It takes two 6-bit ADC samples per 100 MHz `adc_clk` cycle, recovers symbol timing on every track with an interpolator, a Mueller-Muller detector and a PI loop per track and a shared velocity loop, swaps each wrap's loop state in ten SRAM macros at every turnaround, and sends retimed samples to the detector chip on an 18-bit bus with a forwarded 68.5 MHz clock.
 The core runs at 137 MHz (7.30 ns) with two timing lanes, inside a 71-pad ring.
 
-![Final layout after the eco stage and fill (make signoff, eco of commit 63f2ca3)](doc/final.png)
+![Final layout after the eco stage and fill, written by the finish stage (make signoff of release 1.0, commit ebd4756)](doc/final.png)
 
 The specification is the plan with its interface specification, and the design review and the integration notes stand beside them in [doc/](doc/).
 The table of runs and the run records are in [runs/](runs/).
 
 ## Status
 
-`make signoff` ends in **SIGNOFF PASS** (28 checks passed), and `signoff run signoff/trc_chip.toml --release` on the same build ended in SIGNOFF PASS (29 passed).
-Two items of the own checks stay open in the pending list under [signoff/](signoff/): the virus draws 1.069 times the sustained read's standard-cell power against 1.3, after sixteen recorded attempts, and utilization is 42.5% against 53% in the pad-limited outline.
-Release 1.0 is not recorded yet, because the run behind these figures is not one build of one commit from empty (see below).
+Release 1.0 is commit ebd4756 (CHANGELOG.md).
+On a checkout of that commit with `build/` empty, `make signoff` rebuilt everything and its sign-off command ended in **SIGNOFF PASS** (28 checks passed), and `signoff run signoff/trc_chip.toml --release` on the same build ended in **SIGNOFF PASS** (29 passed).
+Of the project's own checks, which `make signoff` runs after the sign-off command, all pass but power, so the make target itself ends with an error: the virus draws 1.069 times the sustained read's standard-cell power against 1.3, after sixteen recorded attempts.
+That miss and the pad-limited utilization (42.5% against 53%) stay open in the pending list under [signoff/](signoff/).
 
 The RTL was frozen at commit ab57ab8, after a review of the first full sign-off, and changed once since for a sign-off finding (commit 1141e16, the freeze commit now).
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
 
-The figures below come from `make signoff` on a build that began empty on a checkout of commit 63b4200 and ran synthesis through detailed routing there; the eco stage, fill, GDS and views ran on commit 63f2ca3, and the sign-off command and own checks with the checkout at commit eab4217, which changes only the pending list (run record "Eco margins, closing repair and their sign-off").
-Every commit from 63b4200 to eab4217 leaves the inputs of the stages before the eco unchanged, and a second build begun empty on commit d020363 gave the same detailed route byte for byte.
-Every figure names the commit and run that made it; figures before detailed routing rest on estimated parasitics.
+The figures below are the ones that this release build printed (run record "Release 1.0: clean builds of one commit").
+A build begun empty on commit eab4217, whose stage inputs are the same, also ended in SIGNOFF PASS with the same figures to the digits given here; its eco stage routed a few nets otherwise, so figures of more digits differ in the last ones (run record).
+Figures before detailed routing rest on estimated parasitics.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS +0.121 ns in func and bist (sign-off, extracted) | `make signoff`, eco of 63f2ca3 |
-| Hold | 50 ps at the fast corner | +0.048 ns fast, every mode, passes the sign-off's hold check | `make signoff`, eco of 63f2ca3 |
-| Recovery and removal | met | met | `make signoff`, eco of 63f2ca3 |
-| Retimed samples | at least 198 MS/s (locked goal) | 200.77 MS/s; the virus holds 205.38 in 19,700 cycles | `make signoff`, eco of 63f2ca3 |
-| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,466 cells without buffers and ties (29,968 in all, with 318 clock gates) | `make signoff`, eco of 63f2ca3 |
-| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, eco of 63f2ca3 |
-| Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make signoff`, eco of 63f2ca3 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | `make signoff`, eco of 63f2ca3 |
-| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | own check, eco of 63f2ca3 |
-| Starting utilization | 53% | 42.5% (pad-limited core, listed in pending) | own check, eco of 63f2ca3 |
-| Virus power | at least 1.3 x the sustained standard-cell power | 1.069 x (50.11 against 46.89 mW) on the final netlist with extracted parasitics (listed in pending) | own check, eco of 63f2ca3 |
-| Clock gating | every enabled register group | 318 gates, 92.0% of flop clock pins behind a gate | own check, eco of 63f2ca3 |
-| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist | own check, eco of 63f2ca3 |
-| BIST on the final netlist | every SRAM passes, a forced fault is reported | passes with the slow SDF at 7.30 ns (405 s, 12,937 cycles), fault reported against its SRAM (414 s) | own check, eco of 63f2ca3 |
-| Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make signoff`, eco of 63f2ca3 |
-| Static IR drop | 24 mV at 1.25 x virus power | 3.74 mV on VDD and 3.98 mV on VSS, so 4.98 mV at 1.25 x | `make signoff`, eco of 63f2ca3 |
-| Slew, capacitance, fanout | the libraries' limits | met | `make signoff`, eco of 63f2ca3 |
-| Clock-pin slew | 150 ps | 112.2 ps at the typical corner, worst of 6,016 pins | `make signoff`, eco of 63f2ca3 |
-| DRC, LVS, antennas | clean | clean, no net over the antenna ratio | `make signoff`, eco of 63f2ca3 |
-| Port-register skew | 100 ps at the ADC and detector port registers | 0.064 and 0.060 ns, slow corner | own check, eco of 63f2ca3 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed); `--release` SIGNOFF PASS (29 passed, checkout at commit f2c00d3) | `make signoff`, eco of 63f2ca3 |
+| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS +0.121 ns in func and bist (sign-off, extracted) | `make signoff`, ebd4756 |
+| Hold | 50 ps at the fast corner | +0.048 ns fast, every mode, passes the sign-off's hold check | `make signoff`, ebd4756 |
+| Recovery and removal | met | met | `make signoff`, ebd4756 |
+| Retimed samples | at least 198 MS/s (locked goal) | 200.77 MS/s; the virus holds 205.38 in 19,700 cycles | `make signoff`, ebd4756 |
+| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,466 cells without buffers and ties (29,968 in all, with 318 clock gates) | `make signoff`, ebd4756 |
+| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, ebd4756 |
+| Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make signoff`, ebd4756 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | `make signoff`, ebd4756 |
+| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | own check, ebd4756 |
+| Starting utilization | 53% | 42.5% (pad-limited core, listed in pending) | own check, ebd4756 |
+| Virus power | at least 1.3 x the sustained standard-cell power | 1.069 x (50.11 against 46.89 mW) on the final netlist with extracted parasitics (listed in pending) | own check, ebd4756 |
+| Clock gating | every enabled register group | 318 gates, 92.0% of flop clock pins behind a gate | own check, ebd4756 |
+| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist | own check, ebd4756 |
+| BIST on the final netlist | every SRAM passes, a forced fault is reported | passes with the slow SDF and with the fast SDF at 7.30 ns (12,937 cycles), the forced fault reported against its SRAM in both | own check, ebd4756 |
+| Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make signoff`, ebd4756 |
+| Static IR drop | 24 mV at 1.25 x virus power | 3.74 mV on VDD and 3.98 mV on VSS, so 4.98 mV at 1.25 x | `make signoff`, ebd4756 |
+| Slew, capacitance, fanout | the libraries' limits | met | `make signoff`, ebd4756 |
+| Clock-pin slew | 150 ps | 112.2 ps at the typical corner, worst of 6,016 pins | `make signoff`, ebd4756 |
+| DRC, LVS, antennas | clean | clean, no net over the antenna ratio | `make signoff`, ebd4756 |
+| Port-register skew | 100 ps at the ADC and detector port registers | 0.064 and 0.060 ns, slow corner | own check, ebd4756 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed); `--release` SIGNOFF PASS (29 passed) on the same build | `make signoff`, ebd4756 |
 
 ## Use
 
@@ -74,12 +75,13 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | power | `tests/power/run.sh` | the virus draws at least 1.3 times the sustained workload's standard-cell power, final netlist with extracted parasitics |
 | ports | `tests/ports/run.sh` | skew and insertion delay at the ADC, detector and SPI port registers |
 | latency | `tests/latency/run.sh` | the 9-cycle and 7-cycle latency budgets on the RTL |
-| bist | `tests/bist/run.sh` | BIST through the SPI port on the final netlist with an SDF at 7.30 ns (Icarus): every SRAM passes with its read delays from the SDF, then a cell stuck at 1 in one SRAM's model is reported against that SRAM with its address; the reloaded words read back and the retimed samples after the reload are checked |
+| bist | `tests/bist/run.sh` | BIST through the SPI port on the final netlist with the slow corner's SDF at 7.30 ns (Icarus): every SRAM passes with its read delays from the SDF, then a cell stuck at 1 in one SRAM's model is reported against that SRAM with its address; the reloaded words read back and the retimed samples after the reload are checked |
+| bist_fast | `tests/bist/run.sh` | the same with the fast corner's SDF |
 | gating | `tests/gating/share.sh` | the share of flop clock pins behind a clock gate, and no gate that clocks nothing |
 | ir_record | `tests/ir/record.py` | drop maps, worst instances, current per supply pad and current density from the sign-off's drop analysis |
 | utilization | `make check` | utilization of the core less SRAMs, halos and keep-out, the floorplan and scan targets, and no routed signal wire above Metal5 |
 
-The bist check reads the slow-corner SDF that the views stage writes.
+The bist and bist_fast checks read the slow and fast SDF files that the views stage writes.
 Each has a `selftest.sh` beside it that shows it failing on bad inputs. For `make check`, `tests/floorplan/selftest.sh` adds a wire inside the keep-out and one on TopMetal1 to a routed database; its other items were seen to fail on wrong settings.
 
 ## Tools
