@@ -245,8 +245,8 @@ Reset values apply after ``rst_n``.
    * - 0x00
      - ID
      - RO
-     - 0x7C08
-     - Chip identifier
+     - 0x7C18
+     - [3:0] track count, 8, [7:4] metal revision, [15:8] chip identifier, 0x7C
    * - 0x01
      - CONTROL
      - RW
@@ -317,6 +317,10 @@ Reset values apply after ``rst_n``.
      - RO
      - 0x0000
      - NCO phase of the channel in SRAM_SELECT[2:0]
+
+The metal revision in ID[7:4] is 1 in this release and reads the same in every mode and reset state.
+Each of its bits is set by wiring only, so a revision made in metal alone reads a new value.
+The first release read 0x7C08, revision 0.
 
 Per-wrap state word
 -------------------
