@@ -19,6 +19,8 @@ module trc_tb;
   localparam int BIST_FAIL0    = 'h10;
   localparam int TRACK_PHASE   = 'h1A;
 
+  localparam logic [15:0] ID_VALUE = 16'h7C18;   // chip 0x7C, metal revision 1, 8 tracks
+
   // SLOT CODES
   localparam logic [5:0] EMPTY_CODE = 6'h20;
   localparam logic [5:0] FRAME_CODE = 6'h21;
@@ -390,6 +392,19 @@ module trc_tb;
     if ((value & mask) !== (expected & mask))
       fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h (mask 0x%04h)",
                      what, address, value, expected, mask));
+  endtask
+
+  // ID FIELDS
+  task automatic check_id_fields();
+    logic [15:0] value;
+    spi_read(ID, value);
+    $display("ID: chip 0x%02h, revision %0d, tracks %0d", value[15:8], value[7:4], value[3:0]);
+    if (value[15:8] !== ID_VALUE[15:8])
+      fail($sformatf("ID chip identifier reads 0x%02h, expected 0x%02h", value[15:8], ID_VALUE[15:8]));
+    if (value[7:4] !== ID_VALUE[7:4])
+      fail($sformatf("ID metal revision reads %0d, expected %0d", value[7:4], ID_VALUE[7:4]));
+    if (value[3:0] !== ID_VALUE[3:0])
+      fail($sformatf("ID track count reads %0d, expected %0d", value[3:0], ID_VALUE[3:0]));
   endtask
 
   function automatic void stage_reset();
@@ -1619,7 +1634,8 @@ module trc_tb;
     reset_chip(100.0);
 
     // RESET VALUES
-    expect_reg(ID, 16'h7C08, 16'hFFFF, "ID");
+    expect_reg(ID, ID_VALUE, 16'hFFFF, "ID");
+    check_id_fields();
     expect_reg(CONTROL, 16'h0003, 16'hFFFF, "CONTROL reset value");
     expect_reg(STATUS, 16'h0000, 16'hFFFF, "STATUS reset value");
     expect_reg(WRAP, 16'h0000, 16'hFFFF, "WRAP reset value");
@@ -1685,7 +1701,7 @@ module trc_tb;
     spi_write(SYMBOL_COUNT, 16'hFFFF);
     spi_write(BIST_FAIL0 + 4, 16'hFFFF);
     spi_write(TRACK_PHASE, 16'hFFFF);
-    expect_reg(ID, 16'h7C08, 16'hFFFF, "ID after a write");
+    expect_reg(ID, ID_VALUE, 16'hFFFF, "ID after a write");
     expect_reg(TACH_PERIOD, 16'h0000, 16'hFFFF, "TACH_PERIOD after a write");
     expect_reg(RESEED, 16'h0000, 16'hFFFF, "RESEED after a write");
     expect_reg(SYMBOL_COUNT, 16'h0000, 16'hFFFF, "SYMBOL_COUNT after a write");
@@ -2062,7 +2078,7 @@ module trc_tb;
     spi_align = 1'b1;
     stage_value[1] = 16'h005A;
     timing_resume();
-    expect_reg(ID, 16'h7C08, 16'hFFFF, "ID after rst_n");
+    expect_reg(ID, ID_VALUE, 16'hFFFF, "ID after rst_n");
     expect_reg(CONTROL, 16'h0003, 16'hFFFF, "CONTROL after rst_n");
     expect_reg(STATUS, 16'h0000, 16'hFFFF, "STATUS after rst_n");
     expect_reg(WRAP, 16'h0000, 16'hFFFF, "WRAP after rst_n");
@@ -2098,7 +2114,7 @@ module trc_tb;
     reset_chip(100.0);
 
     // REGISTERS ON CLK
-    expect_reg(ID, 16'h7C08, 16'hFFFF, "ID in test mode");
+    expect_reg(ID, ID_VALUE, 16'hFFFF, "ID in test mode");
     expect_reg(CONTROL, 16'h0003, 16'hFFFF, "CONTROL in test mode");
     expect_reg(STATUS, 16'h0000, 16'hFFFF, "STATUS in test mode");
     spi_write(WRAP, 16'h0135);
@@ -2144,7 +2160,7 @@ module trc_tb;
     release_rst_n();
     #50.0;
     timing_resume();
-    expect_reg(ID, 16'h7C08, 16'hFFFF, "ID after rst_n in test mode");
+    expect_reg(ID, ID_VALUE, 16'hFFFF, "ID after rst_n in test mode");
     expect_reg(CONTROL, 16'h0003, 16'hFFFF, "CONTROL after rst_n in test mode");
     expect_reg(STATUS, 16'h0000, 16'hFFFF, "STATUS after rst_n in test mode");
     expect_reg(SYMBOL_COUNT, 16'h0000, 16'hFFFF, "SYMBOL_COUNT after rst_n in test mode");
