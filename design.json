@@ -16,6 +16,7 @@
     "rtl/trc_registers.sv",
     "rtl/trc_release_fifo.sv",
     "rtl/trc_reset_sync.sv",
+    "rtl/trc_revision.sv",
     "rtl/trc_sample_fifo.sv",
     "rtl/trc_spi_slave.sv",
     "rtl/trc_sram_profile.sv",

@@ -73,7 +73,9 @@ module trc_registers (
   localparam logic [6:0] AddressBistFail9    = 7'h19;
   localparam logic [6:0] AddressTrackPhase   = 7'h1A;
 
-  localparam logic [15:0] ChipId = 16'h7C08;
+  localparam logic [7:0] ChipIdentifier = 8'h7C;
+  localparam logic [3:0] TrackCount     = 4'd8;
+  localparam logic [3:0] MetalRevision  = 4'h1;
 
   localparam logic [1:0] OperationSlice = 2'd0;
   localparam logic [1:0] OperationWrite = 2'd1;
@@ -330,11 +332,18 @@ module trc_registers (
     end
   end
 
+  // METAL REVISION
+  logic [3:0] revision;
+
+  trc_revision #(.Value (MetalRevision)) u_revision (
+    .revision (revision)
+  );
+
   // READ MULTIPLEXER
   always_comb begin
     read_data = '0;
     unique case (request_address)
-      AddressId:           read_data = ChipId;
+      AddressId:           read_data = {ChipIdentifier, revision, TrackCount};
       AddressControl:      read_data = {12'b0, control};
       AddressStatus:       read_data = status;
       AddressWrap:         read_data = {7'b0, direction, wrap};
