@@ -254,7 +254,7 @@ module trc_bist_tb;
     #100.0;
     rst_n = 1'b1;
     #1000.0;
-    expect_reg(ID, 16'h7C08, 16'hFFFF, "ID");
+    expect_reg(ID, 16'h7C18, 16'hFFFF, "ID");
 
     // BIST START
     spi_write(CONTROL, 16'h0002);
