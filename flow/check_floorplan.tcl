@@ -223,11 +223,15 @@ set problems [macro_problems [list $::env(STATE_SRAM) $::env(PROFILE_SRAM)]]
 verdict macros $problems "(R0 or MX, on the 0.005 um and placement grids, inside the core, no overlap)"
 
 # SCAN FLOPS
-# Delay cells (dlygate) share the latches' prefix and are left out.
+# Delay cells (dlygate) share the latches' prefix and are left out. Spare flops (spare_*) are left out of the count
+# because they stand outside every chain by design, kept for metal-only ECOs.
 set problems {}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {$master in $::env(SCAN_CELLS)} {
     incr scan_flops
   } elseif {[regexp {^sg13g2_(df|dl[^y]|sdl)} $master] &&
@@ -267,7 +271,7 @@ verdict scan_chains $problems "(lengths $lengths)"
 
 # ROUTING LAYERS
 # The flow's signal layers must end at or below the top layer that the specification allows, which counts the ports'
-# bond pads on TopMetal2. The plan's own limit of Metal5 for signal wires is held by the signal_wires item.
+# bond pads on TopMetal2. The routed wires are held to the flow's own top layer by the signal_wires item.
 set problems {}
 set handle [open signoff/$::env(DESIGN).limits.toml]
 set limits [read $handle]
@@ -288,9 +292,9 @@ if {$highest_layer eq "NULL" || $allowed_layer eq "NULL"} {
 verdict routing_layers $problems "($::env(ROUTING_LAYERS), top layer $allowed)"
 
 # SIGNAL WIRES
-# On a routed database no signal wire or via may reach above the allowed top layer. The ports' pins on the bond pads
-# are TopMetal2 by the pad's own drawing and are not wires, so they are left out here.
-set top_level [expr {[$tech findLayer $allowed] eq "NULL" ? -1 : [[$tech findLayer $allowed] getRoutingLevel]}]
+# On a routed database no signal wire or via may reach above the top of the flow's routing layers. The ports' pins on
+# the bond pads are TopMetal2 by the pad's own drawing and are not wires, so they are left out here.
+set top_level [expr {$highest_layer eq "NULL" ? -1 : [$highest_layer getRoutingLevel]}]
 set problems {}
 set routed 0
 foreach {net segments} $wired_nets {
@@ -309,7 +313,7 @@ foreach {net segments} $wired_nets {
 if {$routed == 0} {
   puts "SKIP signal_wires (no routed net in $::env(CHECK_ODB))"
 } else {
-  verdict signal_wires $problems "($routed routed nets, top layer $allowed)"
+  verdict signal_wires $problems "($routed routed nets, top layer $highest)"
 }
 
 puts "$passed passed, $failed failed"
