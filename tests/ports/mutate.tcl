@@ -17,12 +17,22 @@ foreach iterm [[$port getNet] getITerms] {
 if {$core_net eq ""} {
   error "no input pad on $::env(MUTATE_PORT)"
 }
+
+# Hold repair puts delay cells between the pad and its register, so the search follows buffers and delay cells.
 set clock_iterm ""
-foreach iterm [$core_net getITerms] {
-  set candidate [[$iterm getInst] findITerm CLK]
-  if {$iterm ne $candidate && $candidate ne "NULL"} {
-    set clock_iterm $candidate
+set data_net $core_net
+while {$clock_iterm eq "" && $data_net ne "NULL"} {
+  set next "NULL"
+  foreach iterm [$data_net getITerms] {
+    set inst [$iterm getInst]
+    set candidate [$inst findITerm CLK]
+    if {$iterm ne $candidate && $candidate ne "NULL"} {
+      set clock_iterm $candidate
+    } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm X] getNet]
+    }
   }
+  set data_net $next
 }
 if {$clock_iterm eq ""} {
   error "no register with a CLK pin behind $::env(MUTATE_PORT)"
