@@ -162,6 +162,12 @@ size: $(BUILD)/synth/$(DESIGN).v
 early: $(BUILD)/place/place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
+# RECORD
+# Only this target rewrites runs/signoff.csv, with the figures of the sign-off command on the built layout.
+.PHONY: signoff-record
+signoff-record: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/views.done
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff --record
+
 ci: model-check function size place check early xprop
 
 include flow/backend.mk

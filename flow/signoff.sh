@@ -24,7 +24,9 @@ run_check() {
 }
 
 # SIGN-OFF COMMAND
-run_check signoff signoff run signoff/$design.toml --out "$build/signoff" --record
+# The figures are written to runs/signoff.csv only by make signoff-record, so that a sign-off leaves the checkout as
+# it was.
+run_check signoff signoff run signoff/$design.toml --out "$build/signoff"
 verdict[signoff]=$(grep -o 'SIGNOFF [A-Z]*' "$out/signoff.log" | tail -1)
 [ "${verdict[signoff]}" != "SIGNOFF PASS" ] || verdict[signoff]=pass
 
