@@ -162,12 +162,25 @@ size: $(BUILD)/synth/$(DESIGN).v
 early: $(BUILD)/place/place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
+# SELF-TESTS
+# Those that need no routed layout run in CI, the others after the own checks of make signoff. make selftests runs
+# the latter again on what make signoff left in the build.
+.PHONY: latency-selftest gating-selftest selftests
+latency-selftest:
+	bash tests/latency/selftest.sh $(BUILD)/latency_selftest
+
+gating-selftest: $(BUILD)/synth/$(DESIGN).v
+	bash tests/gating/selftest.sh $< $(BUILD)/gating_selftest
+
+selftests:
+	BUILD=$(BUILD) DESIGN=$(DESIGN) bash flow/signoff.sh selftests
+
 # RECORD
 # Only this target rewrites runs/signoff.csv, with the figures of the sign-off command on the built layout.
 .PHONY: signoff-record
 signoff-record: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/views.done
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff --record
 
-ci: model-check function size place check early xprop
+ci: model-check function size place check early xprop latency-selftest gating-selftest
 
 include flow/backend.mk

@@ -11,9 +11,11 @@ mkdir -p "$out"
 
 # Each check runs whatever the others gave, and the verdicts are summed at the end.
 declare -A verdict
+names=()
 run_check() {
   local name=$1
   shift
+  names+=("$name")
   echo "== $name: $*"
   if "$@" > "$out/$name.log" 2>&1; then
     verdict[$name]=pass
@@ -23,31 +25,50 @@ run_check() {
   tail -3 "$out/$name.log"
 }
 
-# SIGN-OFF COMMAND
-# The figures are written to runs/signoff.csv only by make signoff-record, so that a sign-off leaves the checkout as
-# it was.
-run_check signoff signoff run signoff/$design.toml --out "$build/signoff"
-verdict[signoff]=$(grep -o 'SIGNOFF [A-Z]*' "$out/signoff.log" | tail -1)
-[ "${verdict[signoff]}" != "SIGNOFF PASS" ] || verdict[signoff]=pass
+# With the argument selftests only the self-tests run, on what an earlier make signoff left in the build.
+parts=${1:-all}
+case $parts in
+  all|selftests) ;;
+  *) echo "usage: flow/signoff.sh [selftests]"; exit 2;;
+esac
 
-# OWN CHECKS
-run_check scan bash tests/scan/run.sh "$netlist" "$out/scan" "$build/final/finish.rpt"
-run_check xprop bash tests/xprop/run.sh "$netlist" "$out/xprop"
-run_check power bash tests/power/run.sh "$netlist" "$spef" "$out/power"
-run_check ports bash tests/ports/run.sh "$odb" "$spef" "$out/ports"
-run_check latency bash tests/latency/run.sh "$out/latency"
-run_check utilization make -s check CHECK_ODB="$odb"
-run_check ir_record openroad -python -no_init -no_splash -exit tests/ir/record.py "$build/signoff" "$odb" \
-  "$out/ir_record"
-# BIST through the SPI port on the routed netlist, once with the slow and once with the fast corner's SDF.
-run_check bist bash tests/bist/run.sh "$netlist" "$build/views/${design}_slow.sdf" "$out/bist"
-run_check bist_fast bash tests/bist/run.sh "$netlist" "$build/views/${design}_fast.sdf" "$out/bist_fast"
-run_check gating bash tests/gating/share.sh "$netlist"
+if [ "$parts" = all ]; then
+  # SIGN-OFF COMMAND
+  # The figures are written to runs/signoff.csv only by make signoff-record, so that a sign-off leaves the checkout as
+  # it was.
+  run_check signoff signoff run signoff/$design.toml --out "$build/signoff"
+  verdict[signoff]=$(grep -o 'SIGNOFF [A-Z]*' "$out/signoff.log" | tail -1)
+  [ "${verdict[signoff]}" != "SIGNOFF PASS" ] || verdict[signoff]=pass
+
+  # OWN CHECKS
+  run_check scan bash tests/scan/run.sh "$netlist" "$out/scan" "$build/final/finish.rpt"
+  run_check xprop bash tests/xprop/run.sh "$netlist" "$out/xprop"
+  run_check power bash tests/power/run.sh "$netlist" "$spef" "$out/power"
+  run_check ports bash tests/ports/run.sh "$odb" "$spef" "$out/ports"
+  run_check latency bash tests/latency/run.sh "$out/latency"
+  run_check utilization make -s check CHECK_ODB="$odb"
+  run_check ir_record openroad -python -no_init -no_splash -exit tests/ir/record.py "$build/signoff" "$odb" \
+    "$out/ir_record"
+  # BIST through the SPI port on the routed netlist, once with the slow and once with the fast corner's SDF.
+  run_check bist bash tests/bist/run.sh "$netlist" "$build/views/${design}_slow.sdf" "$out/bist"
+  run_check bist_fast bash tests/bist/run.sh "$netlist" "$build/views/${design}_fast.sdf" "$out/bist_fast"
+  run_check gating bash tests/gating/share.sh "$netlist"
+fi
+
+# SELF-TESTS
+# The self-tests that need the routed layout, its views or the sign-off's folder. Those of latency, gating and xprop
+# run in make ci.
+run_check selftest_scan bash tests/scan/selftest.sh "$netlist" "$out/selftest_scan" "$build/final/finish.rpt"
+run_check selftest_power bash tests/power/selftest.sh "$netlist" "$spef" "$out/selftest_power"
+run_check selftest_ports bash tests/ports/selftest.sh "$odb" "$out/selftest_ports"
+run_check selftest_floorplan bash tests/floorplan/selftest.sh "$odb" "$out/selftest_floorplan"
+run_check selftest_ir bash tests/ir/selftest.sh "$build/signoff" "$odb" "$out/selftest_ir"
+run_check selftest_bist bash tests/bist/selftest.sh "$netlist" "$build/views/${design}_slow.sdf" "$out/selftest_bist"
 
 # SUMMARY
 status=0
-for name in signoff scan xprop power ports latency utilization ir_record bist bist_fast gating; do
-  printf '%-12s %s\n' "$name" "${verdict[$name]}"
+for name in "${names[@]}"; do
+  printf '%-20s %s\n' "$name" "${verdict[$name]}"
   [ "${verdict[$name]}" = pass ] || status=1
 done
 exit $status

@@ -56,9 +56,10 @@ make synth floorplan pdn place   # RTL to placed database under build/trc_chip
 make cts groute route eco finish # clock trees, global route, detailed route, antenna and timing ECO, fill
 make gds views                   # GDS with pad ring, seal ring and fill; LEF, Liberty, netlists, SPEF, SDF, SDC, pad list, scan chains
 make check                       # floorplan and scan targets on a database (CHECK_ODB, default the placement)
-make signoff                     # everything above, then the sign-off command and the project's own checks
+make signoff                     # everything above, then the sign-off command, the project's own checks and their self-tests
 make signoff-record              # the sign-off command on the built layout, writing its figures to runs/signoff.csv
-make ci                          # the CI checks: model, sign-off bench, coverage, mutants and size, placement, early sign-off, four-state simulation
+make selftests                   # the self-tests of make signoff again, on the build that it left
+make ci                          # the CI checks: model, sign-off bench, coverage, mutants and size, placement, early sign-off, four-state simulation, self-tests of latency and gating
 make model                       # regenerates tests/cases from the reference model
 ```
 
@@ -84,6 +85,7 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 
 The bist and bist_fast checks read the slow and fast SDF files that the views stage writes.
 Each has a `selftest.sh` beside it that shows it failing on bad inputs. For `make check`, `tests/floorplan/selftest.sh` adds a wire inside the keep-out and one on TopMetal1 to a routed database; its other items were seen to fail on wrong settings.
+`make ci` runs the self-tests of xprop, latency and gating, which need no routed layout, and `make signoff` runs the others after its own checks (`selftest_scan` and the like in its summary).
 `make signoff` leaves `runs/signoff.csv` as it is, and its sign-off command compares the run's figures with that file. Only `make signoff-record` writes them.
 
 ## Tools
