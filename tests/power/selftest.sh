@@ -92,10 +92,14 @@ open(f"{cases}/busy.saif", "w").writelines(busy)
 # cut in the middle
 open(f"{cases}/cut.saif", "w").writelines(lines[: len(lines) // 2])
 
-# a report whose virus line is cut short, and one without its unit table
+# a report whose virus line is cut short, one with activity on half the virus
+# pins, and one without its unit table
 text = open(report).read()
 line = re.search(r"^STDCELL virus .*$", text, re.M).group(0)
 open(f"{cases}/short_line.log", "w").write(text.replace(line, line[: len(line) - 12]))
+annotated = re.search(r"^ANNOTATED virus (\d+) (\d+)$", text, re.M)
+half = f"ANNOTATED virus {int(annotated.group(2)) // 2} {annotated.group(2)}"
+open(f"{cases}/half_annotated.log", "w").write(text.replace(annotated.group(0), half))
 open(f"{cases}/no_units.log", "w").write(re.sub(r"^unit .*?^UNITS END\n", "", text, flags=re.M | re.S))
 print(f"selftest: sparse copy keeps {cells - dropped} of {cells} cell scopes")
 PY
@@ -133,10 +137,15 @@ analyze() {
 expect same_activity fail "virus draws 1\.000 times" analyze "$sustained" "$sustained" "$cases/same"
 expect busy_virus pass "^POWER PASS$" analyze "$sustained" "$cases/busy.saif" "$cases/busy"
 expect swapped fail "virus draws .* below 1\.3" analyze "$cases/busy.saif" "$sustained" "$cases/swapped"
-expect sparse_activity fail "virus activity covers .* below 90%" analyze "$sustained" "$cases/sparse.saif" "$cases/sparse"
+# The tables step runs ahead of the verdict and stops a sparse SAIF at the first clock gate that lost its scope, so
+# the 90% coverage limit is held by half_annotated below.
+expect sparse_activity fail "has propagated activity in the virus run|virus activity covers .* below 90%" analyze \
+  "$sustained" "$cases/sparse.saif" "$cases/sparse"
 expect cut_activity fail "virus activity unreadable" analyze "$sustained" "$cases/cut.saif" "$cases/cut"
 expect missing_activity fail "no virus activity" analyze "$sustained" "$cases/none.saif" "$cases/missing"
 expect short_report_line fail "no single parsed set of virus figures" python3 "$here/verdict.py" "$cases/short_line.log"
+expect half_annotated fail "virus activity covers 50\.0% of the pins, below 90%" python3 "$here/verdict.py" \
+  "$cases/half_annotated.log"
 expect no_unit_table fail "no unit table" python3 "$here/verdict.py" "$cases/no_units.log"
 expect missing_report fail "no report" python3 "$here/verdict.py" "$cases/none.log"
 expect missing_spef fail "no SPEF" bash "$here/analyze.sh" "$netlist" "$cases/none.spef" "$sustained" "$virus" \
