@@ -1,0 +1,141 @@
+Self-tests of the own checks
+============================
+
+Every own check under ``tests/`` has a ``selftest.sh`` that gives the check bad inputs and must see it fail on each.
+Until commit c6b4f27 only the xprop self-test ran, inside ``make xprop``.
+We ran each self-test once on the files of the release build of commit ebd4756 (run record "Release 1.0: clean builds of one commit"), with the checks of this branch.
+Three of them failed, one on a weak check and two on faults of their own.
+Each self-test now runs where its check can fail: those that need no routed layout in ``make ci``, the others after the own checks of ``make signoff``.
+
+Metal5 limit of make check
+--------------------------
+
+The plan limits signal wires to Metal5, and the flow routes on Metal2 to Metal5 (``ROUTING_LAYERS``).
+The ``signal_wires`` item of ``flow/check_floorplan.tcl`` compared the routed wires with the top layer of the limits file instead, which is TopMetal2 because the ports' bond pads are drawn on it.
+A signal wire on TopMetal1 therefore passed, and the floorplan self-test failed on the final database:
+
+.. code-block:: text
+
+   keepout: fails keepout as it should
+   FLOORPLAN SELFTEST FAIL: a wire added for top_layer passed the check
+
+   PASS routing_layers (Metal2-Metal5, top layer TopMetal2)
+   PASS signal_wires (43084 routed nets, top layer TopMetal2)
+
+Commit c6b4f27 holds the routed signal wires to the last layer of ``ROUTING_LAYERS``, while ``routing_layers`` still compares that setting with the limits file.
+The damaged database now fails on the added wire:
+
+.. code-block:: text
+
+   PASS routing_layers (Metal2-Metal5, top layer TopMetal2)
+   FAIL signal_wires (43084 routed nets, top layer Metal5)
+        damage_top_layer on TopMetal1
+
+The same commit leaves instances named ``spare_*`` out of the scan flop count, because spare flops stand outside every chain by design and are kept for metal-only ECOs.
+A spare ``sg13g2_sdfrbpq_1`` added by hand to a copy of the final database failed ``scan_chains`` before (the chains hold 6005 of 6006 scan flops) and passes with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the final database of commit ebd4756
+     - Before (commit 8a6e02d)
+     - After (commit c6b4f27)
+   * - unmodified database
+     - 9 passed, signal_wires against TopMetal2
+     - 9 passed, signal_wires against Metal5
+   * - Metal3 wire in the keep-out
+     - fails keepout
+     - fails keepout
+   * - TopMetal1 wire in the core
+     - passes (self-test FAIL)
+     - fails signal_wires
+   * - floorplan self-test
+     - FAIL, 79 s
+     - PASS, 65 s
+
+Faults in two self-tests
+------------------------
+
+The ports self-test stopped before the check ran, with ``no register with a CLK pin behind adc_data[5]``.
+Its mutation looked for the capture register on the pad's own net, but hold repair in the clock-tree stage puts a ``sg13g2_dlygate4sd1_1`` behind every ADC pad (and ``adc_frame`` and ``spi_mosi``).
+Commit f284056 lets ``tests/ports/mutate.tcl`` follow buffers and delay cells to the register, so the self-test works on the clock-tree and final databases.
+
+The power self-test failed on ``sparse_activity`` although the check failed there too.
+Since the clock-gate tables of commit c1f64ae, the tables step runs ahead of the verdict and stops a SAIF with three of four cell scopes dropped (``the enable of u_core.g_lane[0].u_lane.g_context[0].u_decision_gate.u_gate has propagated activity in the virus run, not the SAIF's``), so the 90% coverage limit was no longer reached.
+Commit 943709b accepts that verdict for the sparse SAIF and adds ``half_annotated``, a report with activity on half the virus pins, which fails on the coverage limit (``the virus activity covers 50.0% of the pins, below 90%``).
+
+Where each self-test runs
+-------------------------
+
+The make signoff entries appear as ``selftest_scan`` and the like in its summary, and ``make selftests`` runs them again on a finished build.
+The times are for one run with three cores, on the files of the release build of commit ebd4756.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Self-test
+     - Runs in
+     - Bad input (one of its cases)
+     - Seen failing on
+     - Result, time
+   * - xprop
+     - ``make ci`` (``make xprop``)
+     - synthesized netlist with the reset of the ``det_clk`` divider flop tied off
+     - CI run on a clean clone of commit 943709b
+     - PASS, 7 s
+   * - latency
+     - ``make ci``
+     - RTL with an extra reseed stage in ``trc_tach_model.sv`` (reseed latency 10 over 9)
+     - RTL of this branch, the same as in commit ebd4756, and the CI run
+     - PASS, 30 s
+   * - gating
+     - ``make ci``
+     - synthesized netlist with the output of clock gate ``u_core.u_output.u_gate.u_gate`` disconnected
+     - synthesized netlist of commit ebd4756, and the CI run
+     - PASS, 2 s
+   * - scan
+     - ``make signoff``
+     - final netlist with the scan input of the middle register of chain 2 tied low
+     - final netlist of commit ebd4756
+     - PASS, 128 s
+   * - power
+     - ``make signoff``
+     - the sustained SAIF given as the virus (ratio 1.000)
+     - final netlist and slow SPEF of commit ebd4756
+     - PASS, 341 s (reusing the model of the first run, which took 579 s up to the failing case)
+   * - ports
+     - ``make signoff``
+     - final database with the clock of ``u_core.u_capture.data_q[5]_reg`` through an extra ``sg13g2_dlygate4sd3_1`` (ADC skew 0.729 ns at slow)
+     - final database of commit ebd4756
+     - PASS, 34 s
+   * - floorplan
+     - ``make signoff``
+     - final database with a signal wire on TopMetal1
+     - final database of commit ebd4756
+     - PASS, 75 s
+   * - ir
+     - ``make signoff``
+     - sign-off folder whose VDD current table keeps half the segments
+     - sign-off folder and final database of commit ebd4756
+     - PASS, 43 s
+   * - bist
+     - ``make signoff``
+     - slow SDF without the SRAM read paths (``A_CLK`` to ``A_DOUT``)
+     - final netlist and slow SDF of commit ebd4756
+     - PASS, 461 s
+
+The make signoff entries ran as ``make selftests`` of commit 5773312 on a build folder holding a copy of the final database and links to the views and the sign-off folder (1,320 s in all, power failing as described above), and power ran again on commit 943709b.
+The CI steps ran in ``.ci/run`` on a clean clone of commit 943709b with an empty HOME, pinned to three cores while the machine carried a load of 12 to 18: ``ci: 9 passed, 0 failed`` in 938 s.
+Of that, the sign-off's function checks took 623 s (mutants 621 s) and the two new steps 37 s, the latency self-test 35 s and the gating self-test 2 s.
+The xprop time above is from this run.
+
+The gating self-test cuts the gate on the synthesized netlist, while the own check reads the final netlist, and the share script is the same.
+The bist self-test runs with the slow SDF only, so ``bist_fast`` is covered by the same script but not by a run of its own.
+
+Not run or not checked
+----------------------
+
+- ``make signoff`` itself was not run with the new entries, and neither was ``make signoff-record``. With ``--record`` gone from make signoff, its ``record`` check now compares the run's figures with ``runs/signoff.csv`` within 2%, which a build of release 1.1 with changed figures can fail until ``make signoff-record`` is run.
+- The ports self-test runs the check without SPEF, with placement estimates, while the own check reads the slow SPEF. The SPEF path of the ports check has no bad input of its own.
+- The floorplan self-test damages two items. The others of ``make check`` have no case in it.
+- The spare cells were not yet in the layout, so ``spare_*`` was tried only on the hand-made copy above.
