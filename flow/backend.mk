@@ -196,14 +196,17 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	@cat $(@D)/eco.rpt
 
 # FILL AND FINAL DATABASE
+# Decaps go back first into the gaps that the eco stage opened, largest first, where their Metal1 clears the routed
+# wires and vias. Plain fill closes what is left.
+REFILL_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 FILL_CONFIG = $(PLATFORM_DIR)/fill.json
-FINISH_SETTINGS = $(COMMON_SETTINGS) FILL_CELLS FILL_CONFIG SCAN_LOCKUP_CELL IMAGE_WIDTH
+FINISH_SETTINGS = $(COMMON_SETTINGS) REFILL_DECAP_CELLS FILL_CELLS FILL_CONFIG SCAN_LOCKUP_CELL IMAGE_WIDTH
 export ECO_ODB = $(BUILD)/eco/eco.odb
-export FILL_CELLS FILL_CONFIG
+export REFILL_DECAP_CELLS FILL_CELLS FILL_CONFIG
 
 $(BUILD)/final/inputs.sha: FORCE $(BUILD)/eco/eco.odb
-	$(call stamp,$(BUILD)/eco/eco.odb flow/finish.tcl flow/common.tcl $(FILL_CONFIG) $(KIT_VIEWS),$(FINISH_SETTINGS))
+	$(call stamp,$(BUILD)/eco/eco.odb flow/finish.tcl flow/decap_refill.tcl flow/common.tcl $(FILL_CONFIG) $(KIT_VIEWS),$(FINISH_SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	@start=$$(date +%s); \

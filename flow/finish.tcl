@@ -5,7 +5,11 @@ read_design_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
 # FILL CELLS
-# Plain fill only. Decap cells placed after routing can break Metal1 spacing to the wires above them.
+# The eco stage left gaps where it took decaps out. Decaps go back only where their Metal1 keeps the spacing table's
+# distance to every routed Metal1 shape and Via1 enclosure, because a decap placed blind after routing can break
+# Metal1 spacing to the wires above it (M1.b). Plain fill closes the rest.
+source flow/decap_refill.tcl
+lassign [refill_decaps $::env(REFILL_DECAP_CELLS) DECAP_REFILL_] gap_count gap_sites refilled left_over
 filler_placement $::env(FILL_CELLS)
 supply_connections
 if {[catch {check_placement -verbose} result]} {
@@ -51,8 +55,12 @@ if {$traced != $scan_flops} {
 
 # REPORT
 set fill_cells 0
+set decap_cells 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
+  set master [$inst getMaster]
+  if {[$master getName] in $::env(REFILL_DECAP_CELLS)} {
+    incr decap_cells
+  } elseif {[$master isFiller]} {
     incr fill_cells
   }
 }
@@ -64,7 +72,12 @@ foreach fill [$block getFills] {
   incr fill_shapes($layer)
 }
 set report [open $stage_dir/finish.rpt w]
-puts $report "fill cells $fill_cells, fill shapes removed from the keep-out $removed"
+puts $report "fill cells $fill_cells, decap cells $decap_cells, fill shapes removed from the keep-out $removed"
+puts $report "decap refill: $gap_count gaps ($gap_sites sites) after the eco stage, [join [lmap {name count} $refilled {list $count $name}] { and }] put back"
+dict for {reason label} {narrow "too narrow" metal1 "Metal1 in the way" other "other"} {
+  lassign [dict get $left_over $reason] spans sites
+  puts $report "decap refill: spans left to plain fill, $label: $spans ($sites sites)"
+}
 puts $report [format "keep-out box %.3f %.3f %.3f %.3f" [to_um $keepout_x0] [to_um $keepout_y0] [to_um $keepout_x1] \
   [to_um $keepout_y1]]
 puts $report [join $chain_lines "\n"]
