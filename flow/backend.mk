@@ -293,3 +293,23 @@ ir-record:
 
 ir-selftest:
 	bash tests/ir/selftest.sh $(BUILD)/signoff $(BUILD)/final/$(DESIGN).odb $(BUILD)/ir_selftest
+
+# DECAP REPORT
+# Decap cells by region before the eco stage and in the final layout, their capacitance from an ngspice run of the
+# kit's cell netlists, and what they hold against the charge of one cycle at the virus power of the sign-off.
+DECAP_SIGNOFF ?= $(BUILD)/signoff
+DECAP_OWN ?= $(BUILD)/own
+.PHONY: decap-report
+decap-report:
+	@mkdir -p $(BUILD)/decap
+	cp tests/decap/decap_cap.cir $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(BUILD)/decap/
+	rm -f $(BUILD)/decap/decap_cap.out
+	cd $(BUILD)/decap && PDK=ihp-sg13g2 ngspice -b decap_cap.cir > decap_cap.log 2>&1 || { tail -20 decap_cap.log; exit 1; }
+	DECAP_ODB=$(BUILD)/route/route.odb DECAP_OUT=$(BUILD)/decap/route.tsv $(OPENROAD) flow/decap_count.tcl \
+	  > $(BUILD)/decap/route_count.log 2>&1 || { tail -20 $(BUILD)/decap/route_count.log; exit 1; }
+	DECAP_ODB=$(BUILD)/final/$(DESIGN).odb DECAP_OUT=$(BUILD)/decap/final.tsv $(OPENROAD) flow/decap_count.tcl \
+	  > $(BUILD)/decap/final_count.log 2>&1 || { tail -20 $(BUILD)/decap/final_count.log; exit 1; }
+	python3 tests/decap/report.py $(BUILD)/decap/route.tsv $(BUILD)/decap/final.tsv $(BUILD)/decap/decap_cap.out \
+	  tests/decap/decap_cap.cir $(DECAP_SIGNOFF)/report.json $(DECAP_OWN)/power/verdict.txt $(BUILD)/decap/decap.rpt \
+	  $(BUILD)/decap/decap.rst
+	@cat $(BUILD)/decap/decap.rpt
