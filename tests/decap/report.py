@@ -42,7 +42,7 @@ route_tsv, final_tsv, cap_out, deck, signoff_json, own_power, rpt_file, rst_file
 capacitance = {}
 for line in read_text(cap_out).splitlines():
     fields = line.split()
-    if len(fields) != 2 or fields[0] not in MASTERS:
+    if len(fields) != 2 or fields[0] not in MASTERS or not re.fullmatch(r"[-+\d.eE]+", fields[1]):
         fail(f"{cap_out}: unparsed line '{line}'")
     capacitance[fields[0]] = float(fields[1])
 if sorted(capacitance) != sorted(MASTERS) or min(capacitance.values()) <= 0:
