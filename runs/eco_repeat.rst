@@ -1,0 +1,122 @@
+Eco stage repeatability
+=======================
+
+The RTL is that of commit 1141e16 throughout.
+Two builds begun empty on commit ebd4756 gave the same detailed route byte for byte (``route.odb``, md5 8885da54), but different eco databases and so different final databases and GDS.
+An earlier build's final database was byte for byte that of one of them, so the eco stage parts only sometimes.
+This record finds the step of the eco stage that parts, and looks at the two global-route databases and at the RSZ-0074 stop of the third ECO pass on the way.
+
+Where the builds part
+---------------------
+
+The two eco logs, without their time and memory lines, are the same up to the detailed route of the closing repair, which follows the last antenna round.
+Every route before it reads the same number of guides, the last one 386,679 after the diodes of antenna round 3.
+The closing repair's route then reads 386,721 guides in one build and 386,694 in the other.
+The antenna, electrical, hold and slow-stage reports match byte for byte, and the extractions after the routed database and after each ECO pass differ only in their date line.
+
+We compared the two eco databases object by object with a small odb script (instances with master, place, orientation and status, nets with their pins, guides, wires, ports and rows, all in database order).
+Instances and nets are the same, in the same order.
+The guides differ on two nets only, and both are the output nets of buffers that the closing repair puts in on failing setup paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Guides, first build
+     - Guides, second build
+   * - ``eco_stage_0_net22260`` (``eco_stage_022261`` in front of state bank 6's ``A_WEN`` gate)
+     - 37
+     - 10
+   * - ``eco_stage_2_net22262``
+     - 4
+     - 4, on other gcells
+   * - every other net
+     - same
+     - same
+
+The 27 extra guides of the first net are the whole difference in the router's count.
+Wires differ on 10 nets, the rerouted ones and their neighbours.
+So the step that parts is the incremental global route (``global_route -end_incremental`` in ``legalize_and_reroute``) of the closing repair.
+Its inputs are the same in both builds as far as the database shows: the three buffers have the same loads and places, legalization moved the same 3 cells by 21.1 um in total, and every other guide is the same.
+What differs must then lie in the global router's state in the session, which has carried the routes of the tie move, three ECO passes and four antenna rounds, or in the router's own order of work.
+
+Small case
+----------
+
+A script reads an eco database, loads the global router's routes from its guides, starts an incremental route, moves the three closing buffers and back, takes out their nets' wires and guides, and ends the incremental route.
+On the second build's database, twice on 4 threads and once on 1 thread, it gave the same guides for the buffer nets, equal to those the build had stored.
+On the first build's database it gave that build's guides.
+The router keeps the routes it loaded before the guides were taken out, so this case repeats each database's own route and does not make the parting happen again.
+With the guides taken out before the load, the router loaded no routes and routed nothing.
+We found no case that parts in the time, so the cause inside the router (thread scheduling, or an order of nets kept by address) is not shown.
+
+Global-route databases
+----------------------
+
+The two ``groute.odb`` files also differ in their bytes (from offset 11,899,265, and by 12 bytes in size) although their logs are the same.
+Instances, nets with their pins, the 384,041 guides with their ids, the instance pin ids, wires, ports, rows and blockages are the same, in the same order.
+The bytes that differ are the ids of the preferred access points of the diode pins: the two access points of ``sg13g2_antennanp/A`` (Metal1 at 0.48, 0.84 um and at 0.48, 1.26 um in the cell) were made in the opposite order, so 493 of the 1,479 diode pins point to id 5019 in one file and to id 5027 in the other.
+Every diode pin keeps the same point.
+The route stage runs its own pin access and its database is the same in both builds, so this difference stops there and ``groute.tcl`` is not changed.
+
+RSZ-0074 in the third pass
+--------------------------
+
+The design repair of the third pass stops at once (iteration 0, no net repaired), and the stage holds the message back.
+With the message shown, it names a lane 1 net of the PI stage:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_core.g_lane\[1\].u_lane.s7_integral\[15\]_..._sg13g2_nand2_2_A/Y' and net '..._sg13g2_nand2_2_A_Y'
+   at grid (378000, 1818000): found route to 1 pins, expected 4
+
+The net has a ``sg13g2_nand2_2`` driver and four ``sg13g2_nand2_1`` loads at the D gates of ``pi_term[7]``, ``[39]``, ``[71]`` and ``[103]``.
+In the database at the start of the pass its 5 guides on Metal1 and Metal2 cover every pin, so the route that the resizer read, reaching 1 of the 4 loads, is the router's copy in the session.
+The same repair, run in a new session on that database with the extraction of the second pass, does not stop:
+
+.. code-block:: text
+
+   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+       final |     +0.0% |       0 |       0 |             4 |         0
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0036] Found 3 capacitance violations.
+
+These violations are inside the repair's margins (20% slew, 10% capacitance).
+No core pin was over its limit before the pass, and the closing repair found none, so the stop cost the pass at most these four nets and no cell.
+
+Change
+------
+
+``legalize_and_reroute`` runs ``global_route -end_incremental`` on one thread and then sets the stage's thread count again (commit 414d1d4).
+The detailed route stays on 12 threads.
+This keeps thread scheduling out of the incremental global route and takes nothing out of the repair.
+It has not been shown to make the stage repeat, because no case parts and no stage was run twice with it.
+In the eco session on 12 threads, before the change, the incremental routes of ``legalize_and_reroute`` took 11 to 2,645 ms each, and the small case took 91 ms on 1 thread against 95 and 98 ms on 4, so we expect the cost to be well under a second per route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Eco script
+     - Guides at the closing route
+     - ``eco.odb`` md5
+   * - first build, commit ebd4756
+     - commit ebd4756
+     - 386,721
+     - c115f781
+   * - second build, commit ebd4756
+     - commit ebd4756
+     - 386,694
+     - 10ba69dc
+   * - eco stage with the change
+     - commit 414d1d4
+     - not run
+     - not run
+
+Not run
+-------
+
+- The eco stage with the change, once or twice, so its cost in the stage and whether two runs give the same ``eco.odb`` are open.
+- A case that makes the closing route part, and the test of the router's order of nets.
+- The names of the four nets that the third pass left inside the margins, and a reload of the router's routes from the database before each pass, which we expect to remove the RSZ-0074 stop.
