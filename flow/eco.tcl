@@ -337,8 +337,8 @@ proc legalize_and_reroute {before route_args} {
     }
   }
   # The closing repair's incremental route gave its new nets different guides in two builds of commit ebd4756 from
-  # the same routed database (386,721 and 386,694 guides at the next detailed route), so the global router runs on one
-  # thread here to keep thread scheduling out of its result. It takes well under a second.
+  # the same routed database (386,721 and 386,694 guides at the next detailed route). The global router runs on one
+  # thread here, so that thread scheduling is kept out of its result.
   set_thread_count 1
   global_route -end_incremental
   set_thread_count $::env(THREADS)

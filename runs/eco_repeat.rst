@@ -92,7 +92,7 @@ Change
 The detailed route stays on 12 threads.
 This keeps thread scheduling out of the incremental global route and takes nothing out of the repair.
 It has not been shown to make the stage repeat, because no case parts and no stage was run twice with it.
-In the eco session on 12 threads, before the change, the incremental routes of ``legalize_and_reroute`` took 11 to 2,645 ms each, and the small case took 91 ms on 1 thread against 95 and 98 ms on 4, so we expect the cost to be well under a second per route.
+In the eco session on 12 threads, before the change, the incremental routes of ``legalize_and_reroute`` took 11 to 2,645 ms each, and the small case took 91 ms on 1 thread against 95 and 98 ms on 4, so we expect the cost to be a few seconds per stage at most.
 
 .. list-table::
    :header-rows: 1
