@@ -25,11 +25,11 @@ The guides differ on two nets only, and both are the output nets of buffers that
      - Guides, first build
      - Guides, second build
    * - ``eco_stage_0_net22260`` (``eco_stage_022261`` in front of state bank 6's ``A_WEN`` gate)
-     - 37
-     - 10
+     - 41
+     - 14
    * - ``eco_stage_2_net22262``
-     - 4
-     - 4, on other gcells
+     - 12
+     - 12, on other gcells
    * - every other net
      - same
      - same
@@ -38,17 +38,49 @@ The 27 extra guides of the first net are the whole difference in the router's co
 Wires differ on 10 nets, the rerouted ones and their neighbours.
 So the step that parts is the incremental global route (``global_route -end_incremental`` in ``legalize_and_reroute``) of the closing repair.
 Its inputs are the same in both builds as far as the database shows: the three buffers have the same loads and places, legalization moved the same 3 cells by 21.1 um in total, and every other guide is the same.
-What differs must then lie in the global router's state in the session, which has carried the routes of the tie move, three ECO passes and four antenna rounds, or in the router's own order of work.
 
 Small case
 ----------
 
-A script reads an eco database, loads the global router's routes from its guides, starts an incremental route, moves the three closing buffers and back, takes out their nets' wires and guides, and ends the incremental route.
-On the second build's database, twice on 4 threads and once on 1 thread, it gave the same guides for the buffer nets, equal to those the build had stored.
-On the first build's database it gave that build's guides.
-The router keeps the routes it loaded before the guides were taken out, so this case repeats each database's own route and does not make the parting happen again.
-With the guides taken out before the load, the router loaded no routes and routed nothing.
-We found no case that parts in the time, so the cause inside the router (thread scheduling, or an order of nets kept by address) is not shown.
+We ran the eco script of commit ebd4756 once more on the same routed database, on 12 threads, with checkpoints written before the third pass, before antenna round 3 and before the closing repair.
+Its closing route read 386,721 guides, the guides of the three buffer nets are exactly those of the first build, and its ``eco.odb`` is byte for byte the first build's (md5 c115f781). It took 4,646 s on the shared machine.
+
+The smallest case starts from the checkpoint before the closing repair in a new session.
+It loads the global router's routes from the guides in the database (``grt::have_routes``), starts an incremental route, puts in the three buffers with the loads and places of the stage, and runs ``legalize_and_reroute`` up to its detailed route.
+It takes about 22 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Guides of ``eco_stage_0``, ``_1``, ``_2`` nets
+     - Same as
+   * - first build, in the stage
+     - 12
+     - 41, 11, 12
+     - checkpoint run
+   * - second build, in the stage
+     - 12
+     - 14, 11, 12 (other gcells on two nets)
+     - none
+   * - checkpoint run, in the stage
+     - 12
+     - 41, 11, 12
+     - first build
+   * - small case, twice
+     - 4
+     - 22, 11, 40
+     - each other and the run on 1 thread
+   * - small case
+     - 1
+     - 22, 11, 40
+     - the runs on 4 threads
+
+The small case repeats on 1 and 4 threads, but does not give the route of either build.
+So the route depends on the global router's state in the session, which has carried the incremental routes of the tie move, three ECO passes and four antenna rounds, and that state is not the same in every run.
+The thread count made no difference in the small case.
+We found no case outside the stage that parts, so what in the router's state differs (an order of nets kept by address, or work split across threads earlier in the session) is not shown.
 
 Global-route databases
 ----------------------
@@ -88,11 +120,11 @@ No core pin was over its limit before the pass, and the closing repair found non
 Change
 ------
 
-``legalize_and_reroute`` runs ``global_route -end_incremental`` on one thread and then sets the stage's thread count again (commit 414d1d4).
-The detailed route stays on 12 threads.
-This keeps thread scheduling out of the incremental global route and takes nothing out of the repair.
-It has not been shown to make the stage repeat, because no case parts and no stage was run twice with it.
-In the eco session on 12 threads, before the change, the incremental routes of ``legalize_and_reroute`` took 11 to 2,645 ms each, and the small case took 91 ms on 1 thread against 95 and 98 ms on 4, so we expect the cost to be a few seconds per stage at most.
+``legalize_and_reroute`` runs ``global_route -end_incremental`` on one thread and then sets the stage's thread count again (commits 414d1d4 and ba47dbe).
+The detailed route stays on 12 threads, and nothing is taken out of the repair.
+This keeps thread scheduling out of the incremental route, but the small case gave the same route on 1 and 4 threads, so we do not expect it alone to make the stage repeat.
+A change that starts the closing route from the guides in the database, as the small case does, is the likely cure and has not been tried.
+In the eco session on 12 threads, before the change, the incremental routes of ``legalize_and_reroute`` took 11 to 2,645 ms each, and the small case's took 120 ms on 1 thread against 130 and 148 ms on 4.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +141,12 @@ In the eco session on 12 threads, before the change, the incremental routes of `
      - commit ebd4756
      - 386,694
      - 10ba69dc
+   * - checkpoint run, commit ebd4756
+     - commit ebd4756 with checkpoints
+     - 386,721
+     - c115f781, as the first build
    * - eco stage with the change
-     - commit 414d1d4
+     - commit ba47dbe
      - not run
      - not run
 
@@ -118,5 +154,5 @@ Not run
 -------
 
 - The eco stage with the change, once or twice, so its cost in the stage and whether two runs give the same ``eco.odb`` are open.
-- A case that makes the closing route part, and the test of the router's order of nets.
+- A case outside the stage that makes the closing route part, and a start of the closing route from the guides in the database.
 - The names of the four nets that the third pass left inside the margins, and a reload of the router's routes from the database before each pass, which we expect to remove the RSZ-0074 stop.
