@@ -337,8 +337,9 @@ proc legalize_and_reroute {before route_args} {
     }
   }
   # The closing repair's incremental route gave its new nets different guides in two builds of commit ebd4756 from
-  # the same routed database (386,721 and 386,694 guides at the next detailed route). The global router runs on one
-  # thread here, so that thread scheduling is kept out of its result.
+  # the same routed database (386,721 and 386,694 guides at the next detailed route). It runs on one thread here, which
+  # rules out thread scheduling inside the router. A new session from a checkpoint repeated on 1 and 4 threads, so the
+  # cause may lie in the router's state carried through the session instead (run record "Eco stage repeatability").
   set_thread_count 1
   global_route -end_incremental
   set_thread_count $::env(THREADS)
