@@ -147,6 +147,16 @@ TREE_BUFFER = sg13g2_buf_4
 TREE_FANOUT = 8
 TREE_MIN_FANOUT = 64
 CLOCK_PINS = CLK A_CLK A_BIST_CLK GATE_N
+# Spare groups for metal-only repairs, as function=cell pairs. The flops are the kind that scan_replace makes.
+SPARE_CELLS = inv1=sg13g2_inv_1 inv4=sg13g2_inv_4 buf1=sg13g2_buf_1 buf4=sg13g2_buf_4 nand2=sg13g2_nand2_1 \
+              nor2=sg13g2_nor2_1 and2=sg13g2_and2_1 or2=sg13g2_or2_1 xor2=sg13g2_xor2_1 xnor2=sg13g2_xnor2_1 \
+              mux2=sg13g2_mux2_1 a21oi=sg13g2_a21oi_1 o21ai=sg13g2_o21ai_1 flop0=sg13g2_sdfrbpq_1 \
+              flop1=sg13g2_sdfrbpq_1 clock_gate=sg13g2_slgcp_1
+SPARE_PITCH = 250
+SPARE_ROW_WIDTH = 25
+SPARE_ROW_REACH = 12
+REVISION_CELL = u_core.u_registers.u_revision.g_bit[%d].u_%s
+REVISION_BITS = 4
 
 # CHECK
 SCAN_CHAINS = 6

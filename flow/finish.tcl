@@ -39,9 +39,10 @@ foreach entry [trace_chains] {
   incr traced $registers
   lappend chain_lines "scan chain $chain: $registers registers, $latches lockup latches"
 }
+# Spare flops are off the chains, with their scan pins tied low.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

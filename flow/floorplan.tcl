@@ -35,10 +35,39 @@ if {[llength $abc_buffers] > 0} {
   remove_buffers {*}$abc_buffers
 }
 
+# The revision's tie pairs are held dont-touch through the tie repair, which would replace each one by a new cell
+# beside its load and take away the unused cell of each pair. Global connection skips dont-touch cells and
+# scan_replace crashes after it, so the hold is lifted until the supplies are connected below.
+proc hold_revision {value} {
+  set block [ord::get_db_block]
+  set held 0
+  for {set bit 0} {$bit < $::env(REVISION_BITS)} {incr bit} {
+    foreach kind {high low} {
+      set name [format $::env(REVISION_CELL) $bit $kind]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        fail "no revision cell $name in the netlist"
+      }
+      $inst setDoNotTouch $value
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        [$output getNet] setDoNotTouch $value
+      }
+      incr held
+    }
+  }
+  return $held
+}
+
+hold_revision 1
 foreach {cell port} [concat $::env(TIE_LOW) $::env(TIE_HIGH)] {
   set tie_pin [get_lib_pins */$cell/$port]
   repair_tie_fanout -separation 2 $tie_pin
 }
+hold_revision 0
 
 # SCAN FLOPS
 # Every flop becomes its scan twin here, because scan_replace crashes once the power grid is built.
@@ -79,6 +108,7 @@ foreach inst [$block getInsts] {
 }
 
 supply_connections
+puts "revision cells held: [hold_revision 1]"
 
 # PAD RING
 make_fake_io_site -name pad_corner_site -width $::env(PAD_LENGTH) -height $::env(PAD_LENGTH)

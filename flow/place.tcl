@@ -92,6 +92,48 @@ proc zone_of {iterm} {
   return ""
 }
 
+source flow/spare_cells.tcl
+
+# REVISION PAIRS
+# Each bit of the metal revision is a tie pair, one cell of which drives the read logic. The floorplan holds them
+# dont-touch. Returns one entry per bit: the high and the low cell and the pin that reads the bit.
+proc revision_pairs {} {
+  set block [ord::get_db_block]
+  set pairs {}
+  for {set bit 0} {$bit < $::env(REVISION_BITS)} {incr bit} {
+    set pair {}
+    set reader NULL
+    foreach kind {high low} {
+      set name [format $::env(REVISION_CELL) $bit $kind]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        fail "no revision cell $name"
+      }
+      lappend pair $inst
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          if {$reader ne "NULL"} {
+            fail "revision bit $bit is read by more than one pin"
+          }
+          set reader $iterm
+        }
+      }
+    }
+    if {$reader eq "NULL"} {
+      fail "revision bit $bit is read by no cell"
+    }
+    lappend pairs [list {*}$pair $reader]
+  }
+  return $pairs
+}
+
 # GLOBAL PLACEMENT
 set_placement_padding -global -right $::env(PLACE_PADDING)
 set placement_args [list -density $::env(PLACE_DENSITY)]
@@ -102,6 +144,16 @@ if {$::env(TIMING_DRIVEN)} {
 # The lanes are not fenced into their bands. Spread over two bands each, a lane's pipeline stretched across an SRAM
 # pair and missed 7.30 ns by 9 ns, while the placer left to itself puts each pipeline in the column beside its SRAMs.
 global_placement {*}$placement_args
+
+# The pairs go beside their readers for timing and repair, and are put on their own sites after legalization.
+foreach pair [revision_pairs] {
+  lassign $pair high low reader
+  lassign [[$reader getInst] getLocation] x y
+  $high setLocation [expr {$x - [[$high getMaster] getWidth] - [[$low getMaster] getWidth]}] $y
+  $low setLocation [expr {$x - [[$low getMaster] getWidth]}] $y
+  $high setPlacementStatus PLACED
+  $low setPlacementStatus PLACED
+}
 
 # CAPTURE REGISTERS
 # The SRAM's read access leaves about 2 ns of the cycle, so the register behind each data output goes to the pin
@@ -286,9 +338,10 @@ proc buffered_loads {net buffers_name} {
   return $loads
 }
 
+# Dont-touch nets (the spare cells' ties and the revision pairs) are left out here and below.
 set collapsed {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -308,7 +361,7 @@ puts "buffers taken off the largest nets: [llength $collapsed]"
 
 set tree_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] <= $::env(TREE_MIN_FANOUT)} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getITermCount] <= $::env(TREE_MIN_FANOUT)} {
     continue
   }
   set loads {}
@@ -365,7 +418,7 @@ proc side_toward {zone x} {
 }
 
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
     continue
   }
   set driver ""
@@ -440,6 +493,48 @@ repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+
+# Each pair takes the nearest free sites that hold both side by side, one padding site around each, in the rows
+# around its reader, and stays there.
+set revision_lines {}
+foreach pair [revision_pairs] {
+  lassign $pair high low reader
+  $high setPlacementStatus NONE
+  $low setPlacementStatus NONE
+  set spans [row_spans]
+  set segments [row_segments]
+  set high_width [[$high getMaster] getWidth]
+  set width [expr {$high_width + $spare_gap + [[$low getMaster] getWidth]}]
+  lassign [[$reader getInst] getLocation] reader_x reader_y
+  set best {}
+  foreach bottom [lrange [rows_near $segments $reader_y] 0 9] {
+    foreach row [dict get $segments $bottom] {
+      set box [$row getBBox]
+      for {set x [$box xMin]} {$x + $width <= [$box xMax]} {incr x $spare_site} {
+        set cost [expr {abs($x + $width / 2 - $reader_x) + abs($bottom - $reader_y)}]
+        if {([llength $best] == 0 || $cost < [lindex $best 0]) &&
+            [span_free $spans $bottom [expr {$x - $spare_gap}] [expr {$x + $width + $spare_gap}]]} {
+          set best [list $cost $x $bottom [$row getOrient]]
+        }
+      }
+    }
+  }
+  if {[llength $best] == 0} {
+    fail "no free sites for the revision pair [$high getName]"
+  }
+  lassign $best cost x y orient
+  foreach inst [list $high $low] position [list $x [expr {$x + $high_width + $spare_gap}]] {
+    $inst setOrient $orient
+    $inst setLocation $position $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+  set reader_inst [$reader getInst]
+  lappend revision_lines [format "revision %s (%.2f, %.2f), %s (%.2f, %.2f), read by %s/%s (%.2f, %.2f)" \
+    [plain_name $high] [to_um $x] [to_um $y] [plain_name $low] [to_um [expr {$x + $high_width + $spare_gap}]] \
+    [to_um $y] [plain_name $reader_inst] [[$reader getMTerm] getName] [to_um $reader_x] [to_um $reader_y]]
+}
+
 if {[catch {check_placement -verbose} result]} {
   fail "illegal placement: $result"
 }
@@ -495,8 +590,9 @@ foreach line [split [read $handle] "\n"] {
   if {$name eq "" || [string match Warning:* $name]} {
     continue
   }
-  # A forwarded clock leaves through its port as a clock, not as data.
-  if {$name in $clock_ports} {
+  # A forwarded clock leaves through its port as a clock, not as data. The spare cells' inputs are held by tie cells,
+  # which the timer does not take as constants, so their flops and clock gates have no clock and nothing to time.
+  if {$name in $clock_ports || [string match spare_* $name]} {
     continue
   }
   # The first stage behind an unclocked pin has no clock arrival, but a set_max_delay still bounds it.
@@ -541,6 +637,54 @@ foreach band $bands {
   lappend containment [format "%s %d of %d" $name $inside [llength $members]]
 }
 
+# SPARE REACH
+# Logic cells are every standard cell but buffers, delay cells, ties, diodes, fill and the spares themselves. Each
+# one's distance is taken centre to centre, in a straight line, to the nearest group's centre.
+set group_centres {}
+foreach group $spare_groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [lindex $group 2] {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength [lindex $group 2]]
+  lappend group_centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set logic_cells 0
+set spare_worst 0.0
+set spare_worst_cell ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || [$master isCover] || [$master isFiller] ||
+      [string match spare_* [$inst getName]] ||
+      [regexp {^sg13g2_(buf|dlygate|tie|antenna|fill|decap)} [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest 1e12
+  foreach centre $group_centres {
+    lassign $centre centre_x centre_y
+    set nearest [expr {min($nearest, hypot($x - $centre_x, $y - $centre_y))}]
+  }
+  if {$nearest > $spare_worst} {
+    set spare_worst $nearest
+    set spare_worst_cell [plain_name $inst]
+  }
+}
+set spare_logic 0
+foreach group $spare_groups {
+  foreach inst [lindex $group 2] {
+    if {![string match *_tie_* [$inst getName]]} {
+      incr spare_logic
+    }
+  }
+}
+
 # PICTURE
 save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $stage_dir/placed.png
@@ -553,6 +697,12 @@ puts $report [format "cell area %.0f um2, free area %.0f um2, utilization %.3f" 
 puts $report "cells inside their bands: [join $containment {, }]"
 puts $report [format "tie cells at SRAM pins %d, %d farther than %s um, farthest %.1f um" \
   $tie_count $far_ties $::env(TIE_REACH) [to_um $tie_worst]]
+puts $report [format "spare groups %d, spare cells %d (%d without ties, %.1f%% of %d logic cells), farthest logic cell %.1f um from its nearest group (%s)" \
+  [llength $spare_groups] $spare_count $spare_logic [expr {100.0 * $spare_logic / $logic_cells}] $logic_cells \
+  [to_um $spare_worst] $spare_worst_cell]
+foreach line $revision_lines {
+  puts $report $line
+}
 close $report
 
 write_db $stage_dir/place.odb

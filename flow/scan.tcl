@@ -49,8 +49,10 @@ proc tree_root {iterm} {
 set strip_height [um [expr {10 * $::env(ROW_HEIGHT)}]]
 set registers {}
 set wrong_enable {}
+# Spare flops stay off the chains, with SCD, SCE and CLK tied low. An ECO that takes one into use wires its
+# scan pins by hand.
 foreach inst [$scan_block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[tree_root [$inst findITerm SCE]] ne [list [$scan_enable getName] 0]} {

@@ -165,9 +165,10 @@ foreach entry $scan_chains {
   incr listed $registers
 }
 close $scan_file
+# Spare flops are off the chains, with their scan pins tied low.
 set scan_flops 0
 foreach inst [$scan_block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -57,4 +57,40 @@ if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
   # PADS AND SCAN CHAINS
   source flow/pad_list.tcl
   source flow/scan_list.tcl
+
+  # SPARE CELLS AND REVISION PAIRS
+  # Places are the lower-left corners of the cells, for the ECO that takes a spare or changes the revision.
+  set block [ord::get_db_block]
+  set spare_file [open $view_dir/${design}_spares.csv w]
+  puts $spare_file "instance,cell,region,x,y"
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_([a-z]+[0-9]*)_[0-9]+_} [$inst getName] -> region]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    puts $spare_file [format "%s,%s,%s,%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] $region [to_um $x] \
+      [to_um $y]]
+    incr spares
+  }
+  if {$spares == 0} {
+    fail "no spare cells in $::env(FINAL_ODB)"
+  }
+  for {set bit 0} {$bit < $::env(REVISION_BITS)} {incr bit} {
+    foreach kind {high low} {
+      set name [format $::env(REVISION_CELL) $bit $kind]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        fail "no revision cell $name"
+      }
+      lassign [$inst getLocation] x y
+      puts $spare_file [format "%s,%s,revision,%.3f,%.3f" [plain_name $inst] [[$inst getMaster] getName] \
+        [to_um $x] [to_um $y]]
+    }
+  }
+  close $spare_file
+  puts "spare list: $spares spare cells, [expr {2 * $::env(REVISION_BITS)}] revision cells"
 }

@@ -24,6 +24,10 @@ gates = []
 for cell, name, body in instance.findall(text):
     pins = {port: net_name(net) for port, net in pin.findall(body)}
     name = name.lstrip("\\")
+    # Spare cells have their clocks tied low and their outputs open until an ECO uses them, so the spare clock
+    # gates clock no flop and the spare flops are behind no gate.
+    if name.startswith("spare_"):
+        continue
     if re.match(r"sg13g2_s?lgcp_", cell):
         if "GCLK" not in pins or "CLK" not in pins:
             sys.exit(f"GATING FAIL clock gate {name} without CLK or GCLK")

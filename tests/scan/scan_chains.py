@@ -285,7 +285,8 @@ def prepare(args):
             entry["trace_error"] = str(error)
         plan["chains"].append(entry)
 
-    scan_flops = [inst for inst, pins in netlist.pins.items() if "SCD" in pins]
+    # Spare flops are left off the chains by design: their scan pins and clock are tied low until an ECO uses one.
+    scan_flops = [inst for inst, pins in netlist.pins.items() if "SCD" in pins and not plain(inst).startswith("spare_")]
     outside = sorted(set(scan_flops) - traced)
     plan["scan_flops"] = len(scan_flops)
     plan["outside"] = [plain(inst) for inst in outside[:5]]
