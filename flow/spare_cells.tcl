@@ -133,10 +133,10 @@ foreach zone $zones {
 }
 
 # GROUPS
-# Each region gets a lattice of groups no coarser than SPARE_PITCH, so every site lies within half the lattice
-# diagonal of a group centre (at most 160 um at a 250 um pitch, and about 150 um to the farthest logic cell). On this
-# floorplan that makes 44 groups of 16 gates and flops, 704 in all, 2.5% of the 28,000 logic cells of release 1.0,
-# enough for a few metal-only repairs in every part of the core.
+# Each region gets a lattice of groups no coarser than SPARE_PITCH, so every site lies within half a lattice cell's
+# diagonal of a group centre, under 160 um at a 250 um pitch. On this floorplan that gives 44 groups of 16 gates and
+# flops, 704 in all, 2.6% of the 27,492 logic cells that the placement report of commit d7ee405 counts, and the
+# farthest logic cell lies 154.6 um from its nearest group.
 set pitch [um $::env(SPARE_PITCH)]
 set row_width [um $::env(SPARE_ROW_WIDTH)]
 set tie_master [[ord::get_db] findMaster [lindex $::env(TIE_LOW) 0]]
