@@ -69,7 +69,8 @@ FLOORPLAN_SETTINGS = $(COMMON_SETTINGS) SDC DIE_AREA CORE_AREA SITE TRACK_PITCH_
                      PAD_FILLERS BOND_PAD PAD_LENGTH PAD_WIDTH BOND_SIZE SEAL_OFFSET SUPPLY_PAD_GAP KEEPOUT_LAYERS \
                      STACK_X0 MACRO_HALO MACRO_PIN_HALO MACRO_SPACING PROFILE_SPACING BAND_UTILIZATION \
                      CONTROL_UTILIZATION \
-                     BAND_MIN_HEIGHT LANE_PATTERN CONTROL_PATTERNS TIE_HIGH TIE_LOW BUFFER_CELLS
+                     BAND_MIN_HEIGHT LANE_PATTERN CONTROL_PATTERNS TIE_HIGH TIE_LOW BUFFER_CELLS \
+                     REVISION_CELL REVISION_BITS
 export SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v
 export DIE_AREA CORE_AREA SITE TRACK_PITCH_X TRACK_PITCH_Y ROUTING_ADJUSTMENT
 export SUPPLY_PAD_PATTERN PAD_CORNER PAD_FILLERS BOND_PAD PAD_LENGTH PAD_WIDTH
@@ -167,12 +168,17 @@ early: $(BUILD)/place/place.odb
 # SELF-TESTS
 # Those that need no routed layout run in CI, the others after the own checks of make signoff. make selftests runs
 # the latter again on what make signoff left in the build.
-.PHONY: latency-selftest gating-selftest selftests
+.PHONY: latency-selftest gating-selftest decap-selftest selftests
 latency-selftest:
 	bash tests/latency/selftest.sh $(BUILD)/latency_selftest
 
 gating-selftest: $(BUILD)/synth/$(DESIGN).v
 	bash tests/gating/selftest.sh $< $(BUILD)/gating_selftest
+
+decap-selftest: $(BUILD)/place/place.odb
+	DECAP_ODB=$< $(OPENROAD) tests/decap/selftest.tcl > $(BUILD)/decap_selftest.log 2>&1 || \
+	  { tail -20 $(BUILD)/decap_selftest.log; exit 1; }
+	@tail -1 $(BUILD)/decap_selftest.log
 
 selftests:
 	BUILD=$(BUILD) DESIGN=$(DESIGN) bash flow/signoff.sh selftests
@@ -183,6 +189,6 @@ selftests:
 signoff-record: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/views.done
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff --record
 
-ci: model-check function size place check early xprop latency-selftest gating-selftest
+ci: model-check function size place check early xprop latency-selftest gating-selftest decap-selftest
 
 include flow/backend.mk

@@ -53,6 +53,8 @@ if [ "$parts" = all ]; then
   run_check bist bash tests/bist/run.sh "$netlist" "$build/views/${design}_slow.sdf" "$out/bist"
   run_check bist_fast bash tests/bist/run.sh "$netlist" "$build/views/${design}_fast.sdf" "$out/bist_fast"
   run_check gating bash tests/gating/share.sh "$netlist"
+  # Decap left in the final layout against the charge of one cycle at the virus power (a report, no bar)
+  run_check decap_report make -s decap-report
 fi
 
 # SELF-TESTS
