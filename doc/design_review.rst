@@ -5,6 +5,7 @@ The plan was reviewed against the requirements alone, by working concrete cases 
 Each row below is a fault that a case showed, the fix that the plan now carries, and the testbench run, assertion or layout run that covers it.
 R11 to R15 came from a second reading of the plan; each of them held for the plan as it then stood.
 R16 to R23 came from a reading of the first full sign-off and of the repository after it.
+R24 to R30 came from a reading of release 1.0 and of a build of it begun empty.
 Runs named ``test=...`` are testbench runs; assertions sit in the RTL.
 
 .. list-table::
@@ -131,3 +132,38 @@ Runs named ``test=...`` are testbench runs; assertions sit in the RTL.
      - The grid broke TopMetal2 width and space at the keep-out corner, TopVia2 at the ring's pad joins and the slit rule on the pad straps, the northeast VSS pad reached no ring, and each supply net had a pin on one pad only, so the drop analysis fed it there.
      - The VSS ring is closed along the keep-out, pad straps are split into fingers of at most 20 um, and every supply pad keeps its bond-pad pin.
      - Kit deck on the grid; sign-off ir and grid checks
+   * - R24
+     - serious
+     - A fix after the masks are made had no cell to use: release 1.0 held no spare cell, and every later repair could size or remove any cell it found.
+     - Groups of 16 spare gates and flops with tied inputs are placed and fixed before global placement, in every region where cells stand, within about 150 um of every logic cell. They are dont-touch and outside every scan chain and clock tree.
+     - Placement report (groups, cells, farthest logic cell); spare list ``trc_chip_spares.csv`` of the views; run record "Spare cells and the metal revision"
+   * - R25
+     - serious
+     - A revision made in metal could not be read back, since ID was a constant that synthesis folded into the read logic.
+     - ID[7:4] is the metal revision, read from four kept tie pairs with one cell of each pair wired, placed beside the gate that reads the bit.
+     - ``test=spi``, ``test=resets`` and ``test=testmode`` (five ID reads and a field decode); the pairs in the placement report and the spare list
+   * - R26
+     - serious
+     - Two builds begun empty on commit ebd4756 gave different eco databases from the same routed database, so a metal-only ECO could not rebuild the released database.
+     - The closing repair's incremental global route is the step that parts. It runs on one thread. The cause in the router's state in the session is not found.
+     - Run records "Eco stage repeatability" and "Release 1.1: spare cells, metal revision and clean builds" (two builds compared)
+   * - R27
+     - minor
+     - The third ECO pass's design repair stopped on RSZ-0074 with the net unnamed, so what the pass left was unknown.
+     - The net is a lane 1 PI net whose route in the session reached 1 of its 4 loads. Repaired in a new session, the pass left four nets inside the repair margins and no cell.
+     - Run record "Eco stage repeatability"
+   * - R28
+     - minor
+     - The eco stage took out 4.9% of the decap and no report said how much was left.
+     - The finish stage puts decaps back where their Metal1 keeps the spacing table's distance to routed Metal1, and ``make signoff`` reports the decap by region against the charge of one cycle.
+     - Decap report of the release build; run record "Decap left on the die and the finish-stage refill"; decap self-test in CI
+   * - R29
+     - serious
+     - ``make check`` compared signal wires with the limits' TopMetal2, so a signal wire on TopMetal1 passed, and no self-test ran to show it.
+     - Signal wires are held to the top of the flow's routing layers (Metal5). Each own check's self-test runs in CI or in ``make signoff``.
+     - Floorplan self-test with a TopMetal1 wire; run record "Self-tests of the own checks"
+   * - R30
+     - minor
+     - ``make signoff`` rewrote runs/signoff.csv, so a release run left the checkout changed.
+     - The sign-off command records only under ``make signoff-record``.
+     - ``git status`` after the release build

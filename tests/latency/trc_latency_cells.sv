@@ -53,3 +53,15 @@ module sg13g2_slgcp_1 (
 
   assign GCLK = CLK && open;
 endmodule
+
+module sg13g2_tiehi (
+  output wire L_HI
+);
+  assign L_HI = 1'b1;
+endmodule
+
+module sg13g2_tielo (
+  output wire L_LO
+);
+  assign L_LO = 1'b0;
+endmodule
