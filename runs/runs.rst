@@ -348,6 +348,36 @@ Area is standard-cell area without SRAMs and pads.
      - clean
      - 691,199
      - Release 1.0: clean builds of one commit
+   * - eco stage again on the release 1.0 route, with checkpoints
+     - ebd4756
+     - eco (its database byte for byte that of the first build of eab4217)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Eco stage repeatability
+   * - spare cells and revision pairs, synthesis to detailed route
+     - d7ee405
+     - route (0 markers), final database without the eco stage
+     - +0.002 (global route, after repair)
+     - 0
+     - -0.149 (global route)
+     - 0
+     - clean
+     - 706,712
+     - Spare cells and the metal revision
+   * - decap refill on the release 1.0 eco database
+     - 8eee168
+     - finish, gds; DRC, routing and placement checks pass
+     - 
+     - 
+     - 
+     - 
+     - clean
+     - 
+     - Decap left on the die and the finish-stage refill
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.
