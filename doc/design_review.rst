@@ -144,7 +144,7 @@ Runs named ``test=...`` are testbench runs; assertions sit in the RTL.
      - ``test=spi``, ``test=resets`` and ``test=testmode`` (five ID reads and a field decode); the pairs in the placement report and the spare list
    * - R26
      - serious
-     - Two builds begun empty on commit ebd4756 gave different eco databases from the same routed database, so a metal-only ECO could not rebuild the released database.
+     - Two builds begun empty on the same stage inputs (commits eab4217 and ebd4756) gave different eco databases from the same routed database, so a metal-only ECO could not rebuild the released database.
      - The closing repair's incremental global route is the step that parts. It runs on one thread. The cause in the router's state in the session is not found.
      - Run records "Eco stage repeatability" and "Release 1.1: spare cells, metal revision and clean builds" (two builds compared)
    * - R27

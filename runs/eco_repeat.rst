@@ -2,7 +2,7 @@ Eco stage repeatability
 =======================
 
 The RTL is that of commit 1141e16 throughout.
-Two builds begun empty on commit ebd4756 gave the same detailed route byte for byte (``route.odb``, md5 8885da54), but different eco databases and so different final databases and GDS.
+Two builds begun empty, the first on commit eab4217 and the second on commit ebd4756, whose stage inputs are the same, gave the same detailed route byte for byte (``route.odb``, md5 8885da54), but different eco databases and so different final databases and GDS.
 An earlier build's final database was byte for byte that of one of them, so the eco stage parts only sometimes.
 This record finds the step of the eco stage that parts, and looks at the two global-route databases and at the RSZ-0074 stop of the third ECO pass on the way.
 
@@ -133,7 +133,7 @@ In the eco session on 12 threads, before the change, the incremental routes of `
      - Eco script
      - Guides at the closing route
      - ``eco.odb`` md5
-   * - first build, commit ebd4756
+   * - first build, commit eab4217
      - commit ebd4756
      - 386,721
      - c115f781
