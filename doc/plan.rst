@@ -472,6 +472,11 @@ The west column (197 um between the core edge and the SRAM halos) takes the capt
 The east column (438 um) takes deskew and the output packer at the detector pads, below the keep-out, and the placer spreads the lane pipelines over both columns.
 The keep-out is a 291.94 um square in the core's north-east corner, one fifth of the core width, with placement and routing blockages on Metal1 to TopMetal2 and no power grid.
 
+Spare cells for a fix in metal alone stand in groups of 16 gates and flops, with five tie cells each, in every region where cells stand.
+A group within about 150 um of every logic cell keeps the new wires of such a fix short, so each region gets a lattice of groups no coarser than 250 um, and the trial placement of commit d7ee405 put its farthest logic cell 154.6 um from a group.
+This gives 8 groups in the west column, 14 in the east column, 2 in the corridor, 4 in the control band and 4 across each of the four channels that an SRAM pin edge faces, 44 in all, and their 704 gates and flops are 2.6% of the logic cells.
+The groups are placed before global placement and fixed, and the revision tie pairs of the ID register stand beside the gates that read them.
+
 Scan, clock trees and routing
 -----------------------------
 
