@@ -75,6 +75,7 @@ They part in the eco stage: its log is the same line for line up to the incremen
 From there the wiring differs a little; the final netlists are the same file, and the eco's own report differs only in hold WNS (0.036 against 0.035 ns).
 The sign-off figures moved in their last digits (hold 0.048045 against 0.048048 ns, wire length 3,956,008 against 3,956,160 um, 78.206 against 78.207 mW), the power check's table by 0.001 mW in two rows, and the IR record only in the order of instances with equal drop.
 Why the incremental global route gave other guides from the same database was not traced.
+The later run record "Eco stage repeatability" places the parting at the closing repair's incremental route, after the last antenna round (386,721 against 386,694 guides there), where the route before the fourth round read 386,679 guides in both builds.
 
 Not run or not read
 -------------------
