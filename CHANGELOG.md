@@ -1,5 +1,24 @@
 # Changelog
 
+## 1.1 (commit @REL@)
+
+Release 1.1 is commit @REL@. Its figures come from `make signoff` on a checkout of commit 67c5526 with `build/` empty, whose stage inputs are those of @REL@ (run record "Release 1.1: spare cells, metal revision and clean builds").
+@VERDICTS@
+
+### Design
+- ID[7:4] is the metal revision, 1 in this release, so ID reads 0x7C18 (release 1.0 read 0x7C08, revision 0). Each bit comes from a kept pair of tie cells with one cell wired, so a later revision needs only a metal change. RTL frozen again at commit cb316a2 for this field (commits 8a6e02d and cb316a2).
+- 44 groups of spare cells (16 gates and flops each, inputs tied low, outputs open) are placed and fixed before global placement within about 150 um of every logic cell, 2.6% of the logic cells, and listed in the views as `trc_chip_spares.csv` (commit eb4627c).
+
+### Flow
+- The finish stage puts decaps back into the gaps that the eco stage opened, where their Metal1 keeps the spacing table's distance to the routed Metal1, and `make signoff` reports the decap by region against the charge of one cycle at the virus power (commits 8eee168 and 3fa329e).
+- The eco stage's incremental global route runs on one thread (commit 414d1d4). The step where two builds of release 1.0 parted is found, its cause is not (run record "Eco stage repeatability").
+- `make check` holds signal wires to Metal5, the top of the flow's routing layers, where it held them to TopMetal2 before (commit c6b4f27).
+- `make signoff` no longer rewrites `runs/signoff.csv`; `make signoff-record` does (commit aee0ca5).
+
+### Verification
+- Every own check's self-test runs: those of latency, gating, xprop and the decap refill in `make ci`, the others after the own checks of `make signoff` (commits 5773312 and 67c5526). The ports and power self-tests were mended (commits f284056 and 943709b).
+- The testbench reads ID as 0x7C18 and decodes its fields (commit ffa6959).
+
 ## 1.0 (commit ebd4756)
 
 Release 1.0 is commit ebd4756: its figures come from `make signoff` on a checkout of that commit with `build/` empty (run record "Release 1.0: clean builds of one commit").

@@ -59,7 +59,8 @@ make check                       # floorplan and scan targets on a database (CHE
 make signoff                     # everything above, then the sign-off command, the project's own checks and their self-tests
 make signoff-record              # the sign-off command on the built layout, writing its figures to runs/signoff.csv
 make selftests                   # the self-tests of make signoff again, on the build that it left
-make ci                          # the CI checks: model, sign-off bench, coverage, mutants and size, placement, early sign-off, four-state simulation, self-tests of latency and gating
+make decap-report                # decap by region before the eco stage and in the final layout, against one cycle's charge
+make ci                          # the CI checks: model, sign-off bench, coverage, mutants and size, placement, early sign-off, four-state simulation, self-tests of latency, gating and the decap refill
 make model                       # regenerates tests/cases from the reference model
 ```
 
@@ -81,12 +82,15 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | bist_fast | `tests/bist/run.sh` | the same with the fast corner's SDF |
 | gating | `tests/gating/share.sh` | the share of flop clock pins behind a clock gate, and no gate that clocks nothing |
 | ir_record | `tests/ir/record.py` | drop maps, worst instances, current per supply pad and current density from the sign-off's drop analysis |
+| decap_report | `make decap-report` | a report with no bar: decap cells and capacitance by region, and the charge of one cycle at the virus power |
 | utilization | `make check` | utilization of the core less SRAMs, halos and keep-out, the floorplan and scan targets, and no routed signal wire above Metal5 |
 
 The bist and bist_fast checks read the slow and fast SDF files that the views stage writes.
 Each has a `selftest.sh` beside it that shows it failing on bad inputs. For `make check`, `tests/floorplan/selftest.sh` adds a wire inside the keep-out and one on TopMetal1 to a routed database; its other items were seen to fail on wrong settings.
-`make ci` runs the self-tests of xprop, latency and gating, which need no routed layout, and `make signoff` runs the others after its own checks (`selftest_scan` and the like in its summary).
+`make ci` runs the self-tests of xprop, latency, gating and the decap refill, which need no routed layout, and `make signoff` runs the others after its own checks (`selftest_scan` and the like in its summary).
 `make signoff` leaves `runs/signoff.csv` as it is, and its sign-off command compares the run's figures with that file. Only `make signoff-record` writes them.
+
+Release 1.0 stays buildable from its tag: `git checkout v1.0`, an empty `build/`, then `make signoff`. Its `make signoff` still writes `runs/signoff.csv` with `--record`, so that checkout ends with the file changed.
 
 ## Tools
 
