@@ -181,8 +181,10 @@ for number in metal_fill_layers:
         free -= grow(placed, 0.42)
 
 # OUTPUT
+# Without dates in the library and cell headers, two builds of one commit give the same file byte for byte.
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
+save.gds2_write_timestamps = False
 merged.write(globals()["out_file"], save)
 
 for problem in problems:
