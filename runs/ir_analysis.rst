@@ -1,9 +1,10 @@
 Static IR drop under the power virus
 ====================================
 
-The sign-off command's drop check ran on the final database of the release 1.0 build, ``make signoff`` on a checkout of commit ebd4756 with ``build/`` empty (run record "Release 1.0: clean builds of one commit").
-It passed on both nets: 3.74 mV on VDD and 3.98 mV on VSS at the virus power, which is 4.98 mV at 1.25 times that power against the specification's 24 mV, and against the 19.2 mV that the plan gives the virus power itself.
-The tables and drop maps below are written by ``tests/ir/record.py`` from that check's own voltage and current files (``runs/ir/ir_record_ebd4756.rst``, generated and not edited).
+The sign-off command's drop check ran on the final database of the release 1.1 build A, ``make signoff`` on a checkout of commit 67c5526 with ``build/`` empty (run record "Release 1.1: spare cells, metal revision and clean builds").
+It passed on both nets: 3.65 mV on VDD and 3.72 mV on VSS at the virus power, which is 4.65 mV at 1.25 times that power against the specification's 24 mV, and against the 19.2 mV that the plan gives the virus power itself.
+Release 1.0 (commit ebd4756) read 3.74 and 3.98 mV, 4.98 mV at 1.25 times.
+The tables and drop maps below are written by ``tests/ir/record.py`` from that check's own voltage and current files (``runs/ir/ir_record_67c5526.rst``, generated and not edited).
 
 Workloads
 ---------
@@ -77,7 +78,7 @@ Drop and pad currents
 
 - Each net is fed at the bond pads of its five supply pads on TopMetal2. The west, south and east pads carry 19% to 27% of each net's 38.7 mA each, and the two north pads 12% to 15% each.
 - The north-east pair, which feeds around the keep-out, carries 4.73 mA on VDD and 4.52 mA on VSS, and the cells within 60 um of the keep-out see less drop than the core as a whole (worst 2.30 and 2.83 mV).
-- The worst VDD drop (3.74 mV) sits among decap cells and lane 0 registers in the west column at (510, 957) um. The worst VSS drop (3.98 mV) is in the channel of lane band 0 at about (615 to 650, 801 to 802) um, among decap cells and the clock buffers of lane 0's loop clocks and of state SRAM 0's capture clock.
+- In release 1.1 the worst VSS drop (3.72 mV) is at lane 0's loop-clock buffer at (531, 740) um and the worst VDD drop (3.65 mV) at lane 0's NCO clock root at (789, 616) um, as the sign-off's drop check names them. In release 1.0 the worst VDD drop (3.74 mV) sat in the west column at (510, 957) um and the worst VSS drop (3.98 mV) in the channel of lane band 0.
 - The lane cells see no more drop than the rest on VDD (95th percentile 2.77 against 2.74 mV) and a little more on VSS (3.42 against 3.28 mV), so the lanes' switching cluster is not where the drop peaks.
 
 Current density
@@ -91,6 +92,6 @@ Not run
 -------
 
 - The drop is static with ideal supplies at the pads. Package and bond-wire resistance and dynamic drop were not analysed.
-- The figures hold for the database of the release build of commit ebd4756. The eco of commit 63f2ca3 and the build begun empty on commit eab4217 gave the same drops and tables; only the order of instances with equal drop in the worst-instance lists differs. The sign-off of commit d35277f read 3.58 and 3.85 mV at 44.5 mW.
+- The tables hold for the database of the release 1.1 build A of commit 67c5526, whose final database build B gave byte for byte. In release 1.0, the figures held for the release build of commit ebd4756. The eco of commit 63f2ca3 and the build begun empty on commit eab4217 gave the same drops and tables; only the order of instances with equal drop in the worst-instance lists differs. The sign-off of commit d35277f read 3.58 and 3.85 mV at 44.5 mW.
 
-.. include:: ir/ir_record_ebd4756.rst
+.. include:: ir/ir_record_67c5526.rst

@@ -166,8 +166,10 @@ for run in $runs; do
   echo "run $run: $seconds s for ${cycles:-?} clk cycles, BIST done within ${bist:-?} cycles of its start"
   grep "^MACRO" "$log" | sed "s/^/  $run /" || true
   [ "$status" -eq 0 ] || fail "$run run exited with $status"
-  if grep -q "SDF ERROR\|SDF WARNING\|VPI error\|^ERROR" "$log"; then
-    grep -m 10 "SDF ERROR\|SDF WARNING\|VPI error\|^ERROR" "$log"
+  # The spare cells' outputs are open, so Icarus finds no path to annotate on them ("Unable to match ModPath"). Those
+  # lines alone are left out, and every other SDF message still fails the run.
+  if grep "SDF ERROR\|SDF WARNING\|VPI error\|^ERROR" "$log" | grep -v "Unable to match ModPath .* in trc_bist_tb\.dut\.spare_" | grep -q .; then
+    grep "SDF ERROR\|SDF WARNING\|VPI error\|^ERROR" "$log" | grep -v "Unable to match ModPath .* in trc_bist_tb\.dut\.spare_" | head -10
     fail "$run run"
   fi
   [ "$(grep -c '^MACRO' "$log")" -eq 10 ] || fail "$run run reported $(grep -c '^MACRO' "$log") macros"
