@@ -73,7 +73,8 @@ Note the following about the timing views:
 Results
 -------
 
-The figures come from the build of release 1.0: ``make signoff`` on a checkout of commit ebd4756 with ``build/`` empty, and ``signoff run signoff/trc_chip.toml --release`` on the same build (run record "Release 1.0: clean builds of one commit"). The README's targets table gives every figure.
+The figures come from build A of release 1.1: ``make signoff`` on a checkout of commit 67c5526 with ``build/`` empty, then ``signoff run signoff/trc_chip.toml --release`` on the same build once the figures were recorded (run record "Release 1.1: spare cells, metal revision and clean builds"). The README's targets table gives every figure.
+A second build begun empty on the same commit gave the same final database byte for byte.
 ``make signoff`` itself ends with an error, because the own power check fails (the first open item below).
 
 .. list-table::
@@ -81,44 +82,56 @@ The figures come from the build of release 1.0: ``make signoff`` on a checkout o
 
    * - Item
      - Specification
-     - Release build, commit ebd4756
+     - Release 1.1, build of commit 67c5526
    * - Sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS (28 passed); ``--release`` SIGNOFF PASS (29 passed)
+     - ``--release`` @RELVERDICT@; the run of ``make signoff`` passed 28 checks and failed ``record`` only, before the figures were recorded
    * - Setup, slow corner, func and bist
      - 7.30 ns, 0.22 ns uncertainty
-     - WNS +0.121 ns
+     - WNS +0.013 ns
    * - Hold, every mode
      - 50 ps at the fast corner
-     - +0.048 ns fast, passes
+     - +0.058 ns fast, passes
    * - Static IR drop at 1.25 times the virus power
      - 24 mV
-     - 4.98 mV (3.98 mV on VSS and 3.74 mV on VDD at the virus power)
+     - 4.65 mV (3.72 mV on VSS and 3.65 mV on VDD at the virus power)
    * - Virus against sustained standard-cell power
      - at least 1.3
-     - 1.069
+     - 1.071
    * - DRC, LVS, antenna, router markers
      - clean
      - clean
    * - Slew, capacitance, fanout and clock-pin slew
      - the libraries' limits, 150 ps
-     - met, 112.2 ps at the typical corner
+     - met, 143.9 ps at the typical corner
    * - Port-register skew (own check)
      - 100 ps
-     - 0.064 ns (ADC) and 0.060 ns (detector), slow
+     - 0.026 ns (ADC) and 0.055 ns (detector), slow
    * - Scan shift and BIST on the final netlist
      - pass
-     - pass, BIST with the slow and with the fast SDF, and the forced fault is reported against its SRAM in both
+     - scan passes; BIST @BIST@
+   * - Spare cells
+     - (release 1.1)
+     - 44 groups, 924 cells with their ties, every logic cell within 154.6 um of a group
+   * - Decap in the final layout
+     - (report)
+     - 1.838 nF, 5.0% of the route stage's decap taken out by the eco stage and 0.082 nF put back by the finish stage
 
 Open items
 ----------
 
 Each stands in the pending list under ``signoff/`` with its figure.
 
-- Power: the virus draws 1.069 times the sustained workload's standard-cell power against at least 1.3, after sixteen recorded attempts (run record "Virus workload").
-- Utilization: 42.5% against the 53% starting target, because the outline is pad-limited.
+- Power: the virus draws 1.071 times the sustained workload's standard-cell power against at least 1.3 in release 1.1 (1.069 in release 1.0), after sixteen recorded attempts (run record "Virus workload").
+- Utilization: 43.5% against the 53% starting target, because the outline is pad-limited.
 
-The weaknesses that the run records list beside their figures stay open as well: the cause of RSZ-0074 in the eco stage, which ends that resizer step, was not found; the eco stage times the nets that a pass makes without wire, and its timing reads about 0.07 ns below the sign-off's; the RTL's assertions fire from random starts before ``rst_n`` falls.
+The weaknesses that the run records list beside their figures stay open as well:
+
+- The third ECO pass's design repair stops on RSZ-0074, because the global router's copy of a lane 1 net's route in the session reaches 1 of its 4 loads; a new session on the same state repaired four nets inside the margins and no cell (run record "Eco stage repeatability").
+- The eco stage repeated in the two builds of release 1.1, but one of three release 1.0 builds parted at the closing repair's incremental route, and the cause in the router's state was not found.
+- The eco stage times the nets that a pass makes without wire, and its timing reads below the sign-off's (-0.116 ns in the eco report of release 1.1 against +0.013 ns at sign-off).
+- The RTL's assertions fire from random starts before ``rst_n`` falls.
+- The setup margin of release 1.1 is small (+0.013 ns, from BIST's busy register to state SRAM 6's ``A_WEN``), and the clock-pin slew is 143.9 ps against 150 ps.
 
 Rebuilding
 ----------
@@ -131,7 +144,7 @@ Everything is rebuilt from a clean checkout with the installed tools.
     ln -s /var/cache/trc_chip_build build
     make signoff
 
-``make signoff`` runs every stage from synthesis to the GDS and the views, then the sign-off command (``signoff run signoff/trc_chip.toml --record``) and the project's own checks, and prints one verdict per check.
+``make signoff`` runs every stage from synthesis to the GDS and the views, then the sign-off command (``signoff run signoff/trc_chip.toml``, which compares its figures with ``runs/signoff.csv``; ``make signoff-record`` writes them) and the project's own checks, and prints one verdict per check.
 It takes several hours. Global route runs on 8 threads, detailed route and the eco stage on 12, and the other stages on 4.
 Each stage keeps its database, logs and reports under ``build/trc_chip/STAGE``, the sign-off command's report is in ``build/trc_chip/signoff`` and the own checks' logs are in ``build/trc_chip/own``.
 A stage reruns only when the content of its inputs or settings changes.
@@ -223,7 +236,7 @@ Both are generated by the views stage from the final database, not from the floo
 - The scan chain list gives every chain cell by cell from ``scan_in`` to ``scan_out``, with the shift cycle at each cell, its clock edge and the clock tree where it starts. Each chain is traced back from its output pad, and every clock is followed to the ``clk`` pad as ``test_mode`` sets the muxes. The stage fails when a chain does not reach its own input pad, when a scan flop is on no chain, or when a flop does not shift with ``scan_en`` high.
 - The scan description sums up the chains, the lockup latches with the registers on each side, the falling-edge registers and the tester settings in shift mode. The tester timing is read from the shift-mode SDC, and the stage fails when it differs from the port budgets in the sign-off configuration.
 
-In the release build (commit ebd4756) the pad list holds 71 pads (19 west, 23 east, 11 south and 18 north), and the six chains hold 6,005 scan registers and take 1,000 or 1,001 shift cycles, with 11 lockup latches in all; the scan shift simulation of the final netlist passed on them.
+In the release 1.1 build (commit 67c5526) the pad list holds 71 pads (19 west, 23 east, 11 south and 18 north), and the six chains hold 6,005 scan registers and take 1,000 or 1,001 shift cycles, with 11 lockup latches in all; the scan shift simulation of the final netlist passed on them.
 
 Spare cells
 -----------

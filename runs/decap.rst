@@ -180,3 +180,5 @@ Not run
 - The slow and fast corners of the cell capacitance.
 - The rest of the sign-off (timing, power, IR, LVS and the project's own checks) on the trial layout. The refill adds no net and moves no cell, so only the layout checks were run.
 - A full build from the sources with the refill in the finish stage.
+
+The same report on the release 1.1 build A of commit 67c5526, with the refill in its finish stage, is ``runs/decap_record_67c5526.rst`` (run record "Release 1.1: spare cells, metal revision and clean builds").

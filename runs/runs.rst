@@ -378,6 +378,26 @@ Area is standard-cell area without SRAMs and pads.
      - clean
      - 
      - Decap left on the die and the finish-stage refill
+   * - release 1.1 build A, from empty
+     - 67c5526
+     - sign-off (28 passed, record failed before recording), ``--release`` after recording: @RELSHORT@
+     - +0.013 (sign-off)
+     - 0
+     - +0.052 (sign-off; +0.058 fast)
+     - 0
+     - clean
+     - 706,712
+     - Release 1.1: spare cells, metal revision and clean builds
+   * - release 1.1 build B, from empty
+     - 67c5526
+     - views (stopped there); every database as build A's
+     - 
+     - 
+     - 
+     - 0
+     - clean
+     - 706,712
+     - Release 1.1: spare cells, metal revision and clean builds
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.

@@ -1,9 +1,11 @@
 # Changelog
 
-## 1.1 (commit @REL@)
+## 1.1 (commit 1edf0b7)
 
-Release 1.1 is commit @REL@. Its figures come from `make signoff` on a checkout of commit 67c5526 with `build/` empty, whose stage inputs are those of @REL@ (run record "Release 1.1: spare cells, metal revision and clean builds").
-@VERDICTS@
+Release 1.1 is commit 1edf0b7 (tag v1.1). Its figures come from `make signoff` on a checkout of commit 67c5526 with `build/` empty, whose stage inputs are those of 1edf0b7 but for the dates that the GDS stage wrote into the GDS headers (run record "Release 1.1: spare cells, metal revision and clean builds").
+The sign-off command passed 28 checks and failed `record` only, since the figures had moved from release 1.0; after `--record`, `signoff run signoff/trc_chip.toml --release` on the same build ended in @RELVERDICT@.
+Setup +0.013 ns at the slow corner in func and bist, hold +0.058 ns at the fast corner, static IR drop 4.65 mV at 1.25 times the virus power against 24 mV, DRC and LVS clean. A second build begun empty gave the same final database byte for byte.
+The own checks pass but power (1.071 against 1.3), so `make signoff` ends with an error. Open in the pending list: the power ratio and the pad-limited utilization (43.5% against 53%).
 
 ### Design
 - ID[7:4] is the metal revision, 1 in this release, so ID reads 0x7C18 (release 1.0 read 0x7C08, revision 0). Each bit comes from a kept pair of tie cells with one cell wired, so a later revision needs only a metal change. RTL frozen again at commit cb316a2 for this field (commits 8a6e02d and cb316a2).
@@ -18,6 +20,8 @@ Release 1.1 is commit @REL@. Its figures come from `make signoff` on a checkout 
 ### Verification
 - Every own check's self-test runs: those of latency, gating, xprop and the decap refill in `make ci`, the others after the own checks of `make signoff` (commits 5773312 and 67c5526). The ports and power self-tests were mended (commits f284056 and 943709b).
 - The testbench reads ID as 0x7C18 and decodes its fields (commit ffa6959).
+- The latency check's cell models hold the tie cells, and the BIST check passes over Icarus's unmatched paths on the spare cells' open outputs alone (commits 574cec5 and 1edf0b7).
+- The GDS stage writes no dates, so two builds give the same GDS file (commit ca98261).
 
 ## 1.0 (commit ebd4756)
 

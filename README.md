@@ -4,50 +4,51 @@ trc_chip is the eight-track timing-recovery chip of a serpentine tape drive, bui
 It takes two 6-bit ADC samples per 100 MHz `adc_clk` cycle, recovers symbol timing on every track with an interpolator, a Mueller-Muller detector and a PI loop per track and a shared velocity loop, swaps each wrap's loop state in ten SRAM macros at every turnaround, and sends retimed samples to the detector chip on an 18-bit bus with a forwarded 68.5 MHz clock.
 The core runs at 137 MHz (7.30 ns) with two timing lanes, inside a 71-pad ring.
 
-![Final layout after the eco stage and fill, written by the finish stage (make signoff of release 1.0, commit ebd4756)](doc/final.png)
+![Final layout after the eco stage and fill, written by the finish stage (make signoff of release 1.1, build of commit 67c5526)](doc/final.png)
 
 The specification is the plan with its interface specification, and the design review and the integration notes stand beside them in [doc/](doc/).
 The table of runs and the run records are in [runs/](runs/).
 
 ## Status
 
-Release 1.0 is commit ebd4756 (CHANGELOG.md).
-On a checkout of that commit with `build/` empty, `make signoff` rebuilt everything and its sign-off command ended in **SIGNOFF PASS** (28 checks passed), and `signoff run signoff/trc_chip.toml --release` on the same build ended in **SIGNOFF PASS** (29 passed).
-Of the project's own checks, which `make signoff` runs after the sign-off command, all pass but power, so the make target itself ends with an error: the virus draws 1.069 times the sustained read's standard-cell power against 1.3, after sixteen recorded attempts.
-That miss and the pad-limited utilization (42.5% against 53%) stay open in the pending list under [signoff/](signoff/).
+Release 1.1 is commit 1edf0b7 (CHANGELOG.md, tag v1.1). It adds 44 groups of spare cells and a metal revision field in ID for fixes in metal alone, puts decaps back after the eco stage and reports them, and writes GDS files without dates.
+Two builds begun empty on commit 67c5526, whose stage inputs are those of 1edf0b7 but for the dates in the GDS headers, gave the same databases at every stage, the same final database and DEF byte for byte, and GDS files that differ only in those dates; with the dates left out (commit ca98261) the GDS stage gave the same file for both (run record "Release 1.1: spare cells, metal revision and clean builds").
+On the first of these builds the sign-off command passed every check but `record`, whose figures had moved since release 1.0 (28 passed). The figures were then written to `runs/signoff.csv` with `--record`, and `signoff run signoff/trc_chip.toml --release` on the same build ended in @RELVERDICT@.
+Of the project's own checks all pass but power (1.071 against 1.3), which stays open in the pending list under [signoff/](signoff/) with the pad-limited utilization (43.5% against 53%). So `make signoff` ends with an error.
 
-The RTL was frozen at commit ab57ab8, after a review of the first full sign-off, and changed once since for a sign-off finding (commit 1141e16, the freeze commit now).
+The RTL was frozen at commit ab57ab8, changed for a sign-off finding at commit 1141e16, and changed again for the metal revision field at commit cb316a2, the freeze commit of release 1.1.
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
-
-The figures below are the ones that this release build printed (run record "Release 1.0: clean builds of one commit").
-A build begun empty on commit eab4217, whose stage inputs are the same, also ended in SIGNOFF PASS with the same figures to the digits given here; its eco stage routed a few nets otherwise, so figures of more digits differ in the last ones (run record).
 Figures before detailed routing rest on estimated parasitics.
 
 ## Targets and results
 
+The figures below come from build A of the run record "Release 1.1: spare cells, metal revision and clean builds".
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS +0.121 ns in func and bist (sign-off, extracted) | `make signoff`, ebd4756 |
-| Hold | 50 ps at the fast corner | +0.048 ns fast, every mode, passes the sign-off's hold check | `make signoff`, ebd4756 |
-| Recovery and removal | met | met | `make signoff`, ebd4756 |
-| Retimed samples | at least 198 MS/s (locked goal) | 200.77 MS/s; the virus holds 205.38 in 19,700 cycles | `make signoff`, ebd4756 |
-| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,466 cells without buffers and ties (29,968 in all, with 318 clock gates) | `make signoff`, ebd4756 |
-| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, ebd4756 |
-| Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make signoff`, ebd4756 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | `make signoff`, ebd4756 |
-| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | own check, ebd4756 |
-| Starting utilization | 53% | 42.5% (pad-limited core, listed in pending) | own check, ebd4756 |
-| Virus power | at least 1.3 x the sustained standard-cell power | 1.069 x (50.11 against 46.89 mW) on the final netlist with extracted parasitics (listed in pending) | own check, ebd4756 |
-| Clock gating | every enabled register group | 318 gates, 92.0% of flop clock pins behind a gate | own check, ebd4756 |
-| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist | own check, ebd4756 |
-| BIST on the final netlist | every SRAM passes, a forced fault is reported | passes with the slow SDF and with the fast SDF at 7.30 ns (12,937 cycles), the forced fault reported against its SRAM in both | own check, ebd4756 |
-| Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make signoff`, ebd4756 |
-| Static IR drop | 24 mV at 1.25 x virus power | 3.74 mV on VDD and 3.98 mV on VSS, so 4.98 mV at 1.25 x | `make signoff`, ebd4756 |
-| Slew, capacitance, fanout | the libraries' limits | met | `make signoff`, ebd4756 |
-| Clock-pin slew | 150 ps | 112.2 ps at the typical corner, worst of 6,016 pins | `make signoff`, ebd4756 |
-| DRC, LVS, antennas | clean | clean, no net over the antenna ratio | `make signoff`, ebd4756 |
-| Port-register skew | 100 ps at the ADC and detector port registers | 0.064 and 0.060 ns, slow corner | own check, ebd4756 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed); `--release` SIGNOFF PASS (29 passed) on the same build | `make signoff`, ebd4756 |
+| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS +0.013 ns in func and bist (sign-off, extracted) | `make signoff`, 67c5526 |
+| Hold | 50 ps at the fast corner | +0.058 ns fast, every mode (+0.052 ns on an output at the slow corner), passes the sign-off's hold check | `make signoff`, 67c5526 |
+| Recovery and removal | met | met | `make signoff`, 67c5526 |
+| Retimed samples | at least 198 MS/s (locked goal) | 200.77 MS/s; the virus holds 205.38 in 19,700 cycles | `make signoff`, 67c5526 |
+| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,481 cells without buffers and ties (30,013 after synthesis, with 318 clock gates), 924 spare cells added in placement | `make signoff`, 67c5526 |
+| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, 67c5526 |
+| Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make signoff`, 67c5526 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | `make signoff`, 67c5526 |
+| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | own check on commit 1edf0b7 (RTL only) |
+| Starting utilization | 53% | 43.5% (pad-limited core, listed in pending) | own check, 67c5526 |
+| Virus power | at least 1.3 x the sustained standard-cell power | 1.071 x (49.79 against 46.50 mW) on the final netlist with extracted parasitics (listed in pending) | own check, 67c5526 |
+| Clock gating | every enabled register group | 318 gates, 92.0% of flop clock pins behind a gate | own check, 67c5526 |
+| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist; spare flops stand outside the chains | own check, 67c5526 |
+| BIST on the final netlist | every SRAM passes, a forced fault is reported | @BIST@ | own check, commit 1edf0b7 on the views of 67c5526 |
+| Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make signoff`, 67c5526 |
+| Static IR drop | 24 mV at 1.25 x virus power | 3.65 mV on VDD and 3.72 mV on VSS, so 4.65 mV at 1.25 x | `make signoff`, 67c5526 |
+| Slew, capacitance, fanout | the libraries' limits | met | `make signoff`, 67c5526 |
+| Clock-pin slew | 150 ps | 143.9 ps at the typical corner, worst of 6,016 pins | `make signoff`, 67c5526 |
+| DRC, LVS, antennas | clean | clean, no net over the antenna ratio | `make signoff`, 67c5526 |
+| Port-register skew | 100 ps at the ADC and detector port registers | 0.026 and 0.055 ns, slow corner | own check, 67c5526 |
+| Spare cells | (release 1.1) | 44 groups, 704 gates and flops, 2.6% of the logic cells, every logic cell within 154.6 um of a group | placement report, 67c5526 |
+| Repeatability | (release 1.1) | two builds begun empty: same final database; same GDS once written without dates | builds of 67c5526 and GDS stage of ca98261 |
+| Sign-off verdict | SIGNOFF PASS | 28 passed and `record` failed before the figures were recorded; `--release` @RELVERDICT@ on the same build | `make signoff`, 67c5526 |
 
 ## Use
 
