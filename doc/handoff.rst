@@ -85,7 +85,7 @@ A second build begun empty on the same commit gave the same final database byte 
      - Release 1.1, build of commit 67c5526
    * - Sign-off verdict
      - SIGNOFF PASS
-     - ``--release`` @RELVERDICT@; the run of ``make signoff`` passed 28 checks and failed ``record`` only, before the figures were recorded
+     - ``--release`` SIGNOFF PASS (29 passed); the run of ``make signoff`` passed 28 checks and failed ``record`` only, before the figures were recorded
    * - Setup, slow corner, func and bist
      - 7.30 ns, 0.22 ns uncertainty
      - WNS +0.013 ns
@@ -109,7 +109,7 @@ A second build begun empty on the same commit gave the same final database byte 
      - 0.026 ns (ADC) and 0.055 ns (detector), slow
    * - Scan shift and BIST on the final netlist
      - pass
-     - scan passes; BIST @BIST@
+     - scan passes; BIST passes with the slow and with the fast SDF at 7.30 ns (12,937 cycles), the forced fault reported against SRAM 5 at address 0x2C in both
    * - Spare cells
      - (release 1.1)
      - 44 groups, 924 cells with their ties, every logic cell within 154.6 um of a group

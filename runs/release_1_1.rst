@@ -17,8 +17,8 @@ Builds
      - Result
    * - build A
      - commit 67c5526
-     - ``make signoff`` from an empty ``build/``, 20:50 to @A_END@; ``signoff run signoff/trc_chip.toml --release`` on the same build and commit once the views were written
-     - @A_RESULT@
+     - ``make signoff`` from an empty ``build/``, 20:50 to 00:05; ``signoff run signoff/trc_chip.toml --release`` on the same build and commit once the views were written
+     - sign-off command 28 passed, ``record`` failed (figures moved from release 1.0); own checks pass but power, and but latency, bist and bist_fast, whose checks were mended after this commit (below); ``--release`` after recording SIGNOFF PASS (29 passed)
    * - build B
      - commit 67c5526
      - ``make signoff`` from an empty ``build/``, 20:50 to 23:02, stopped once the views were written
@@ -138,7 +138,7 @@ The figures were then written with ``signoff run --record --only bench,size,plac
 
 .. code-block:: text
 
-   @RELLINE@
+   SIGNOFF PASS trc_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 - Sign-off figures: setup +0.013414 ns at the slow corner in func and bist (BIST's ``busy_reg`` to state SRAM 6's ``A_WEN``), hold +0.058 ns at the fast corner in every mode and +0.052 ns on ``det_data[11]`` at the slow corner, recovery +0.417 ns, clock-pin slew 143.9 ps at the typical corner, static IR 3.72 mV (VSS) and 3.65 mV (VDD) at the virus power, 4.655 mV at 1.25 times it, power 79.81 mW on the virus (34.43 mW of it in the pads), wire length 4,019,363 um, 30,013 cells after synthesis (27,481 logic cells), mutants 26 of 30 and 20 of 20 in control, coverage 99.1% of lines and 97.1% of branches. DRC, LVS, antenna, routing and the electrical limits pass.
 - The eco stage's own report read setup -0.116 ns and hold +0.032 ns on its extraction, against +0.013 ns and +0.052 ns at sign-off.
@@ -161,9 +161,9 @@ Own checks of ``make signoff`` on build A (checkout 67c5526):
 
 The latency and BIST failures were in the checks, not in the layout.
 Commit 574cec5 adds the tie cells to the latency check's models, and on commit 1edf0b7 the latency check passes (9 and 4 cycles against 9 and 7).
-Commit 1edf0b7 lets the BIST check pass over Icarus's "Unable to match ModPath" lines on instances named ``spare_*`` alone; any other SDF message still fails it. Run again on build A's views with that script: @BIST@.
+Commit 1edf0b7 lets the BIST check pass over Icarus's "Unable to match ModPath" lines on instances named ``spare_*`` alone; any other SDF message still fails it. Run again on build A's views with that script, it passes with the slow and with the fast SDF at 7.30 ns (12,937 cycles), the forced fault reported against SRAM 5 at address 0x2C in both.
 
-Self-tests in ``make signoff`` on build A: @SELFTESTS@
+Self-tests in ``make signoff`` on build A: scan, power, ports, floorplan, IR and BIST all pass (the BIST self-test with the script of commit 67c5526, and again with that of 1edf0b7). In CI on commit 3215779 the self-tests of xprop, latency, gating and the decap refill pass (ci: 10 passed, 0 failed).
 
 Spare cells and revision
 ------------------------

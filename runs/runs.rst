@@ -380,7 +380,7 @@ Area is standard-cell area without SRAMs and pads.
      - Decap left on the die and the finish-stage refill
    * - release 1.1 build A, from empty
      - 67c5526
-     - sign-off (28 passed, record failed before recording), ``--release`` after recording: @RELSHORT@
+     - sign-off (28 passed, record failed before recording), ``--release`` after recording: SIGNOFF PASS (29 passed)
      - +0.013 (sign-off)
      - 0
      - +0.052 (sign-off; +0.058 fast)

@@ -13,7 +13,7 @@ The table of runs and the run records are in [runs/](runs/).
 
 Release 1.1 is commit 1edf0b7 (CHANGELOG.md, tag v1.1). It adds 44 groups of spare cells and a metal revision field in ID for fixes in metal alone, puts decaps back after the eco stage and reports them, and writes GDS files without dates.
 Two builds begun empty on commit 67c5526, whose stage inputs are those of 1edf0b7 but for the dates in the GDS headers, gave the same databases at every stage, the same final database and DEF byte for byte, and GDS files that differ only in those dates; with the dates left out (commit ca98261) the GDS stage gave the same file for both (run record "Release 1.1: spare cells, metal revision and clean builds").
-On the first of these builds the sign-off command passed every check but `record`, whose figures had moved since release 1.0 (28 passed). The figures were then written to `runs/signoff.csv` with `--record`, and `signoff run signoff/trc_chip.toml --release` on the same build ended in @RELVERDICT@.
+On the first of these builds the sign-off command passed every check but `record`, whose figures had moved since release 1.0 (28 passed). The figures were then written to `runs/signoff.csv` with `--record`, and `signoff run signoff/trc_chip.toml --release` on the same build ended in SIGNOFF PASS (29 passed).
 Of the project's own checks all pass but power (1.071 against 1.3), which stays open in the pending list under [signoff/](signoff/) with the pad-limited utilization (43.5% against 53%). So `make signoff` ends with an error.
 
 The RTL was frozen at commit ab57ab8, changed for a sign-off finding at commit 1141e16, and changed again for the metal revision field at commit cb316a2, the freeze commit of release 1.1.
@@ -39,7 +39,7 @@ The figures below come from build A of the run record "Release 1.1: spare cells,
 | Virus power | at least 1.3 x the sustained standard-cell power | 1.071 x (49.79 against 46.50 mW) on the final netlist with extracted parasitics (listed in pending) | own check, 67c5526 |
 | Clock gating | every enabled register group | 318 gates, 92.0% of flop clock pins behind a gate | own check, 67c5526 |
 | Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist; spare flops stand outside the chains | own check, 67c5526 |
-| BIST on the final netlist | every SRAM passes, a forced fault is reported | @BIST@ | own check, commit 1edf0b7 on the views of 67c5526 |
+| BIST on the final netlist | every SRAM passes, a forced fault is reported | passes with the slow and with the fast SDF at 7.30 ns (12,937 cycles), the forced fault reported against SRAM 5 at address 0x2C in both | own check, commit 1edf0b7 on the views of 67c5526 |
 | Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make signoff`, 67c5526 |
 | Static IR drop | 24 mV at 1.25 x virus power | 3.65 mV on VDD and 3.72 mV on VSS, so 4.65 mV at 1.25 x | `make signoff`, 67c5526 |
 | Slew, capacitance, fanout | the libraries' limits | met | `make signoff`, 67c5526 |
@@ -48,7 +48,7 @@ The figures below come from build A of the run record "Release 1.1: spare cells,
 | Port-register skew | 100 ps at the ADC and detector port registers | 0.026 and 0.055 ns, slow corner | own check, 67c5526 |
 | Spare cells | (release 1.1) | 44 groups, 704 gates and flops, 2.6% of the logic cells, every logic cell within 154.6 um of a group | placement report, 67c5526 |
 | Repeatability | (release 1.1) | two builds begun empty: same final database; same GDS once written without dates | builds of 67c5526 and GDS stage of ca98261 |
-| Sign-off verdict | SIGNOFF PASS | 28 passed and `record` failed before the figures were recorded; `--release` @RELVERDICT@ on the same build | `make signoff`, 67c5526 |
+| Sign-off verdict | SIGNOFF PASS | 28 passed and `record` failed before the figures were recorded; `--release` SIGNOFF PASS (29 passed) on the same build | `make signoff`, 67c5526 |
 
 ## Use
 
