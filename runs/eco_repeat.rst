@@ -43,7 +43,7 @@ Small case
 ----------
 
 We ran the eco script of commit ebd4756 once more on the same routed database, on 12 threads, with checkpoints written before the third pass, before antenna round 3 and before the closing repair.
-Its closing route read 386,721 guides, the guides of the three buffer nets are exactly those of the first build, and its ``eco.odb`` is byte for byte the first build's (md5 c115f781). It took 4,646 s on the shared machine.
+Its closing route read 386,721 guides, the guides of the three buffer nets are exactly those of the first build, and its ``eco.odb`` is byte for byte the first build's (md5 c115f781). It took 4,646 s on a machine busy with other runs.
 
 The smallest case starts from the checkpoint before the closing repair in a new session.
 It loads the global router's routes from the guides in the database (``grt::have_routes``), starts an incremental route, puts in the three buffers with the loads and places of the stage, and runs ``legalize_and_reroute`` up to its detailed route.
