@@ -57,16 +57,29 @@ second = scan_input(text, middle[4])[1].group(1)
 swapped = with_scan_input(with_scan_input(text, middle[1], second), middle[4], first)
 open(work + "/swap.v", "w").write(swapped)
 print("cut at %s, swap at %s and %s" % (middle[2], middle[1], middle[4]))
+
+# The stray netlist renames one spare flop so that its name no longer starts with spare_. Its scan pins stay tied,
+# so it is a scan flop in no chain, which the check must report: the spare exclusion goes by that prefix alone.
+stray = re.search(r"(\s\\?)spare_(\w+_flop\d)(\s*\()", text)
+if not stray:
+    sys.exit("no spare flop in the netlist")
+open(work + "/stray.v", "w").write(text[:stray.start()] + stray.group(1) + "stray_" + stray.group(2) + stray.group(3)
+                                    + text[stray.end():])
+print("stray: spare_%s renamed stray_%s" % (stray.group(2), stray.group(2)))
 PY
 
 bash "$here/run.sh" "$work/cut.v" "$work/cut" ${expected:+"$expected"} > "$work/cut.log" 2>&1 &
 cut_job=$!
 bash "$here/run.sh" "$work/swap.v" "$work/swap" ${expected:+"$expected"} > "$work/swap.log" 2>&1 &
 swap_job=$!
+bash "$here/run.sh" "$work/stray.v" "$work/stray" ${expected:+"$expected"} > "$work/stray.log" 2>&1 &
+stray_job=$!
 wait $cut_job
 cut_status=$?
 wait $swap_job
 swap_status=$?
+wait $stray_job
+stray_status=$?
 
 # VERDICT
 # Each broken netlist must fail, on its own chains only, with wrong bits seen in the simulation.
@@ -90,9 +103,22 @@ check() {
 }
 check cut $cut_status "2"
 check swap $swap_status "1 4"
+# The stray netlist keeps every chain whole, so it must fail on the flop outside the chains alone.
+check_stray() {
+  local log=$work/stray.log
+  grep "^SCAN" "$log"
+  if [ "$stray_status" -eq 0 ] || ! tail -n 1 "$log" | grep -q "^SCAN FAIL.*scan flops in no chain, for example stray_"; then
+    echo "stray: run.sh did not report the renamed spare flop outside the chains"
+    result=1
+  fi
+  for chain in 0 1 2 3 4 5; do
+    grep -q "^chain $chain: pass" "$log" || { echo "stray: chain $chain should pass"; result=1; }
+  done
+}
+check_stray
 
 if [ $result -ne 0 ]; then
   echo "SCAN SELFTEST FAIL"
   exit 1
 fi
-echo "SCAN SELFTEST PASS: the netlist passed, the cut and the swapped netlists failed"
+echo "SCAN SELFTEST PASS: the netlist passed, the cut and the swapped netlists failed, the renamed spare flop was reported"
