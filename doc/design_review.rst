@@ -146,7 +146,7 @@ Runs named ``test=...`` are testbench runs; assertions sit in the RTL.
      - serious
      - Two builds begun empty on the same stage inputs (commits eab4217 and ebd4756) gave different eco databases from the same routed database, so a metal-only ECO could not rebuild the released database.
      - The closing repair's incremental global route is the step that parts. It runs on one thread. The cause in the router's state in the session is not found.
-     - Run records "Eco stage repeatability" and "Release 1.1: spare cells, metal revision and clean builds" (two builds compared)
+     - Run records "Eco stage repeatability" and "Release 1.1: spare cells, metal revision and clean builds" (three builds begun empty and a fourth eco run gave the same eco and final databases; the cause is still not shown)
    * - R27
      - minor
      - The third ECO pass's design repair stopped on RSZ-0074 with the net unnamed, so what the pass left was unknown.

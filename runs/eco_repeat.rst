@@ -91,6 +91,12 @@ The bytes that differ are the ids of the preferred access points of the diode pi
 Every diode pin keeps the same point.
 The route stage runs its own pin access and its database is the same in both builds, so this difference stops there and ``groute.tcl`` is not changed.
 
+The clean build of release commit 1edf0b7 (run record "Release 1.1: spare cells, metal revision and clean builds") met the same thing.
+Its ``groute.odb`` (md5 3d4588ca) was not that of the two builds of commit 67c5526 (95229cfd), though its log was the same but for times.
+The global-route stage run again on a copy of that build's clock-tree database gave 95229cfd.
+A dump of both files through OpenROAD's Python interface (instances, nets, guides in database order, the preferred access points of every instance pin and each instance's pin-access pattern index) differs only in the pattern index of the 718 diodes ``ANTENNA_*`` that the stage's antenna repair puts in: each has 0 in one file and 1 in the other, and every pin keeps the same access points.
+The route stage of that build gave the same ``route.odb`` as the two builds of 67c5526 (07d7f657), so again the difference stopped there.
+
 RSZ-0074 in the third pass
 --------------------------
 
@@ -145,14 +151,18 @@ In the eco session on 12 threads, before the change, the incremental routes of `
      - commit ebd4756 with checkpoints
      - 386,721
      - c115f781, as the first build
-   * - eco stage with the change
-     - commit ba47dbe
-     - not run
-     - not run
+   * - eco stage with the change, builds A and B of commit 67c5526 (release 1.1 inputs)
+     - commit 67c5526
+     - logs not kept
+     - ba1d1725, both
+   * - eco stage with the change, clean build of commit 1edf0b7 and a second run on its route database
+     - commit 1edf0b7
+     - 391,374, both
+     - ba1d1725, both
 
 Not run
 -------
 
-- The eco stage with the change, once or twice, so its cost in the stage and whether two runs give the same ``eco.odb`` are open.
+- The eco stage with the change on the routed database of release 1.0. It ran four times on that of release 1.1 (table above) and gave the same ``eco.odb`` each time, which does not show that it always will; its cost in the stage was not measured apart from the rest.
 - A case outside the stage that makes the closing route part, and a start of the closing route from the guides in the database.
 - The names of the four nets that the third pass left inside the margins, and a reload of the router's routes from the database before each pass, which we expect to remove the RSZ-0074 stop.

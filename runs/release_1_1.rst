@@ -4,6 +4,7 @@ Release 1.1: spare cells, metal revision and clean builds
 Release 1.1 adds 44 groups of spare cells and the metal revision field of ID, puts decaps back after the eco stage, runs the eco stage's incremental route on one thread, and writes GDS files without dates.
 The RTL is that of commit cb316a2.
 This record gives two builds that each began empty on commit 67c5526 and ran ``make signoff`` in parallel on the same machine, the ``--release`` run of the sign-off command on the first, and a rerun of the GDS stage of both after commit ca98261.
+The section "Clean build of the release commit" adds a third build, begun empty on commit 1edf0b7 itself, with its ``make signoff`` and ``--release`` runs.
 
 Builds
 ------
@@ -181,6 +182,96 @@ The finish stage found 3,772 gaps of 21,143 sites; 2,974 spans of 4,664 sites we
 At the sign-off's core power on the virus (45.38 mW, the total less the pads) one cycle draws 276.1 pC, and the final decap holds 2,206 pC at 1.2 V, 7.99 times as much; at the own check's 49.78 mW the ratio is 7.28.
 If the decap alone supplied one cycle, the supply would droop by about 150 mV; this is a charge balance, not a dynamic drop analysis, which was not run.
 
+Clean build of the release commit
+---------------------------------
+
+``make signoff`` ran on a checkout of commit 1edf0b7 itself, in the project's folder with ``build/`` a link to an empty folder, from 00:38; its sign-off command ended at 05:30, and its own checks were still running when this record was written (below).
+Once the views were written, ``signoff run signoff/trc_chip.toml --release`` ran beside it on the same build and checkout, into a folder of its own.
+Stage times were longer than alone, since a second run shared the machine from the global route on (below): synthesis 45 s, floorplan 17, power grid 9, placement 198, clock trees 189, global route 456, detailed route 3,175, eco stage 8,286, finish 61, GDS 206, views 196.
+
+Every file compared is byte for byte that of builds A and B of commit 67c5526, and the GDS that of the GDS stage of commit ca98261, but the global-route database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - md5, build of 1edf0b7
+     - Same as builds A and B
+   * - ``synth/trc_chip.v``
+     - f9977f5d
+     - yes
+   * - ``place/place.odb``
+     - e655779d
+     - yes
+   * - ``cts/cts.odb``
+     - 2d7eae2b
+     - yes
+   * - ``groute/groute.odb``
+     - 3d4588ca
+     - no (95229cfd); the pin-access pattern index of the 718 diodes differs, nothing else
+   * - ``route/route.odb``
+     - 07d7f657
+     - yes
+   * - ``eco/eco.odb``
+     - ba1d1725
+     - yes
+   * - ``final/trc_chip.odb``
+     - 3bb13e34
+     - yes
+   * - ``final/trc_chip.def``
+     - 667d0ad9
+     - yes
+   * - ``final/trc_chip.gds``
+     - 6ae0abcd
+     - yes (GDS stage of ca98261)
+   * - ``views/trc_chip.v``
+     - 6d44f3a3
+     - yes
+   * - ``final/trc_chip.png``
+     - b54133c9
+     - yes (``doc/final.png``)
+
+The global-route stage was run once more on a copy of this build's clock-tree database (checkout of 1edf0b7, 8 threads, beside the detailed route) and gave 95229cfd, the database of builds A and B.
+The two global-route databases differ only in which of two pin-access patterns is numbered 0 and which 1 for the diodes of the stage's antenna repair, and the route stage, which runs its own pin access, gave the same database from this build's file as builds A and B from theirs (run record "Eco stage repeatability", section "Global-route databases").
+The eco stage then ran a fourth time on this route database, in a second checkout of 1edf0b7 at a lower priority beside the release build, and gave ba1d1725 again in 8,003 s, and its finish and GDS stages gave 3bb13e34 and 6ae0abcd.
+So four runs of the eco stage with the one-thread incremental route of commit 414d1d4, two of them on this machine, gave the same database.
+That is more than the two runs before, but it is not a proof: one of three builds of release 1.0 parted there.
+
+Sign-off of the clean build:
+
+.. code-block:: text
+
+   make signoff, sign-off command:  SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   --release on the same build:     SIGNOFF PASS trc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ``lock`` check applies here, since the checkout is the project's own folder, and passes; ``record`` passes its 20 items against ``runs/signoff.csv`` of commit 1edf0b7.
+Every figure of the record is that of build A: setup +0.013414 ns, hold +0.052125 ns, power 79.809 mW, IR margin 4.655 mV, wire length 4.0194 m, 30,013 cells after synthesis, 1,356 excepted endpoints, 200.77 MS/s retimed (205.38 in the virus).
+DRC passed with the kit's deck on the GDS without dates: in 4,617 s in ``make signoff``, whose run took in the kit's extra rule decks as well (no marker counted), and in 3,324 s in the ``--release`` run, which leaves those decks out above 10,000 cells. LVS, antenna, equivalence and the gate-level runs pass in both.
+
+Own checks of ``make signoff`` on this build (scripts of commit 1edf0b7):
+
+.. code-block:: text
+
+   scan           pass   6 chains, 1,000 or 1,001 registers each
+   xprop          pass
+   power          FAIL   1.071 (49.785 against 46.499 mW), stays in pending
+   ports          pass   ADC 0.026 ns, detector 0.055 ns of skew (slow)
+   latency        pass   9 cycles from a tach edge (budget 9)
+   utilization    pass   9 of 9 items
+   ir_record      pass
+   bist           pass   by hand (below): every SRAM passes, the fault reported against SRAM 5 at 0x2C
+   bist_fast      pass   by hand (below): the same with the fast SDF
+   gating         pass   by hand (below): 318 gates, 5,525 of 6,005 flop clock pins (92.0%)
+   decap_report   pass   by hand (below): 1.838 nF final, 5.0% taken out by the eco stage, ratio 7.99 at 45.38 mW
+
+``make signoff`` ran the own checks from scan to ir_record in its own run, and was in ``bist`` when this record was committed, so its closing summary line was not seen.
+To have every result in time, the same scripts of commit 1edf0b7 ran by hand on this build's views, final database and sign-off folder, beside ``make signoff`` (a second checkout of 1edf0b7, outputs in a folder of their own): scan, xprop, power (1.071, 49.785 against 46.499 mW), ports, latency, bist, bist_fast, gating and the decap report; and the self-tests of scan, power, ports, floorplan, IR and BIST, each ending in its PASS line.
+The by-hand runs of the checks that ``make signoff`` had already run gave the same verdicts and figures.
+The decap report ran with ``BUILD`` pointing at the second checkout's folder, whose route and final databases are byte for byte this build's, with this build's sign-off report and power verdict copied in; its figures are those of ``runs/decap_record_67c5526.rst``.
+The BIST runs took 1,281 s (slow) and 1,340 s (fast) on the loaded machine, 12,937 cycles each.
+
+These are the own checks and self-tests of the release commit itself; on build A, latency, bist and bist_fast had failed on faults in their scripts, mended in commits 574cec5 and 1edf0b7 (above).
+
 Not run or not read
 -------------------
 
@@ -188,4 +279,3 @@ Not run or not read
 - The ``lock`` check in these builds, which ran in checkouts outside the project's folder (not applicable there).
 - A full sign-off on the GDS without dates of commit ca98261; its records equal those of the GDS that the sign-off read.
 - A dynamic drop analysis, and the decap capacitance at the slow and fast corners.
-- A third clean build, to see whether the eco stage parts again.

@@ -398,6 +398,16 @@ Area is standard-cell area without SRAMs and pads.
      - clean
      - 706,712
      - Release 1.1: spare cells, metal revision and clean builds
+   * - release 1.1, clean build of the release commit
+     - 1edf0b7
+     - sign-off: SIGNOFF PASS (30 passed), ``--release`` SIGNOFF PASS (30 passed, the lock check among them); final database and GDS as builds A and B
+     - +0.013 (sign-off)
+     - 0
+     - +0.052 (sign-off; +0.058 fast)
+     - 0
+     - clean
+     - 706,712
+     - Release 1.1: spare cells, metal revision and clean builds
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.

@@ -137,5 +137,43 @@ Not run or not checked
 
 - ``make signoff`` itself was not run with the new entries, and neither was ``make signoff-record``. With ``--record`` gone from make signoff, its ``record`` check now compares the run's figures with ``runs/signoff.csv`` within 2%, which a build of release 1.1 with changed figures can fail until ``make signoff-record`` is run.
 - The ports self-test runs the check without SPEF, with placement estimates, while the own check reads the slow SPEF. The SPEF path of the ports check has no bad input of its own.
-- The floorplan self-test damages two items. The others of ``make check`` have no case in it.
+- The floorplan self-test damaged two items when this record was written. The others of ``make check`` had no case in it (see the section below).
 - The spare cells were not yet in the layout, so ``spare_*`` was tried only on the hand-made copy above.
+
+Cases added after release 1.1
+-----------------------------
+
+Commit 1f23292 adds cases for the items that had none.
+The floorplan self-test damages the final database five more ways, each of which must fail its own item of ``make check``, and the scan self-test renames a spare flop, which the scan check must report as a scan flop in no chain while every chain passes.
+The renamed spare flop shows that both checks report a flop outside the chains once its name no longer starts with ``spare_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Self-test
+     - Bad input
+     - Item that must fail
+   * - floorplan
+     - the first logic cell in the database's order unplaced
+     - ``placed``
+   * - floorplan
+     - profile SRAM 0 turned to R90
+     - ``macros``
+   * - floorplan
+     - ``u_pad_adc_data_0`` and ``u_pad_adc_data_1`` on the west side swapped
+     - ``pad_order``
+   * - floorplan
+     - a ``sg13g2_dfrbpq_1`` added at the core's lower-left corner
+     - ``scan_flops``
+   * - floorplan
+     - a spare flop renamed from ``spare_`` to ``stray_``
+     - ``scan_chains``
+   * - scan
+     - ``spare_channel0_0_flop0`` renamed ``stray_channel0_0_flop0`` in the final netlist
+     - the run fails on ``1 of 6006 scan flops in no chain`` with all six chains passing
+
+Both self-tests of commit 1f23292 passed on the final database and netlist of the clean build of commit 1edf0b7 (run record "Release 1.1: spare cells, metal revision and clean builds"), run by hand beside its sign-off: ``FLOORPLAN SELFTEST PASS`` with every damage failing its item, and ``SCAN SELFTEST PASS: the netlist passed, the cut and the swapped netlists failed, the renamed spare flop was reported``.
+Each new floorplan damage was first run on the placement database of the same build, where it failed its own item and no other.
+They are not part of release 1.1, whose ``make signoff`` ran the self-tests of commit 1edf0b7.
+The ``utilization`` and ``routing_layers`` items still have no case in the self-test; they were seen to fail on wrong settings only.
+

@@ -1,10 +1,14 @@
 # Changelog
 
+## After 1.1
+
+- The floorplan self-test damages five more items of `make check` (an unplaced cell, an SRAM turned, two pads swapped, a flop without scan, a spare flop renamed), and the scan self-test renames a spare flop, which the scan check must report outside the chains (commit 1f23292; run record "Self-tests of the own checks").
+- README and changelog name releases by commit, since tags do not travel with the branch.
+
 ## 1.1 (commit 1edf0b7)
 
-Release 1.1 is commit 1edf0b7 (tag v1.1). Its figures come from `make signoff` on a checkout of commit 67c5526 with `build/` empty, whose stage inputs are those of 1edf0b7 but for the dates that the GDS stage wrote into the GDS headers (run record "Release 1.1: spare cells, metal revision and clean builds").
-The sign-off command passed 28 checks and failed `record` only, since the figures had moved from release 1.0; after `--record`, `signoff run signoff/trc_chip.toml --release` on the same build ended in SIGNOFF PASS (29 passed).
-Setup +0.013 ns at the slow corner in func and bist, hold +0.058 ns at the fast corner, static IR drop 4.65 mV at 1.25 times the virus power against 24 mV, DRC and LVS clean. A second build begun empty gave the same final database byte for byte.
+Release 1.1 is commit 1edf0b7. Its figures come from `make signoff` on a checkout of that commit with `build/` empty: the sign-off command ended in SIGNOFF PASS (30 passed), and `signoff run signoff/trc_chip.toml --release` on the same build in SIGNOFF PASS (30 passed, the lock check among them) (run record "Release 1.1: spare cells, metal revision and clean builds").
+Setup +0.013 ns at the slow corner in func and bist, hold +0.058 ns at the fast corner, static IR drop 4.65 mV at 1.25 times the virus power against 24 mV, DRC and LVS clean. Two earlier builds begun empty on commit 67c5526, whose stage inputs differ only in the dates of the GDS headers, gave the same final database, DEF and netlist byte for byte, and the same GDS once written without dates.
 The own checks pass but power (1.071 against 1.3), so `make signoff` ends with an error. Open in the pending list: the power ratio and the pad-limited utilization (43.5% against 53%).
 
 ### Design
