@@ -259,12 +259,12 @@ Own checks of ``make signoff`` on this build (scripts of commit 1edf0b7):
    latency        pass   9 cycles from a tach edge (budget 9)
    utilization    pass   9 of 9 items
    ir_record      pass
-   bist           pass   by hand (below): every SRAM passes, the fault reported against SRAM 5 at 0x2C
+   bist           pass   in make signoff and by hand (below): every SRAM passes, the fault reported against SRAM 5 at 0x2C
    bist_fast      pass   by hand (below): the same with the fast SDF
    gating         pass   by hand (below): 318 gates, 5,525 of 6,005 flop clock pins (92.0%)
    decap_report   pass   by hand (below): 1.838 nF final, 5.0% taken out by the eco stage, ratio 7.99 at 45.38 mW
 
-``make signoff`` ran the own checks from scan to ir_record in its own run, and was in ``bist`` when this record was committed, so its closing summary line was not seen.
+``make signoff`` ran the own checks from scan to bist (``BIST PASS``) in its own run, and was in ``bist_fast`` when this record was committed, so its closing summary line was not seen.
 To have every result in time, the same scripts of commit 1edf0b7 ran by hand on this build's views, final database and sign-off folder, beside ``make signoff`` (a second checkout of 1edf0b7, outputs in a folder of their own): scan, xprop, power (1.071, 49.785 against 46.499 mW), ports, latency, bist, bist_fast, gating and the decap report; and the self-tests of scan, power, ports, floorplan, IR and BIST, each ending in its PASS line.
 The by-hand runs of the checks that ``make signoff`` had already run gave the same verdicts and figures.
 The decap report ran with ``BUILD`` pointing at the second checkout's folder, whose route and final databases are byte for byte this build's, with this build's sign-off report and power verdict copied in; its figures are those of ``runs/decap_record_67c5526.rst``.

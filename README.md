@@ -13,7 +13,7 @@ The table of runs and the run records are in [runs/](runs/).
 
 Release 1.1 is commit 1edf0b7 (CHANGELOG.md). It adds 44 groups of spare cells and a metal revision field in ID for fixes in metal alone, puts decaps back after the eco stage and reports them, and writes GDS files without dates.
 `make signoff` on a checkout of commit 1edf0b7, with `build/` empty, ended in the sign-off command's SIGNOFF PASS (30 passed), and `signoff run signoff/trc_chip.toml --release` on the same build in SIGNOFF PASS (30 passed, the lock check among them). Its final database, DEF, GDS and netlist are byte for byte those of two earlier builds begun empty on commit 67c5526 (GDS stage of commit ca98261), and a fourth run of the eco stage gave the same database again; only the global-route database differed, in the numbering of two pin-access patterns, which the route stage does not carry on (run record "Release 1.1: spare cells, metal revision and clean builds").
-Of the project's own checks all pass but power (1.071 against 1.3) on that build (those from bist on, and the self-tests, by the same scripts run by hand beside it, since `make signoff` was still in them when this was written), which stays open in the pending list under [signoff/](signoff/) with the pad-limited utilization (43.5% against 53%). So `make signoff` ends with an error.
+Of the project's own checks all pass but power (1.071 against 1.3) on that build (those from bist_fast on, and the self-tests, by the same scripts run by hand beside it, since `make signoff` was still in them when this was written), which stays open in the pending list under [signoff/](signoff/) with the pad-limited utilization (43.5% against 53%). So `make signoff` ends with an error.
 
 The RTL was frozen at commit ab57ab8, changed for a sign-off finding at commit 1141e16, and changed again for the metal revision field at commit cb316a2, the freeze commit of release 1.1.
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
