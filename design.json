@@ -3,6 +3,7 @@
   "files": [
     "rtl/trc_chip.sv",
     "rtl/trc_capture.sv",
+    "rtl/trc_capture_reset_sync.sv",
     "rtl/trc_clock_gate.sv",
     "rtl/trc_clock_mux.sv",
     "rtl/trc_core.sv",

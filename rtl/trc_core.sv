@@ -176,6 +176,7 @@ module trc_core (
     .rst_adc_n         (rst_adc_n),
     .clk               (clk),
     .rst_clk_n         (rst_input_n),
+    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .capture_reset     (capture_reset),
     .wr_en             (wr_en),

@@ -4,6 +4,7 @@ module trc_sample_fifo (
   input  logic        rst_adc_n,
   input  logic        clk,
   input  logic        rst_clk_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        capture_reset,
   input  logic        wr_en,
@@ -16,6 +17,8 @@ module trc_sample_fifo (
 );
 
   logic [12:0] memory [16];
+
+  logic        write_reset_n;      // rst_n, or a capture reset outside test mode
 
   logic [4:0]  write_binary;
   logic [4:0]  write_gray;
@@ -48,11 +51,13 @@ module trc_sample_fifo (
     end
   end
 
-  trc_sync u_sync_reset_request (
-    .clk   (adc_clock),
-    .rst_n (rst_adc_n),
-    .d     (reset_request),
-    .q     (capture_reset_adc)
+  trc_capture_reset_sync u_capture_reset_sync (
+    .clk       (adc_clock),
+    .rst_n     (rst_adc_n),
+    .test_mode (test_mode),
+    .request   (reset_request),
+    .in_reset  (capture_reset_adc),
+    .rst_out_n (write_reset_n)
   );
 
   trc_sync u_sync_write_in_reset (
@@ -74,8 +79,8 @@ module trc_sample_fifo (
   assign write             = wr_en && !full && !capture_reset_adc;
   assign write_binary_next = write_binary + 5'd1;
 
-  always_ff @(posedge adc_clock or negedge rst_adc_n) begin
-    if (!rst_adc_n) begin
+  always_ff @(posedge adc_clock or negedge write_reset_n) begin
+    if (!write_reset_n) begin
       write_binary <= '0;
       write_gray   <= '0;
     end else if (capture_reset_adc) begin

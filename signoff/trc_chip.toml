@@ -70,8 +70,15 @@ reason = "the output pads' own capacitance limit lies below any board load, whil
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.*"]
-to = ["u_core.u_sample_fifo.u_sync_*", "u_core.u_spi_slave.u_request_sync.*", "u_core.u_spi_slave.u_response_sync.*"]
+to = ["u_core.u_sample_fifo.u_sync_*", "u_core.u_sample_fifo.u_capture_reset_sync.*", "u_core.u_spi_slave.u_request_sync.*", "u_core.u_spi_slave.u_response_sync.*"]
 reason = "Gray pointers of the sample FIFO, its capture reset request and answer, its overflow toggle, and the request and response toggles of the SPI handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_sample_fifo.reset_request*"]
+to = ["u_core.u_sample_fifo.u_capture_reset_sync.*"]
+modes = ["func", "bist"]
+reason = "the capture reset request clears the two release flops of the ADC side at once, so that the write side enters the reset with adc_clk stopped, and is released through them"
 
 [[crossing]]
 scheme = "qualified"

@@ -1969,6 +1969,7 @@ module trc_tb;
     logic [31:0] reply;
     longint count_before;
     logic [63:0] word;
+    logic [15:0] phase [8];
     watchdog_ns = 1500000.0;
     fir_bring_up('hC7, 2, 1'b0);
     #40000.0;
@@ -2100,6 +2101,14 @@ module trc_tb;
     #10000.0;
     fir_check_all();
     capture_release_while_stopped();
+
+    // ADC_CLK STOPPING RIGHT AFTER THE CAPTURE RESET
+    for (int c = 0; c < 8; c++) begin
+      stage(SRAM_SELECT, 16'(c));
+      spi_read(TRACK_PHASE, phase[c]);
+    end
+    for (int edges = 0; edges < 4; edges++) capture_stop_after_request(edges, phase);
+    capture_release_before_adc_clock();
   endtask
 
   // Test mode puts clk on the ADC and SPI domains. adc_clk and spi_sclk stay
@@ -2278,6 +2287,109 @@ module trc_tb;
         fail($sformatf("channel %0d took %0d samples after a capture reset released with adc_clk stopped, expected %0d",
                        c, taken, expected));
     end
+    spi_write(FREQUENCY, 16'h0000);
+    adc_clock_on = 1'b1;
+  endtask
+
+  // The bench cannot see the capture reset request, so it counts clk edges
+  // from the last SPI rising edge of the CONTROL write: two synchronizer
+  // flops, the register write and the request flop.
+  localparam int REQUEST_CYCLES = 4;
+
+  // Restarts adc_clk with frame words on its first edges. Every frame word but
+  // the last adds a sample of channels 0 and 1 that the release must drop, and
+  // first gives the samples driven before the last one.
+  task automatic restart_on_frames(input int frames, output int first [8]);
+    pair_count = 3;
+    for (int c = 0; c < 8; c++) first[c] = in_n[c];
+    adc_drive();
+    adc_clock_on = 1'b1;
+    for (int k = 1; k < frames; k++) begin
+      slip_pair = 1;
+      @(posedge adc_clk);
+      #3.5;
+    end
+    first[0] += frames - 1;
+    first[1] += frames - 1;
+  endtask
+
+  // At F = 1 every channel must have taken each of its samples driven from
+  // first on. phase is left at the values read.
+  task automatic check_taken(input string what, input int first [8], inout logic [15:0] phase [8]);
+    logic [15:0] value;
+    logic [15:0] moved;
+    for (int c = 0; c < 8; c++) begin
+      int expected;
+      stage(SRAM_SELECT, 16'(c));
+      spi_read(TRACK_PHASE, value);
+      moved = value - phase[c];
+      expected = settled_samples(c) - first[c];
+      if (c == 0) note($sformatf("%s: channel 0 took %0d samples, expected %0d", what, int'(moved), expected));
+      if (int'(moved) != expected)
+        fail($sformatf("%s: channel %0d took %0d samples after the restart of adc_clk, expected %0d", what, c,
+                       int'(moved), expected));
+      phase[c] = value;
+    end
+  endtask
+
+  // adc_clk stops the given number of edges after the capture reset request
+  // rises, which can be before the ADC side has seen it. The first two words
+  // after the restart must still be the only ones dropped, so the third,
+  // a frame word, is channels 0 and 1 of the first frame. F is 0 while adc_clk
+  // runs between these cases, which keeps every phase where it was read.
+  task automatic capture_stop_after_request(input int edges, inout logic [15:0] phase [8]);
+    int first [8];
+    adc_clock_on = 1'b1;
+    #2000.0;
+    fork
+      set_control(16'h0001);
+      begin
+        @(spi_last_rise);
+        repeat (REQUEST_CYCLES) @(posedge clk);
+        repeat (edges) @(posedge adc_clk);
+        adc_clock_on = 1'b0;
+      end
+    join
+    set_control(16'h0000);
+    spi_write(FREQUENCY, 16'h0001);
+    #1000.0;
+    restart_on_frames(3, first);
+    #3000.0;
+    stop_adc_clock(3);
+    spi_write(FREQUENCY, 16'h0000);
+    check_taken($sformatf("adc_clk stopped %0d edges after the capture reset request", edges), first, phase);
+  endtask
+
+  // adc_clk has not run since before rst_n when the capture reset is released,
+  // so the release completes inside the ADC side's own reset synchronizer. Only
+  // the words of its three edges are dropped, and the fourth word, a frame
+  // word, is channels 0 and 1 of the first frame.
+  task automatic capture_release_before_adc_clock();
+    int first [8];
+    logic [15:0] phase [8];
+    adc_clock_on = 1'b1;
+    stop_adc_clock(3);
+    reset_chip(100.0);
+
+    // BRING-UP WITH ADC_CLK STOPPED
+    for (int c = 0; c < 8; c++) begin
+      phase[c] = 16'h2000 + 16'(c) * 16'h0100;
+      sram_write(c, 'h5C, state_word(0, int'(phase[c]), 15, 15, 0));
+    end
+    spi_write(WRAP, 16'h005C);
+    wrap_shadow = 'h5C;
+    spi_write(FREQUENCY, 16'h0001);
+    set_control(16'h0001);
+    wait_lock();
+    load_contexts();
+    set_control(16'h0000);
+    #3000.0;
+
+    // FIRST ADC_CLK EDGES
+    restart_on_frames(4, first);
+    #3000.0;
+    stop_adc_clock(3);
+    check_taken("adc_clk started after the capture reset release that followed rst_n", first, phase);
     spi_write(FREQUENCY, 16'h0000);
     adc_clock_on = 1'b1;
   endtask
