@@ -794,10 +794,10 @@ module trc_core (
   a_turnaround_advance: assert property (@(posedge clk) disable iff (!rst_clk_n)
     !(turnaround_busy && $past(turnaround_busy)) || u_turnaround.step == $past(u_turnaround.step) + 4'd1);
 
-  // A reseed comes 7 cycles after its synchronized tach edge and reaches every lane 2 cycles
-  // later, 9 cycles after the edge
+  // A reseed comes 7 cycles after the tach synchronizer's output shows a rising edge and reaches every lane 2 cycles
+  // later, 9 cycles after the synchronizer
   a_reseed_after_edge: assert property (@(posedge clk) disable iff (!rst_clk_n)
-    !reseed_valid || $past(u_tach_model.tach_edge, 7));
+    !reseed_valid || $past(u_tach_model.tach_sync && !u_tach_model.tach_last, 7));
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_reseed_check
     a_reseed_to_lane: assert property (@(posedge clk) disable iff (!rst_clk_n)

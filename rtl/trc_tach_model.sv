@@ -16,9 +16,9 @@ module trc_tach_model (
 );
 
   // EDGE DETECT
-  logic tach_sync;
+  logic tach_sync;                          // cycle 0
   logic tach_last;
-  logic tach_edge;                          // cycle 0
+  logic tach_edge;
 
   trc_sync #(.WIDTH(1)) u_tach_sync (
     .clk   (clk),
@@ -37,15 +37,7 @@ module trc_tach_model (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
-    if (!rst_clk_n) begin
-      tach_edge <= 1'b0;
-    end else if (clear) begin
-      tach_edge <= 1'b0;
-    end else begin
-      tach_edge <= tach_sync && !tach_last;
-    end
-  end
+  assign tach_edge = tach_sync && !tach_last && !clear;
 
   // PERIOD COUNT
   logic [15:0] count;                       // cycles since the last edge, saturating

@@ -139,6 +139,12 @@ module trc_latency_tb;
     return &changed;
   endfunction
 
+  // A tach edge counts from the rising edge at which the synchronizer's second flop first shows it
+  logic tach_synchronized;
+  logic tach_previous = 1'b0;
+
+  assign tach_synchronized = dut.u_core.u_tach_model.u_tach_sync.q;
+
   always @(negedge clk) begin
     cycle++;
     if (phase != ERROR_RUN && phase != ERROR_WAIT && measuring && detector_error != '0) begin
@@ -163,7 +169,7 @@ module trc_latency_tb;
         end
       end
       RESEED_WAIT: begin
-        if (dut.u_core.u_tach_model.tach_edge) begin
+        if (tach_synchronized && !tach_previous) begin
           start_cycle = cycle;
           previous = lane_frequency;
           changed = '0;
@@ -181,6 +187,7 @@ module trc_latency_tb;
       end
       default: ;
     endcase
+    tach_previous = tach_synchronized;
   end
 
   // TACH
