@@ -165,6 +165,14 @@ size: $(BUILD)/synth/$(DESIGN).v
 early: $(BUILD)/place/place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
+# MODE CONSTRAINTS
+# func.sdc and bist.sdc as a timing tool reads them with no environment variable, with the check's self-test. make
+# signoff runs the check again on the copies among the views.
+.PHONY: constraints
+constraints: $(BUILD)/place/place.odb
+	bash tests/constraints/run.sh $< constraints $(BUILD)/constraints
+	bash tests/constraints/selftest.sh $< $(BUILD)/constraints_selftest
+
 # SELF-TESTS
 # Those that need no routed layout run in CI, the others after the own checks of make signoff. make selftests runs
 # the latter again on what make signoff left in the build.
@@ -189,6 +197,6 @@ selftests:
 signoff-record: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/views.done
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff --record
 
-ci: model-check function size place check early xprop latency-selftest gating-selftest decap-selftest
+ci: model-check function size place check early xprop constraints latency-selftest gating-selftest decap-selftest
 
 include flow/backend.mk

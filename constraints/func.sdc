@@ -31,10 +31,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST PINS
-# Sign-off holds the functional setting. Read by the flow, test_mode and scan_en stay free, so that the paths of shift
-# and capture are repaired as well.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports test_mode]
+# The flow sets repair_test_paths before it reads this file, which leaves scan_en free, so that the shift and capture
+# paths are repaired as well. Read without it, the file holds the functional mode that sign-off times.
+set repair_test_paths [expr {[info exists ::repair_test_paths] && $::repair_test_paths}]
+set_case_analysis 0 [get_ports test_mode]
+if {!$repair_test_paths} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -67,13 +68,13 @@ set_output_delay -clock spi_sclk -max 18.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # SCAN PORTS
-# Scan data moves only in shift mode, where these ports are timed against the tester. Read by the flow, they keep
+# Scan data moves only in shift mode, where these ports are timed against the tester. For the flow's repair they keep
 # only their hold, so that the ends of each chain are repaired.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay -clock clk -min 5.0 $scan_inputs
 set_output_delay -clock clk -min 0.0 $scan_outputs
-if {![info exists ::env(SIGNOFF_MODE)]} {
+if {$repair_test_paths} {
   set_input_delay -clock clk -min 5.0 [get_ports scan_en]
 } else {
   set_input_delay -clock clk -max 10.0 $scan_inputs

@@ -25,11 +25,11 @@ proc read_design_db {odb} {
 }
 
 # TIMING SETUP
+# The stages repair the shift and capture paths along with the functional ones, so func.sdc leaves scan_en free.
+set ::repair_test_paths 1
+
 proc read_constraints {} {
   read_sdc $::env(SDC)
-  # The flow times the functional mode. With test_mode free, the clock muxes would carry clk into the SPI and ADC
-  # domains as well and show crossings that only exist on the tester.
-  set_case_analysis 0 [get_ports test_mode]
   set_timing_derate -early $::env(DERATE_EARLY) -cell_delay
   set_timing_derate -late $::env(DERATE_LATE) -cell_delay
   set_timing_derate -early $::env(DERATE_EARLY) -net_delay

@@ -28,10 +28,9 @@ detailed_placement
 
 # PROPAGATED CLOCKS
 # The SDC is read again once the tree stands, so that every clock propagates. Port delays count from the clocks at
-# their pads and need no tree figure. test_mode is held low before that read, so that the mean arrival below is taken
-# over the functional clock trees.
+# their pads and need no tree figure. The SDC holds test_mode low, so the mean arrival below is taken over the
+# functional clock trees.
 estimate_parasitics -placement
-set_case_analysis 0 [get_ports test_mode]
 set ::clock_tree_built 1
 read_constraints
 

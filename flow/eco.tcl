@@ -11,7 +11,6 @@ foreach lib [concat $::env(LIB_FAST) $::env(LIB_PADS_FAST) $::env(LIB_MACROS_FAS
   read_liberty -corner fast $lib
 }
 read_db $::env(ROUTE_ODB)
-set_case_analysis 0 [get_ports test_mode]
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $::env(BACKEND_DONT_USE)

@@ -14,9 +14,6 @@ read_db $stage_dir/func.odb
 set ::clock_tree_built 1
 set ::env(SDC) $::env(SHIFT_SDC)
 read_constraints
-
-# The common setup holds test_mode low for the functional mode, and shift needs it high again.
-set_case_analysis 1 [get_ports test_mode]
 set_dont_use $::env(BACKEND_DONT_USE)
 
 # SHIFT HOLD

@@ -46,6 +46,7 @@ if [ "$parts" = all ]; then
   run_check power bash tests/power/run.sh "$netlist" "$spef" "$out/power"
   run_check ports bash tests/ports/run.sh "$odb" "$spef" "$out/ports"
   run_check latency bash tests/latency/run.sh "$out/latency"
+  run_check constraints bash tests/constraints/run.sh "$odb" "$build/views" "$out/constraints"
   run_check utilization make -s check CHECK_ODB="$odb"
   run_check ir_record openroad -python -no_init -no_splash -exit tests/ir/record.py "$build/signoff" "$odb" \
     "$out/ir_record"

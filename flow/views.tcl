@@ -12,7 +12,7 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(FINAL_ODB)
 
 # The views describe functional operation, as sign-off reads it.
-set ::env(SIGNOFF_MODE) func
+set ::repair_test_paths 0
 set ::clock_tree_built 1
 read_constraints
 

@@ -14,10 +14,8 @@ read_verilog $::env(POWER_NETLIST)
 link_design trc_chip
 
 # CONSTRAINTS
-# The sign-off setting of func.sdc holds test_mode and scan_en at 0. Clocks
-# propagate only with parasitics, and without them every clock pin sees the
-# ideal edge.
-set ::env(SIGNOFF_MODE) 1
+# func.sdc holds test_mode and scan_en at 0. Clocks propagate only with
+# parasitics, and without them every clock pin sees the ideal edge.
 if {$::env(POWER_SPEF) ne ""} {
   set ::clock_tree_built 1
 }
