@@ -78,3 +78,4 @@ Board
 - ``det_data`` is valid around the rising edge of ``det_clk`` as the interface specification gives; the detector must capture on that edge.
 - ``tach`` and ``wrap_end`` are asynchronous and need no relation to any clock, but a pulse must be high for at least two ``clk`` periods.
 - ``rst_n`` may be asserted at any time; it must be released while ``spi_cs_n`` is high.
+- ``rst_n`` must stay low for at least 10 ns to reset every register, whether ``clk`` runs or not. The input pad shortens a low pulse by up to 2.3 ns at the slow corner, and the flops that take the pin directly (the reset synchronizers and the SPI command word and toggles) need at most 4.2 ns on their reset pins at the largest transition in the kit's Liberty tables, so 10 ns leaves 3.5 ns of margin.

@@ -157,7 +157,7 @@ Timing at the pins
      - rising ``clk`` at 20 MHz
      - inputs change from 5 ns after the edge and are valid by 10 ns, outputs are valid 10 ns before the next edge, shift mode only
 
-``det_data`` changes only on a rising ``clk`` edge that falls half a ``clk`` period after a rising ``det_clk`` edge, so the detector sees a window of half a ``det_clk`` period on each side of its capture edge, less the pad delays.
+``det_data`` changes half a ``clk`` period after each rising ``det_clk`` edge, so it is stable from 1.5 ``clk`` periods (10.95 ns) before the detector's capture edge to half a ``clk`` period (3.65 ns) after it, less the pad delays.
 
 ADC input
 ---------
@@ -165,6 +165,7 @@ ADC input
 Each ``adc_clk`` cycle carries one channel pair: channels 0 and 1 in the cycle with ``adc_frame`` high, then channels 2 and 3, 4 and 5, 6 and 7.
 A frame is four cycles, one sample of every channel.
 ``adc_frame`` is only read to find channel 0, and a frame bit out of its place restarts the pair count.
+Without a frame bit, the pair count wraps from 3 to 0.
 After reset, and after a capture reset, pairs are dropped until the first cycle with ``adc_frame`` high.
 
 In a forward wrap, ADC channel ``e`` carries logical track ``e``.
@@ -231,6 +232,7 @@ Registers
 
 All registers are 16 bits.
 Unlisted addresses read 0 and ignore writes.
+Bits outside the listed fields read 0 and ignore writes.
 "W1C" bits are cleared by writing 1.
 Reset values apply after ``rst_n``.
 
@@ -256,7 +258,7 @@ Reset values apply after ``rst_n``.
      - STATUS
      - RO and W1C
      - 0x0000
-     - [0] BIST busy (RO), [1] BIST done (W1C), [2] BIST fail (W1C), [3] direction, 1 = reverse (RO), [4] turnaround busy (RO), [5] FIFO overflow (W1C), [6] deskew overflow (W1C), [7] SRAM access refused (W1C), [8] BIST refused (W1C)
+     - [0] BIST busy (RO), [1] BIST done (W1C), [2] BIST fail (W1C), [3] direction, 1 = reverse (RO), [4] turnaround busy, set while a turnaround or a "load contexts" holds the channels (RO), [5] FIFO overflow (W1C), [6] deskew overflow (W1C), [7] SRAM access refused (W1C), [8] BIST refused (W1C)
    * - 0x03
      - WRAP
      - RW
@@ -286,7 +288,7 @@ Reset values apply after ``rst_n``.
      - SRAM_SELECT
      - RW
      - 0x0000
-     - [3:0] SRAM for indirect access: 0 to 7 state SRAM of channel 0 to 7, 8 forward profile, 9 reverse profile
+     - [3:0] SRAM for indirect access: 0 to 7 state SRAM of channel 0 to 7, 8 forward profile, 9 reverse profile. Values 10 to 15 select no SRAM, and a command then does nothing
    * - 0x09
      - SRAM_ADDRESS
      - RW
@@ -296,12 +298,12 @@ Reset values apply after ``rst_n``.
      - SRAM_DATA0 to SRAM_DATA3
      - RW
      - 0x0000
-     - Staging word, bits [15:0], [31:16], [47:32], [63:48]; a read command loads it from the SRAM
+     - Staging word, bits [15:0], [31:16], [47:32], [63:48]; a read command loads it from the SRAM. A read command of a profile SRAM loads SRAM_DATA2 and SRAM_DATA3 with 0
    * - 0x0E
      - SRAM_COMMAND
      - WO
      - 
-     - [0] write staging word to the SRAM, [1] read the SRAM into the staging word
+     - [0] write staging word to the SRAM, [1] read the SRAM into the staging word. Reads 0
    * - 0x0F
      - SYMBOL_COUNT
      - RO
@@ -318,7 +320,7 @@ Reset values apply after ``rst_n``.
      - 0x0000
      - NCO phase of the channel in SRAM_SELECT[2:0]
 
-The metal revision in ID[7:4] is 1 in this release and reads the same in every mode and reset state.
+The metal revision in ID[7:4] is 1 in this release, and no mode or reset changes it.
 Each of its bits is set by wiring only, so a revision made in metal alone reads a new value.
 The first release read 0x7C08, revision 0.
 
@@ -362,7 +364,7 @@ Firmware brings the chip up as follows:
 1. Release ``rst_n``. CONTROL holds the capture and datapath resets.
 2. Write the per-wrap words and the two acceleration profiles through SRAM_SELECT, SRAM_ADDRESS, SRAM_DATA and SRAM_COMMAND.
 3. Write WRAP with the starting wrap and direction, and VELOCITY_GAIN and FREQUENCY as needed.
-4. Clear the capture reset and the datapath reset, then set "load contexts". Every channel loads its state from its SRAM at the WRAP address.
+4. Clear the capture reset and the datapath reset, then set "load contexts". "Load contexts" may be set in the same CONTROL write that clears the datapath reset. Every channel loads its state from its SRAM at the WRAP address.
 5. Set reseed enable during acceleration and clear it at speed.
 
 A rising edge on ``wrap_end`` starts a turnaround, which ends within 64 ``clk`` cycles:
@@ -395,7 +397,7 @@ Resets
      - ADC input (samples dropped)
    * - datapath reset
      - CONTROL[1], and held by BIST while it runs
-     - lanes, velocity loop, tach model, turnaround sequencer, deskew, output packer; WRAP and SRAM contents are kept, and a FREQUENCY write while the reset is held takes effect
+     - lanes, velocity loop, tach model with TACH_PERIOD and RESEED, turnaround sequencer, deskew, output packer; WRAP, SYMBOL_COUNT and SRAM contents are kept, and a FREQUENCY write while the reset is held takes effect
      - ``wrap_end`` and ``tach`` ignored, ``det_data`` sends empty slots (-32) with no frame code, samples from the FIFO are read and dropped
    * - ``spi_cs_n`` high
      - pin
@@ -405,7 +407,9 @@ Resets
 A capture reset alone leaves the lanes running; they simply receive no samples until the FIFO fills again, and the track contexts are kept.
 A datapath reset alone keeps the FIFO running, and dispatch reads and drops every pair until the reset is released.
 A capture reset lets the write side start a few cycles before the read side, so the first pairs after it are read from a short backlog at four pairs in five cycles.
+A capture reset takes effect on the capture side at once, whether or not ``adc_clk`` runs.
 The capture side leaves a capture reset through a two-flop synchronizer on ``adc_clk``, so the words sampled on the first two ``adc_clk`` edges after the release are dropped. With ``adc_clk`` stopped across the release, these are the first two words after it restarts.
+When ``adc_clk`` starts for the first time after ``rst_n``, with the capture reset released while it was stopped, the words sampled on its first three edges are dropped, because the capture side leaves ``rst_n`` through its own three-stage reset synchronizer and the release of the capture reset completes within those edges.
 After a datapath reset the track contexts are zero with both PI shifts at 15, which opens the loops; firmware sets "load contexts" to restore them.
 A transfer in the first cycle after any reset ends is accepted normally.
 
@@ -414,6 +418,7 @@ BIST
 
 Setting CONTROL[5] while the datapath reset (CONTROL[1]) is set starts a March C- test on all ten SRAMs in parallel through their BIST ports.
 Setting it with the datapath reset clear does nothing but set STATUS[8].
+A write that sets CONTROL[1] and CONTROL[5] together starts the test.
 While BIST runs it holds the datapath in reset, whatever CONTROL[1] says, until one idle cycle after every SRAM has left BIST mode.
 Indirect SRAM accesses during BIST are refused and set STATUS[7].
 The test ends with STATUS[0] low and STATUS[1] high, and with STATUS[2] and BIST_FAILn showing any failure.
@@ -451,11 +456,11 @@ Conflicting requests
      - Refused, STATUS[8] set
    * - Tach edges during BIST
      - Ignored (the tach model is in reset)
-   * - ``wrap_end`` during a turnaround
-     - Ignored
+   * - ``wrap_end`` during a turnaround or a "load contexts"
+     - Ignored. Either one counts as running from its start until the hold is released (cycle 14 in the plan, section "Turnaround"), that is while STATUS[4] is set
    * - Turnaround during a reseed
      - Both complete; the reseed writes the velocity loop, the turnaround the track contexts, and they share no register
-   * - "Load contexts" during a turnaround
+   * - "Load contexts" during a turnaround or a "load contexts"
      - Ignored
    * - Indirect access to a profile SRAM in the cycle of a tach-model read of it
      - The indirect access waits a cycle, and both complete

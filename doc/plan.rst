@@ -149,6 +149,7 @@ At ``mu = 0`` the weights are 0, 256, 0, 0.
 Their ranges are -16 to 0, 4 to 256, 0 to 254 and -16 to 0, so each fits 10 bits.
 
 A timing error is positive when the strobe is late, and a positive PI term advances the NCO, so the loop closes with the signs above.
+The slicer at -10 and +10 and the sign of the error close the loop for a class-4 partial-response signal, with symbol-centre levels near -20, 0 and +20.
 
 Velocity loop
 -------------
@@ -192,7 +193,7 @@ Every NCO step from the next cycle on reads that register, but a channel's phase
      - Tach edge to lane (budget 9)
      - Timing error to lane (budget 7)
    * - 0
-     - synchronized edge (edge detector output)
+     - ``tach`` synchronizer output, edge decoded in the same cycle
      - lane detector register (end of S5)
    * - 1
      - period latch
@@ -323,7 +324,7 @@ The compare still starts from the wrapper's capture register, so ``DOUT`` goes s
 
 The stage delays every access by one cycle and leaves the order and the data unchanged, so the fail flags and first failing addresses are those the unstaged controller gave.
 ``A_BIST_EN`` rises one cycle before the first access reaches the SRAM and falls two cycles after the last, so both enables are low in the cycle before and after each edge.
-The edge that takes the start request sets busy, done follows 2,565 edges later and busy clears on the next edge.
+The edge that takes the start request sets busy. The controller's done pulse comes 2,565 edges after it, and busy clears and STATUS[1] is set on the next edge.
 The wait for done is one cycle longer than without the stage, because the last compare happens one cycle later.
 
 The controller and the collars are clocked through ``trc_clock_gate``.
@@ -388,8 +389,11 @@ Crossings:
    * - FIFO words
      - adc_clk to clk
      - qualified by the synchronized write pointer
-   * - capture reset and its acknowledge
-     - clk, adc_clk (both ways)
+   * - capture reset request
+     - clk to adc_clk
+     - asserted asynchronously, released through two ``adc_clk`` flops
+   * - capture reset acknowledge
+     - adc_clk to clk
      - two-flop synchronizer
    * - ``tach``, ``wrap_end``
      - pin to clk
