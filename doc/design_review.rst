@@ -167,3 +167,18 @@ Runs named ``test=...`` are testbench runs; assertions sit in the RTL.
      - ``make signoff`` rewrote runs/signoff.csv, so a release run left the checkout changed.
      - The sign-off command records only under ``make signoff-record``.
      - ``git status`` after the release build
+   * - R31
+     - serious
+     - A capture reset set within one ``adc_clk`` edge of ``adc_clk`` stopping crossed only after the restart and then made its round trip, so 4 or 5 words were dropped and the first frame was lost. A bring-up with ``adc_clk`` first started after the release dropped 9 words.
+     - ``reset_request`` clears the ADC side's two release flops and write pointers asynchronously, and the release comes through the two flops. In test mode the request passes through them as data.
+     - ``test=resets`` (``adc_clk`` stopped 0 to 3 edges after the request, and the bring-up); the crossing check's reset entry for the request
+   * - R32
+     - serious
+     - The tach latency was counted from the edge register one cycle after the synchronizer, so a reseed reached the lanes 10 cycles after the synchronized edge against 9.
+     - The period latch and the profile address take the edge decoded from the synchronizer output in the same cycle.
+     - Latency check and ``a_reseed_after_edge``, both counted from the synchronizer's second flop
+   * - R33
+     - serious
+     - The delivered ``func.sdc`` and ``bist.sdc`` held ``test_mode`` and ``scan_en`` at 0 and budgeted the scan ports only with ``SIGNOFF_MODE`` set, so a timing tool without it timed the FIFO and SPI domains on ``clk``.
+     - The files hold the functional mode on their own, and the flow sets ``repair_test_paths`` for its repair.
+     - Own check constraints in ``make ci`` and on the views in ``make signoff``, with its self-test

@@ -43,7 +43,7 @@ Every other view is written by ``make views`` into ``build/trc_chip/views``.
      - ``write_timing_model`` after ``read_spef``
    * - Constraints by mode
      - ``func.sdc``, ``bist.sdc``, ``shift.sdc``
-     - copied from ``constraints/``
+     - copied from ``constraints/``; read with no variable set, ``func.sdc`` and ``bist.sdc`` hold ``test_mode`` and ``scan_en`` at 0 and budget the scan ports, as the own check constraints confirms on these copies
    * - Pad list
      - ``trc_chip_pads.csv``, ``trc_chip_pads.rst``
      - ``flow/pad_list.tcl`` on the database, then ``flow/pad_table.py``
@@ -73,8 +73,7 @@ Note the following about the timing views:
 Results
 -------
 
-The figures come from ``make signoff`` on a checkout of the release commit 1edf0b7 with ``build/`` empty, and ``signoff run signoff/trc_chip.toml --release`` on the same build (run record "Release 1.1: spare cells, metal revision and clean builds"). The README's targets table gives every figure.
-Two earlier builds begun empty on commit 67c5526, whose stage inputs differ only in the dates of the GDS headers, gave the same final database, DEF and netlist byte for byte, and the same GDS once written without dates.
+The figures come from ``make signoff`` on commit d8bd686 with ``build/`` empty at its first stage, from ``signoff run --record`` on the same build, and from ``signoff run signoff/trc_chip.toml --release`` on it (run record "Capture reset with adc_clk stopped, tach latency and mode constraints"). The README's targets table gives every figure.
 ``make signoff`` itself ends with an error, because the own power check fails (the first open item below).
 
 .. list-table::
@@ -82,19 +81,19 @@ Two earlier builds begun empty on commit 67c5526, whose stage inputs differ only
 
    * - Item
      - Specification
-     - Release 1.1, build of commit 1edf0b7
+     - Build of commit d8bd686
    * - Sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS in ``make signoff`` (30 passed), and ``--release`` SIGNOFF PASS (30 passed, the lock check among them)
+     - every check passes in ``make signoff`` but record, whose figures moved from release 1.1; after ``--record``, ``--release`` SIGNOFF PASS (30 passed, lock and record included)
    * - Setup, slow corner, func and bist
      - 7.30 ns, 0.22 ns uncertainty
-     - WNS +0.013 ns
+     - WNS +0.149 ns
    * - Hold, every mode
      - 50 ps at the fast corner
-     - +0.058 ns fast, passes
+     - +0.056 ns fast (+0.037 ns at the slow corner), passes
    * - Static IR drop at 1.25 times the virus power
      - 24 mV
-     - 4.65 mV (3.72 mV on VSS and 3.65 mV on VDD at the virus power)
+     - 5.64 mV (4.51 mV on VSS and 3.67 mV on VDD at the virus power)
    * - Virus against sustained standard-cell power
      - at least 1.3
      - 1.071
@@ -103,35 +102,38 @@ Two earlier builds begun empty on commit 67c5526, whose stage inputs differ only
      - clean
    * - Slew, capacitance, fanout and clock-pin slew
      - the libraries' limits, 150 ps
-     - met, 143.9 ps at the typical corner
+     - met, 86.7 ps at the typical corner
    * - Port-register skew (own check)
      - 100 ps
-     - 0.026 ns (ADC) and 0.055 ns (detector), slow
+     - 0.023 ns (ADC) and 0.021 ns (detector), slow
    * - Scan shift and BIST on the final netlist
      - pass
      - scan passes; BIST passes with the slow and with the fast SDF at 7.30 ns (12,937 cycles), the forced fault reported against SRAM 5 at address 0x2C in both
+   * - Mode constraints (own check)
+     - func and bist held with no environment variable
+     - ``test_mode`` and ``scan_en`` at 0, 12 scan ports budgeted, the same as the sign-off's reading
    * - Spare cells
      - (release 1.1)
-     - 44 groups, 924 cells with their ties, every logic cell within 154.6 um of a group
+     - 44 groups, 924 cells with their ties, every logic cell within 156.5 um of a group
    * - Decap in the final layout
      - (report)
-     - 1.838 nF, 5.0% of the route stage's decap taken out by the eco stage and 0.082 nF put back by the finish stage
+     - 1.851 nF, 4.2% of the route stage's decap taken out by the eco stage and 0.067 nF put back by the finish stage
 
 Open items
 ----------
 
 Each stands in the pending list under ``signoff/`` with its figure.
 
-- Power: the virus draws 1.071 times the sustained workload's standard-cell power against at least 1.3 in release 1.1 (1.069 in release 1.0), after sixteen recorded attempts (run record "Virus workload").
+- Power: the virus draws 1.071 times the sustained workload's standard-cell power against at least 1.3 (1.071 in release 1.1, 1.069 in release 1.0), after sixteen recorded attempts (run record "Virus workload").
 - Utilization: 43.5% against the 53% starting target, because the outline is pad-limited.
 
 The weaknesses that the run records list beside their figures stay open as well:
 
 - The third ECO pass's design repair stops on RSZ-0074, because the global router's copy of a lane 1 net's route in the session reaches 1 of its 4 loads; a new session on the same state repaired four nets inside the margins and no cell (run record "Eco stage repeatability").
-- The eco stage repeated in the three builds of release 1.1 and in a fourth run on the same routed database, but one of three release 1.0 builds parted at the closing repair's incremental route, and the cause in the router's state was not found. The global-route database itself can differ between builds in the numbering of the diodes' two pin-access patterns, which the route stage does not carry on.
-- The eco stage times the nets that a pass makes without wire, and its timing reads below the sign-off's (-0.116 ns in the eco report of release 1.1 against +0.013 ns at sign-off).
+- The eco stage repeated in the three builds of release 1.1 and in a fourth run on the same routed database (not repeated for commit d8bd686), but one of three release 1.0 builds parted at the closing repair's incremental route, and the cause in the router's state was not found. The global-route database itself can differ between builds in the numbering of the diodes' two pin-access patterns, which the route stage does not carry on.
+- The eco stage times the nets that a pass makes without wire, and its timing reads below the sign-off's (-0.008 ns in the eco report of commit d8bd686 against +0.149 ns at sign-off, -0.116 against +0.013 in release 1.1).
 - The RTL's assertions fire from random starts before ``rst_n`` falls.
-- The setup margin of release 1.1 is small (+0.013 ns, from BIST's busy register to state SRAM 6's ``A_WEN``), and the clock-pin slew is 143.9 ps against 150 ps.
+- The hold margin at the slow corner is +0.037 ns, on an ADC input into its capture register.
 
 Rebuilding
 ----------
@@ -236,7 +238,7 @@ Both are generated by the views stage from the final database, not from the floo
 - The scan chain list gives every chain cell by cell from ``scan_in`` to ``scan_out``, with the shift cycle at each cell, its clock edge and the clock tree where it starts. Each chain is traced back from its output pad, and every clock is followed to the ``clk`` pad as ``test_mode`` sets the muxes. The stage fails when a chain does not reach its own input pad, when a scan flop is on no chain, or when a flop does not shift with ``scan_en`` high.
 - The scan description sums up the chains, the lockup latches with the registers on each side, the falling-edge registers and the tester settings in shift mode. The tester timing is read from the shift-mode SDC, and the stage fails when it differs from the port budgets in the sign-off configuration.
 
-In the release 1.1 build (commit 1edf0b7) the pad list holds 71 pads (19 west, 23 east, 11 south and 18 north), and the six chains hold 6,005 scan registers and take 1,000 or 1,001 shift cycles, with 11 lockup latches in all; the scan shift simulation of the final netlist passed on them.
+In the build of commit d8bd686 the pad list holds 71 pads (19 west, 23 east, 11 south and 18 north), and the six chains hold 6,004 scan registers and take 1,000 or 1,001 shift cycles, with 6 lockup latches in all; the scan shift simulation of the final netlist passed on them.
 
 Spare cells
 -----------

@@ -408,6 +408,16 @@ Area is standard-cell area without SRAMs and pads.
      - clean
      - 706,712
      - Release 1.1: spare cells, metal revision and clean builds
+   * - capture reset, tach edge and mode constraints mended
+     - d8bd686
+     - sign-off: every check but record (figures moved); ``--release`` after ``--record`` SIGNOFF PASS (30 passed)
+     - +0.149 (sign-off)
+     - 0
+     - +0.037 (sign-off; +0.056 fast)
+     - 0
+     - clean
+     - 706,382
+     - Capture reset with adc_clk stopped, tach latency and mode constraints
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.

@@ -177,3 +177,22 @@ Each new floorplan damage was first run on the placement database of the same bu
 They are not part of release 1.1, whose ``make signoff`` ran the self-tests of commit 1edf0b7.
 The ``utilization`` and ``routing_layers`` items still have no case in the self-test; they were seen to fail on wrong settings only.
 
+
+Mode constraints check
+----------------------
+
+``tests/constraints/selftest.sh`` copies ``func.sdc`` and ``bist.sdc`` and damages one setting of ``func.sdc`` per copy, which ``bist.sdc`` follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Failure seen
+   * - ``set_case_analysis 0`` on ``scan_en`` removed
+     - ``func: scan_en is not held at 0``
+   * - the ``test_mode`` setting put under ``SIGNOFF_MODE`` again
+     - ``func: test_mode is not held at 0``, and the two readings differ
+   * - the scan outputs' maximum delay removed
+     - ``func: output port scan_out[5] has no maximum delay``
+
+It passed on the placed database in ``make ci`` of commit 891b655 and after it (``CONSTRAINTS SELFTEST PASS``). The check itself failed on the constraints of commit 582e9c5, as a timing tool read them with no variable (run record "Capture reset with adc_clk stopped, tach latency and mode constraints").

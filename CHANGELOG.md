@@ -4,6 +4,10 @@
 
 - The floorplan self-test damages five more items of `make check` (an unplaced cell, an SRAM turned, two pads swapped, a flop without scan, a spare flop renamed), and the scan self-test renames a spare flop, which the scan check must report outside the chains (commit 1f23292; run record "Self-tests of the own checks").
 - README and changelog name releases by commit, since tags do not travel with the branch.
+- A capture reset reaches the ADC side at once, whether or not `adc_clk` runs: `reset_request` clears the two release flops of the new `trc_capture_reset_sync` and the write pointers asynchronously, and the release comes through the two flops. A reset set just before `adc_clk` stops drops only the first two words after the restart (was up to five, losing the first frame), and a bring-up with `adc_clk` first started after the release drops three (was nine). The resets bench test covers both (commit f2abe31).
+- The tach edge is decoded from the synchronizer output in the cycle it shows, so a reseed reaches every lane 9 cycles after the synchronized edge (was 10, counted from a register one cycle later). The assertion and the latency check count from the synchronizer (commit 49c27e7).
+- `func.sdc` and `bist.sdc` hold `test_mode` and `scan_en` at 0 and budget the scan ports with no environment variable; the flow sets `repair_test_paths` for its own repair. The new constraints check reads the delivered copies that way (commit 891b655).
+- The specification corrects three sentences and fills thirteen gaps (commit d8bd686).
 
 ## 1.1 (commit 1edf0b7)
 

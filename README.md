@@ -4,7 +4,7 @@ trc_chip is the eight-track timing-recovery chip of a serpentine tape drive, bui
 It takes two 6-bit ADC samples per 100 MHz `adc_clk` cycle, recovers symbol timing on every track with an interpolator, a Mueller-Muller detector and a PI loop per track and a shared velocity loop, swaps each wrap's loop state in ten SRAM macros at every turnaround, and sends retimed samples to the detector chip on an 18-bit bus with a forwarded 68.5 MHz clock.
 The core runs at 137 MHz (7.30 ns) with two timing lanes, inside a 71-pad ring.
 
-![Final layout after the eco stage and fill, written by the finish stage (make signoff of release 1.1; the builds of commits 67c5526 and 1edf0b7 wrote the same picture)](doc/final.png)
+![Final layout after the eco stage and fill, written by the finish stage (make signoff of commit d8bd686)](doc/final.png)
 
 The specification is the plan with its interface specification, and the design review and the integration notes stand beside them in [doc/](doc/).
 The table of runs and the run records are in [runs/](runs/).
@@ -12,42 +12,44 @@ The table of runs and the run records are in [runs/](runs/).
 ## Status
 
 Release 1.1 is commit 1edf0b7 (CHANGELOG.md). It adds 44 groups of spare cells and a metal revision field in ID for fixes in metal alone, puts decaps back after the eco stage and reports them, and writes GDS files without dates.
-`make signoff` on a checkout of commit 1edf0b7, with `build/` empty, ended in the sign-off command's SIGNOFF PASS (30 passed), and `signoff run signoff/trc_chip.toml --release` on the same build in SIGNOFF PASS (30 passed, the lock check among them). Its final database, DEF, GDS and netlist are byte for byte those of two earlier builds begun empty on commit 67c5526 (GDS stage of commit ca98261), and a fourth run of the eco stage gave the same database again; only the global-route database differed, in the numbering of two pin-access patterns, which the route stage does not carry on (run record "Release 1.1: spare cells, metal revision and clean builds").
-Of the project's own checks all pass but power (1.071 against 1.3) on that build (those from bist_fast on, and the self-tests, by the same scripts run by hand beside it, since `make signoff` was still in them when this was written), which stays open in the pending list under [signoff/](signoff/) with the pad-limited utilization (43.5% against 53%). So `make signoff` ends with an error.
+Since then three faults were mended and the chip was laid out again: a capture reset set just before `adc_clk` stops drops only the first two words after the restart, a reseed reaches every lane 9 cycles after the tach synchronizer's output, and the delivered `func.sdc` and `bist.sdc` hold the functional mode with no environment variable (CHANGELOG.md, run record "Capture reset with adc_clk stopped, tach latency and mode constraints").
+`make signoff` on commit d8bd686, with `build/` empty at its first stage, ended in the sign-off command's SIGNOFF FAIL with every check passing but record, whose figures had moved from release 1.1 (IR margin, wire length and excepted endpoints). The figures were written with `signoff run --record` on the same build, and `signoff run signoff/trc_chip.toml --release` on that build ended in SIGNOFF PASS (30 passed, the lock and record checks among them).
+Of the project's own checks all pass but power (1.071 against 1.3), which stays open in the pending list under [signoff/](signoff/) with the pad-limited utilization (43.5% against 53%). So `make signoff` ends with an error.
+No second build from an empty `build/` ran on this commit; release 1.1's three builds showed the flow repeatable on its inputs.
 
-The RTL was frozen at commit ab57ab8, changed for a sign-off finding at commit 1141e16, and changed again for the metal revision field at commit cb316a2, the freeze commit of release 1.1.
+The RTL was frozen at commit ab57ab8, changed for a sign-off finding at commit 1141e16, and changed again for the metal revision field at commit cb316a2, the freeze commit of release 1.1, and for the capture reset and the tach edge at commits f2abe31 and 49c27e7.
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
 Figures before detailed routing rest on estimated parasitics.
 
 ## Targets and results
 
-The figures below come from `make signoff` on a checkout of commit 1edf0b7 with `build/` empty (run record "Release 1.1: spare cells, metal revision and clean builds"); build A of commit 67c5526 in the same record gave the same layout and figures.
+The figures below come from `make signoff` on commit d8bd686 with `build/` empty at its first stage (run record "Capture reset with adc_clk stopped, tach latency and mode constraints").
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS +0.013 ns in func and bist (sign-off, extracted) | `make signoff`, 1edf0b7 |
-| Hold | 50 ps at the fast corner | +0.058 ns fast, every mode (+0.052 ns on an output at the slow corner), passes the sign-off's hold check | `make signoff`, 1edf0b7 |
-| Recovery and removal | met | met | `make signoff`, 1edf0b7 |
-| Retimed samples | at least 198 MS/s (locked goal) | 200.77 MS/s; the virus holds 205.38 in 19,700 cycles | `make signoff`, 1edf0b7 |
-| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,481 cells without buffers and ties (30,013 after synthesis, with 318 clock gates), 924 spare cells added in placement | `make signoff`, 1edf0b7 |
-| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, 1edf0b7 |
-| Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make signoff`, 1edf0b7 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | `make signoff`, 1edf0b7 |
-| Latency budgets | 9 cycles from a tach edge, 7 from a timing error | 9 and 4 cycles | own check, 1edf0b7 (RTL only) |
-| Starting utilization | 53% | 43.5% (pad-limited core, listed in pending) | own check, 1edf0b7 |
-| Virus power | at least 1.3 x the sustained standard-cell power | 1.071 x (49.79 against 46.50 mW) on the final netlist with extracted parasitics (listed in pending) | own check, 1edf0b7 |
-| Clock gating | every enabled register group | 318 gates, 92.0% of flop clock pins behind a gate | own check, 1edf0b7 |
-| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist; spare flops stand outside the chains | own check, 1edf0b7 |
-| BIST on the final netlist | every SRAM passes, a forced fault is reported | passes with the slow and with the fast SDF at 7.30 ns (12,937 cycles), the forced fault reported against SRAM 5 at address 0x2C in both | own check, 1edf0b7 |
-| Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make signoff`, 1edf0b7 |
-| Static IR drop | 24 mV at 1.25 x virus power | 3.65 mV on VDD and 3.72 mV on VSS, so 4.65 mV at 1.25 x | `make signoff`, 1edf0b7 |
-| Slew, capacitance, fanout | the libraries' limits | met | `make signoff`, 1edf0b7 |
-| Clock-pin slew | 150 ps | 143.9 ps at the typical corner, worst of 6,016 pins | `make signoff`, 1edf0b7 |
-| DRC, LVS, antennas | clean | clean, no net over the antenna ratio | `make signoff`, 1edf0b7 |
-| Port-register skew | 100 ps at the ADC and detector port registers | 0.026 and 0.055 ns, slow corner | own check, 1edf0b7 |
-| Spare cells | (release 1.1) | 44 groups, 704 gates and flops, 2.6% of the logic cells, every logic cell within 154.6 um of a group | placement report, 1edf0b7 |
-| Repeatability | (release 1.1) | three builds begun empty: same final database, DEF, GDS and netlist; a fourth eco run gave the same database | builds of 67c5526 (GDS stage of ca98261) and of 1edf0b7 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 passed) in `make signoff`; `--release` SIGNOFF PASS (30 passed, lock included) on the same build | `make signoff`, 1edf0b7 |
+| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS +0.149 ns in func and bist (sign-off, extracted) | `make signoff`, d8bd686 |
+| Hold | 50 ps at the fast corner | +0.056 ns fast, every mode (+0.037 ns on an ADC input at the slow corner), passes the sign-off's hold check | `make signoff`, d8bd686 |
+| Recovery and removal | met | met | `make signoff`, d8bd686 |
+| Retimed samples | at least 198 MS/s (locked goal) | 200.77 MS/s; the virus holds 205.38 in 19,700 cycles | `make signoff`, d8bd686 |
+| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,444 cells without buffers and ties (29,967 after synthesis, with 318 clock gates), 924 spare cells added in placement | `make signoff`, d8bd686 |
+| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, d8bd686 |
+| Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make signoff`, d8bd686 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | `make signoff`, d8bd686 |
+| Latency budgets | 9 cycles from a synchronized tach edge, 7 from a timing error | 9 cycles from the synchronizer's output, 4 from a timing error | own check, d8bd686 (RTL only) |
+| Starting utilization | 53% | 43.5% (pad-limited core, listed in pending) | own check, d8bd686 |
+| Virus power | at least 1.3 x the sustained standard-cell power | 1.071 x (48.95 against 45.70 mW) on the final netlist with extracted parasitics (listed in pending) | own check, d8bd686 |
+| Clock gating | every enabled register group | 318 gates, 92.0% of flop clock pins behind a gate | own check, d8bd686 |
+| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist; spare flops stand outside the chains | own check, d8bd686 |
+| BIST on the final netlist | every SRAM passes, a forced fault is reported | passes with the slow and with the fast SDF at 7.30 ns (12,937 cycles), the forced fault reported against SRAM 5 at address 0x2C in both | own check, d8bd686 |
+| Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make signoff`, d8bd686 |
+| Static IR drop | 24 mV at 1.25 x virus power | 3.67 mV on VDD and 4.51 mV on VSS, so 5.64 mV at 1.25 x | `make signoff`, d8bd686 |
+| Slew, capacitance, fanout | the libraries' limits | met | `make signoff`, d8bd686 |
+| Clock-pin slew | 150 ps | 86.7 ps at the typical corner, worst of 6,010 pins | `make signoff`, d8bd686 |
+| DRC, LVS, antennas | clean | clean, no net over the antenna ratio | `make signoff`, d8bd686 |
+| Port-register skew | 100 ps at the ADC and detector port registers | 0.023 and 0.021 ns, slow corner | own check, d8bd686 |
+| Spare cells | (release 1.1) | 44 groups, 704 gates and flops, 2.6% of the logic cells, every logic cell within 156.5 um of a group | placement report, d8bd686 |
+| Repeatability | (release 1.1) | three builds of release 1.1 begun empty gave the same final database, DEF, GDS and netlist; not repeated for d8bd686 | builds of 67c5526 and 1edf0b7 |
+| Sign-off verdict | SIGNOFF PASS | every check passes but record in `make signoff` (figures moved from release 1.1); after `--record`, `--release` SIGNOFF PASS (30 passed) on the same build | `make signoff`, d8bd686 |
 
 ## Use
 
@@ -60,7 +62,7 @@ make signoff                     # everything above, then the sign-off command, 
 make signoff-record              # the sign-off command on the built layout, writing its figures to runs/signoff.csv
 make selftests                   # the self-tests of make signoff again, on the build that it left
 make decap-report                # decap by region before the eco stage and in the final layout, against one cycle's charge
-make ci                          # the CI checks: model, sign-off bench, coverage, mutants and size, placement, early sign-off, four-state simulation, self-tests of latency, gating and the decap refill
+make ci                          # the CI checks: model, sign-off bench, coverage, mutants and size, placement, early sign-off, four-state simulation, mode constraints, self-tests of constraints, latency, gating and the decap refill
 make model                       # regenerates tests/cases from the reference model
 ```
 
@@ -77,7 +79,8 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | xprop | `tests/xprop/run.sh` | no control output unknown after reset, four-state simulation of the netlist (Icarus) |
 | power | `tests/power/run.sh` | the virus draws at least 1.3 times the sustained workload's standard-cell power, final netlist with extracted parasitics |
 | ports | `tests/ports/run.sh` | skew and insertion delay at the ADC, detector and SPI port registers |
-| latency | `tests/latency/run.sh` | the 9-cycle and 7-cycle latency budgets on the RTL |
+| latency | `tests/latency/run.sh` | the 9-cycle and 7-cycle latency budgets on the RTL, the tach budget counted from the synchronizer's output |
+| constraints | `tests/constraints/run.sh` | the delivered `func.sdc` and `bist.sdc`, read with no environment variable, hold `test_mode` and `scan_en` at 0, give every scan port a maximum delay, and read the same as with the sign-off's `SIGNOFF_MODE` set |
 | bist | `tests/bist/run.sh` | BIST through the SPI port on the final netlist with the slow corner's SDF at 7.30 ns (Icarus): every SRAM passes with its read delays from the SDF, then a cell stuck at 1 in one SRAM's model is reported against that SRAM with its address; the reloaded words read back and the retimed samples after the reload are checked |
 | bist_fast | `tests/bist/run.sh` | the same with the fast corner's SDF |
 | gating | `tests/gating/share.sh` | the share of flop clock pins behind a clock gate, and no gate that clocks nothing |
@@ -87,7 +90,7 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 
 The bist and bist_fast checks read the slow and fast SDF files that the views stage writes.
 Each has a `selftest.sh` beside it that shows it failing on bad inputs; the scan self-test also renames a spare flop, which must then be reported as a scan flop in no chain. For `make check`, `tests/floorplan/selftest.sh` damages a routed database seven ways, each of which must fail its own item: a wire inside the keep-out, a wire on TopMetal1, an unplaced cell, an SRAM turned by a quarter, two pads swapped, a flop without scan, and a spare flop renamed out of the spares. Its utilization and routing_layers items were seen to fail on wrong settings.
-`make ci` runs the self-tests of xprop, latency, gating and the decap refill, which need no routed layout, and `make signoff` runs the others after its own checks (`selftest_scan` and the like in its summary).
+`make ci` runs the constraints check on `constraints/` with the placed database, and the self-tests of constraints, xprop, latency, gating and the decap refill, which need no routed layout, and `make signoff` runs the others after its own checks (`selftest_scan` and the like in its summary).
 `make signoff` leaves `runs/signoff.csv` as it is, and its sign-off command compares the run's figures with that file. Only `make signoff-record` writes them.
 
 Release 1.0 stays buildable from its commit: `git checkout ebd4756`, an empty `build/`, then `make signoff`. Its `make signoff` still writes `runs/signoff.csv` with `--record`, so that checkout ends with the file changed.
