@@ -512,6 +512,7 @@ That is the bar the sign-off drop check applies, with the virus run as the workl
 The sustained run gives the ordinary read workload, and the virus must draw at least 1.3 times its standard-cell power in the same analysis.
 The grid is a TopMetal1 and TopMetal2 ring joined to all five VDD and five VSS pads, a mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) strap pairs at a 90 um pitch, closed to 30 um over the bands and beside the keep-out, Metal5 straps over every SRAM across its VDD!, VDDARRAY! and VSS! pins, and Metal1 rails on every row.
 Each supply pad reaches its ring through fingers at most 20 um wide with 5 um gaps, since TopMetal wider than 30 um would need slits, and the fingers keep 2 um from the core straps.
+The ring's TopMetal1 sides (east and west) are two 7 um lines 2 um apart, and its TopMetal2 sides (north and south) two 5.5 um lines 5 um apart, since TopMetal2 lines that run side by side for over 50 um beside a line wider than 5 um need 5 um of space (TM2.bR); both end 18 um outside the core, 2 um clear of the pad cells.
 The ring runs unbroken past the keep-out, 2 um outside the core.
 A first estimate at placement, with an assumed 137 mW virus power, gave 14.4 mV on VDD and 14.5 mV on VSS at 1.25 times that power, inside the 24 mV budget; the sign-off drop on the real virus activity is still to come.
 The virus (``+test=virus``) runs for 19,700 core cycles from time zero, inside the requirements' 20,000, and prints its length as ``FIGURE virus_cycles``.

@@ -108,8 +108,11 @@ CONTROL_PATTERNS = u_core.u_tach_model.* u_core.u_turnaround.* u_core.u_spi_slav
                    u_core.u_mbist.* u_core.u_reset_sync*
 
 # POWER GRID
-RING_WIDTH = 7
-RING_SPACING = 2
+# Ring widths and spacings are given for TopMetal1 (east and west sides) and TopMetal2 (north and south sides). The
+# TopMetal2 sides are over 5 um wide and run side by side along the whole core, so they keep the 5 um of TM2.bR; at
+# 5.5 um wide they end as far out as the TopMetal1 sides, 18 um outside the core, 2 um clear of the pad cells.
+RING_WIDTH = 7 5.5
+RING_SPACING = 2 5
 RING_OFFSET = 2
 RAIL_WIDTH = 0.44
 STRAP_WIDTH = 4
