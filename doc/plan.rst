@@ -501,7 +501,8 @@ The SDC is read again once the trees stand, so that the clocks propagate. Every 
 Setup is repaired at the slow corner and hold at the fast corner, with only the shortest delay cell allowed, and shift-mode hold is repaired in a session of its own.
 
 Signals route on Metal2 to Metal5, with the global router's capacity reduced by 30% on Metal2, by 20% on Metal3 and by 10% on Metal4 and Metal5 to leave room for pin access.
-Antenna diodes go in after global routing and decap cells in the gaps before detailed routing, with plain fill only in gaps narrower than the smallest decap cell.
+Before global routing a diode goes beside each SRAM input pin and beside each gate that an SRAM output drives, whatever the route: the router's antenna check counts neither the metal and gates inside an SRAM nor that an SRAM output's driver joins the net only at the pin, and an SRAM's own wire takes up to 41% of the ratio limit on its inputs.
+The other antenna diodes go in after global routing and decap cells in the gaps before detailed routing, with plain fill only in gaps narrower than the smallest decap cell.
 Metal fill follows detailed routing. The router's fill shapes (2 x 5 um) fit few gaps on Metal1 and Metal2, so the GDS adds square fill on those two layers, outside the keep-out and the LEF obstructions, together with front-end fill and the seal ring.
 
 Power and drop budget

@@ -117,7 +117,7 @@ export CTS_ODB = $(BUILD)/cts/cts.odb
 export ROUTE_REPAIR ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
 
 $(BUILD)/groute/inputs.sha: FORCE $(BUILD)/cts/cts.odb
-	$(call stamp,$(BUILD)/cts/cts.odb $(SDC) flow/groute.tcl flow/clock_repair.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS),$(GROUTE_SETTINGS))
+	$(call stamp,$(BUILD)/cts/cts.odb $(SDC) flow/groute.tcl flow/clock_repair.tcl flow/macro_diodes.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS),$(GROUTE_SETTINGS))
 
 # Pin access and the incremental routes after each repair run on the routing stages' thread count.
 $(BUILD)/groute/groute.odb: THREADS = $(ROUTE_THREADS)

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/clock_repair.tcl
+source flow/macro_diodes.tcl
 
 set stage_dir $::env(STAGE_DIR)
 
@@ -29,6 +30,17 @@ proc slack_summary {} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
+
+# MACRO PIN DIODES
+# Diodes go beside the SRAMs' pins and the gates they drive before any route exists (see flow/macro_diodes.tcl).
+lassign [add_macro_pin_diodes $::env(ANTENNA_DIODE) MACRO_DIODE_ $::env(MACRO_PIN_HALO)] diode_inputs diode_loads
+detailed_placement
+if {[catch {check_placement -verbose} result]} {
+  fail "illegal placement after the macro pin diodes: $result"
+}
+supply_connections
+set diode_summary "macro pin diodes: $diode_inputs beside SRAM inputs, $diode_loads beside gates that SRAMs drive"
+puts $diode_summary
 
 # GLOBAL ROUTE
 # TopMetal1 and TopMetal2 carry supply only. The adjustments keep Metal2 and Metal3 free enough for pin access,
@@ -107,6 +119,7 @@ report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/globa
 # REPORT
 write_db $stage_dir/groute.odb
 set report [open $stage_dir/groute.rpt w]
+puts $report $diode_summary
 puts $report "after global route: $global_summary (global route parasitics)"
 puts $report "after repair:       $repaired_summary (global route parasitics)"
 puts $report "$clock_summary (global route parasitics)"
