@@ -33,6 +33,13 @@ case $parts in
 esac
 
 if [ "$parts" = all ]; then
+  # STRICT ANTENNA CHECK
+  # The kit's antenna deck made strict (tests/antenna/run.sh) takes over half an hour, so it runs beside the sign-off
+  # command and the checks below, and its verdict is collected after them.
+  echo "== antenna: bash tests/antenna/run.sh (in the background)"
+  bash tests/antenna/run.sh "$build/final/$design.gds" "$design" "$out/antenna" > "$out/antenna.log" 2>&1 &
+  antenna_pid=$!
+
   # SIGN-OFF COMMAND
   # The figures are written to runs/signoff.csv only by make signoff-record, so that a sign-off leaves the checkout as
   # it was.
@@ -47,6 +54,7 @@ if [ "$parts" = all ]; then
   run_check ports bash tests/ports/run.sh "$odb" "$spef" "$out/ports"
   run_check latency bash tests/latency/run.sh "$out/latency"
   run_check constraints bash tests/constraints/run.sh "$odb" "$build/views" "$out/constraints"
+  run_check topmetal bash tests/topmetal/run.sh "$build/final/$design.gds" "$design" "$out/topmetal"
   run_check utilization make -s check CHECK_ODB="$odb"
   run_check ir_record openroad -python -no_init -no_splash -exit tests/ir/record.py "$build/signoff" "$odb" \
     "$out/ir_record"
@@ -56,6 +64,15 @@ if [ "$parts" = all ]; then
   run_check gating bash tests/gating/share.sh "$netlist"
   # Decap left in the final layout against the charge of one cycle at the virus power (a report, no bar)
   run_check decap_report make -s decap-report
+
+  names+=(antenna)
+  echo "== antenna: waiting for the background run"
+  if wait "$antenna_pid"; then
+    verdict[antenna]=pass
+  else
+    verdict[antenna]=FAIL
+  fi
+  tail -3 "$out/antenna.log"
 fi
 
 # SELF-TESTS
@@ -66,6 +83,8 @@ run_check selftest_power bash tests/power/selftest.sh "$netlist" "$spef" "$out/s
 run_check selftest_ports bash tests/ports/selftest.sh "$odb" "$out/selftest_ports"
 run_check selftest_floorplan bash tests/floorplan/selftest.sh "$odb" "$out/selftest_floorplan"
 run_check selftest_ir bash tests/ir/selftest.sh "$build/signoff" "$odb" "$out/selftest_ir"
+run_check selftest_topmetal bash tests/topmetal/selftest.sh "$out/selftest_topmetal"
+run_check selftest_antenna bash tests/antenna/selftest.sh "$out/selftest_antenna"
 run_check selftest_bist bash tests/bist/selftest.sh "$netlist" "$build/views/${design}_slow.sdf" "$out/selftest_bist"
 
 # SUMMARY

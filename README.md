@@ -86,6 +86,8 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | gating | `tests/gating/share.sh` | the share of flop clock pins behind a clock gate, and no gate that clocks nothing |
 | ir_record | `tests/ir/record.py` | drop maps, worst instances, current per supply pad and current density from the sign-off's drop analysis |
 | decap_report | `make decap-report` | a report with no bar: decap cells and capacitance by region, and the charge of one cycle at the virus power |
+| topmetal | `tests/topmetal/run.sh` | TopMetal2 space beside wide lines (TM2.bR: 5 um beside a line wider than 5 um over a run of more than 50 um) on the final GDS, with the kit's rule values; the kit's deck writes this rule with shielded edges and misses two wide lines side by side |
+| antenna | `tests/antenna/run.sh` | the kit's antenna deck on the final GDS, with the metal and gates inside the SRAMs, made strict at run time: a driver's or diode's diffusion counts for a layer only once the metal up to that layer joins it to the gate, and no net counts as protected as a whole; any marker fails. It takes over half an hour and runs beside the sign-off command |
 | utilization | `make check` | utilization of the core less SRAMs, halos and keep-out, the floorplan and scan targets, and no routed signal wire above Metal5 |
 
 The bist and bist_fast checks read the slow and fast SDF files that the views stage writes.
