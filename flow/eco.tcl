@@ -586,6 +586,14 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
 # follows the last one (state bank 2's A_DIN[42] behind a sg13g2_buf_2 290 um away, 0.88 ns against 0.595 ns, on
 # the route of commit 3d5ca11). Such drivers are sized up in place after the antenna rounds, and the slow gates of
 # failing setup paths are buffered.
+# The antenna rounds' diodes, buffers and reroutes change the parasitics, so the repair reads them extracted again.
+# Without that it saw the state before the rounds: on the eco stage of commit d322df6 it found nothing to repair,
+# while the extraction after it read -0.255 ns and 12 core pins over slew or capacitance (a sg13g2_buf_1 driving a
+# net of 0.39 pF that the rounds had given 10 diodes and a new route).
+set antenna_summary "none"
+if {[llength $antenna_log] > 0} {
+  set antenna_summary [extracted_timing antennas]
+}
 set closing_log "closing repair: none needed"
 set over [core_electrical_violations]
 if {[llength $over] > 0 || [sta::worst_slack_cmd max] < 0.0} {
@@ -610,7 +618,7 @@ report_checks -path_delay max -group_path_count 1 -format end > $stage_dir/group
 write_db $stage_dir/eco.unchecked.odb
 set report [open $stage_dir/eco.rpt w]
 puts $report "after routing:      $routed_summary (extracted; capacitance times $::env(CAP_SCALE_slow) slow, $::env(CAP_SCALE_fast) fast)"
-foreach line [concat [list $tie_log] $eco_log $antenna_log [list $closing_log]] {
+foreach line [concat [list $tie_log] $eco_log $antenna_log [list "after the antenna rounds: $antenna_summary" $closing_log]] {
   puts $report $line
 }
 puts $report "after ECO:          $final_summary (extracted; capacitance times $::env(CAP_SCALE_slow) slow, $::env(CAP_SCALE_fast) fast)"
