@@ -1,10 +1,4 @@
 #!/usr/bin/env bash
-# STRICT ANTENNA CHECK
-# The kit's antenna deck, run on the final GDS with two changes made at run time to a copy outside the repository:
-# no net counts as protected by a diode as a whole, and the diffusion of a driver or diode counts for a layer only
-# once the metal up to that layer joins it to the gate. The kit's deck counts any diffusion on the net from Metal1
-# on, so it passes an SRAM input whose driver only a higher metal reaches, and the sign-off command does not run the
-# deck. The metal and gates inside the SRAMs are in the GDS and count.
 set -uo pipefail
 gds=${1:?usage: run.sh GDS TOPCELL WORKDIR}
 top=${2:?usage: run.sh GDS TOPCELL WORKDIR}
@@ -22,6 +16,10 @@ gds=$(realpath "$gds")
 work=$(realpath "$work")
 here=$(dirname "$(realpath "$0")")
 
+# STRICT COPY OF THE KIT'S DECK
+# The kit's deck counts any diffusion on a net from Metal1 on, so it passes an SRAM input whose driver only a higher
+# metal reaches. In the copy no net counts as protected as a whole, and a driver's or diode's diffusion counts for a
+# layer only once the metal up to that layer joins it to the gate.
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
     -e 's/{ var =>/{ "d" => diode, var =>/' \
     -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -35,6 +33,7 @@ grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" "$work/strict.drc" ||
   fail "the layer ratios were not made conditional in $work/strict.drc"
 grep -q "^  script_dir = '$decks'$" "$work/strict.drc" || fail "the rule folder was not set in $work/strict.drc"
 
+# RUN ON THE GDS
 rm -f "$work/antenna.lyrdb"
 timeout 7200 klayout -b -r "$work/strict.drc" -rd input="$gds" -rd topcell="$top" -rd threads="$threads" \
   -rd report="$work/antenna.lyrdb" > "$work/klayout.log" 2>&1 || fail "klayout failed, see $work/klayout.log"

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# TopMetal2 space beside wide lines (TM2.bR) on a GDS, by tests/topmetal/wide_space.drc with the kit's rule values.
 set -uo pipefail
 gds=${1:?usage: run.sh GDS TOPCELL WORKDIR}
 top=${2:?usage: run.sh GDS TOPCELL WORKDIR}

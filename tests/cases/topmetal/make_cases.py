@@ -1,15 +1,8 @@
-"""Writes the two layouts of the top-metal check's self-test into a folder.
-
-usage: python make_cases.py FOLDER   (with the klayout module)
-
-close.gds: two TopMetal2 lines 7 um wide and 100 um long, 2 um apart, which breaks TM2.bR (5 um beside a line wider
-than 5 um over a run of more than 50 um). apart.gds: the same lines 5 um apart. Layers are the kit's GDS numbers.
-"""
 import sys
 
 import klayout.db as db
 
-TOPMETAL2 = (134, 0)
+TOPMETAL2 = (134, 0)  # kit GDS layer
 
 
 def write(path, gap):
@@ -22,6 +15,8 @@ def write(path, gap):
     layout.write(path)
 
 
+# LAYOUTS
+# Two lines 7 um wide and 100 um long, 2 um apart (close, breaks TM2.bR) and 5 um apart (apart)
 folder = sys.argv[1]
 write(f"{folder}/close.gds", gap=2.0)
 write(f"{folder}/apart.gds", gap=5.0)
