@@ -543,67 +543,78 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
   lappend eco_log "ECO pass $pass: $changed cells new or resized ($sized drivers sized up)$stopped, $removed decap cells removed, $rerouted nets rerouted, $summary"
 }
 
+# ANTENNA ROUNDS AND CLOSING REPAIR
 # The rounds follow the timing ECO, because its reroutes can break the rule again on nets that a round had
-# already cleared.
-set antenna_log {}
-set previous {}
-for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
-  set report_file $stage_dir/antenna_round$round.rpt
-  set nets [check_antennas -report_file $report_file]
-  if {$nets == 0} {
-    break
-  }
-  set violations [antenna_violations $report_file]
-  set repeated {}
-  dict for {net pins} $violations {
-    if {[dict exists $previous $net]} {
-      lappend repeated {*}[dict keys $pins]
+# already cleared. Each round's report is named by its sequence number.
+set closing_log {}
+set antenna_round 0
+proc antenna_rounds {route_args} {
+  set stage_dir $::env(STAGE_DIR)
+  set previous {}
+  for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
+    set report_file $stage_dir/antenna_round$::antenna_round.rpt
+    set label "antenna round $::antenna_round"
+    incr ::antenna_round
+    set nets [check_antennas -report_file $report_file]
+    if {$nets == 0} {
+      break
     }
+    set violations [antenna_violations $report_file]
+    set repeated {}
+    dict for {net pins} $violations {
+      if {[dict exists $previous $net]} {
+        lappend repeated {*}[dict keys $pins]
+      }
+    }
+    set previous $violations
+    if {[llength $repeated] > 0} {
+      set before [snapshot]
+      global_route -start_incremental
+      # insert_buffer finds a legal site through the detailed placer, which must have run in the session.
+      detailed_placement
+      buffer_antenna_pins $repeated
+      lassign [legalize_and_reroute $before $route_args] changed_cells removed rerouted
+      lappend ::closing_log "$label: $nets nets, [llength $repeated] pins buffered on nets that a diode did not clear, $removed decap cells removed, $rerouted nets rerouted"
+      continue
+    }
+    lassign [clear_decaps $report_file $::env(DECAP_CLEARANCE)] sinks removed
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    supply_connections
+    if {[catch {check_placement -verbose} result]} {
+      fail "illegal placement after $label: $result"
+    }
+    route_changes $route_args
+    lappend ::closing_log "$label: $nets nets, $sinks pins, $removed decap cells removed"
   }
-  set previous $violations
-  if {[llength $repeated] > 0} {
-    set before [snapshot]
-    global_route -start_incremental
-    # insert_buffer finds a legal site through the detailed placer, which must have run in the session.
-    detailed_placement
-    buffer_antenna_pins $repeated
-    lassign [legalize_and_reroute $before $route_args] changed removed rerouted
-    lappend antenna_log "antenna round $round: $nets nets, [llength $repeated] pins buffered on nets that a diode did not clear, $removed decap cells removed, $rerouted nets rerouted"
-    continue
-  }
-  lassign [clear_decaps $report_file $::env(DECAP_CLEARANCE)] sinks removed
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-  supply_connections
-  if {[catch {check_placement -verbose} result]} {
-    fail "illegal placement after antenna round $round: $result"
-  }
-  route_changes $route_args
-  lappend antenna_log "antenna round $round: $nets nets, $sinks pins, $removed decap cells removed"
 }
 
-# CLOSING REPAIR
 # A pass that buffers a long net can leave the new driver over its limit once the net is routed, and no pass
 # follows the last one (state bank 2's A_DIN[42] behind a sg13g2_buf_2 290 um away, 0.88 ns against 0.595 ns, on
 # the route of commit 3d5ca11). Such drivers are sized up in place after the antenna rounds, and the slow gates of
 # failing setup paths are buffered.
-# The antenna rounds' diodes, buffers and reroutes change the parasitics, so the repair reads them extracted again.
-# Without that it saw the state before the rounds: on the eco stage of commit d322df6 it found nothing to repair,
-# while the extraction after it read -0.255 ns and 12 core pins over slew or capacitance (a sg13g2_buf_1 driving a
-# net of 0.39 pF that the rounds had given 10 diodes and a new route).
-set antenna_summary "none"
-if {[llength $antenna_log] > 0} {
-  set antenna_summary [extracted_timing antennas]
-}
-set closing_log "closing repair: none needed"
-set over [core_electrical_violations]
-if {[llength $over] > 0 || [sta::worst_slack_cmd max] < 0.0} {
+# The rounds' diodes, buffers and reroutes change the parasitics, so the repair reads them extracted again: on the
+# eco stage of commit d322df6 the repair read the state before the rounds and found nothing, while the extraction
+# after it read -0.255 ns and 12 core pins over slew or capacitance. The repair's own reroutes can break the
+# antenna rule again (a net at 200.45 against 200 after the closing repair of commit 0a5668d), so rounds follow
+# each repair, and the stage ends on rounds and an extraction.
+for {set closing 0} {$closing < $::env(CLOSING_REPAIRS)} {incr closing} {
+  antenna_rounds $route_args
+  lappend closing_log "after the antenna rounds: [extracted_timing closing$closing]"
+  set over [core_electrical_violations]
+  if {[llength $over] == 0 && [sta::worst_slack_cmd max] >= 0.0} {
+    break
+  }
+  if {$closing == $::env(CLOSING_REPAIRS) - 1} {
+    lappend closing_log "closing repair: [llength $over] core pins over, no repair left"
+    break
+  }
   set before [snapshot]
   global_route -start_incremental
   set sized [size_up_drivers $over]
   detailed_placement
   set stage_buffers [buffer_slow_stages]
   lassign [legalize_and_reroute $before $route_args] changed removed rerouted
-  set closing_log "closing repair: [llength $over] core pins over, $sized drivers sized up, $stage_buffers slow gates buffered on failing setup paths, $removed decap cells removed, $rerouted nets rerouted"
+  lappend closing_log "closing repair $closing: [llength $over] core pins over, $sized drivers sized up, $stage_buffers slow gates buffered on failing setup paths, $removed decap cells removed, $rerouted nets rerouted"
 }
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 
@@ -618,7 +629,7 @@ report_checks -path_delay max -group_path_count 1 -format end > $stage_dir/group
 write_db $stage_dir/eco.unchecked.odb
 set report [open $stage_dir/eco.rpt w]
 puts $report "after routing:      $routed_summary (extracted; capacitance times $::env(CAP_SCALE_slow) slow, $::env(CAP_SCALE_fast) fast)"
-foreach line [concat [list $tie_log] $eco_log $antenna_log [list "after the antenna rounds: $antenna_summary" $closing_log]] {
+foreach line [concat [list $tie_log] $eco_log $closing_log] {
   puts $report $line
 }
 puts $report "after ECO:          $final_summary (extracted; capacitance times $::env(CAP_SCALE_slow) slow, $::env(CAP_SCALE_fast) fast)"
