@@ -32,20 +32,33 @@ case $parts in
   *) echo "usage: flow/signoff.sh [selftests]"; exit 2;;
 esac
 
-if [ "$parts" = all ]; then
-  # STRICT ANTENNA CHECK
-  # The kit's antenna deck made strict (tests/antenna/run.sh) takes over half an hour, so it runs beside the sign-off
-  # command and the checks below, and its verdict is collected after them.
-  echo "== antenna: bash tests/antenna/run.sh (in the background)"
-  bash tests/antenna/run.sh "$build/final/$design.gds" "$design" "$out/antenna" > "$out/antenna.log" 2>&1 &
-  antenna_pid=$!
+# A check started in the background, whose verdict is collected with collect
+start_check() {
+  local name=$1
+  shift
+  echo "== $name (in the background): $*"
+  "$@" > "$out/$name.log" 2>&1 &
+  pids[$name]=$!
+}
+collect() {
+  local name=$1
+  names+=("$name")
+  echo "== $name: waiting for the background run"
+  if wait "${pids[$name]}"; then
+    verdict[$name]=pass
+  else
+    verdict[$name]=FAIL
+  fi
+  tail -3 "$out/$name.log"
+}
+declare -A pids
 
-  # SIGN-OFF COMMAND
-  # The figures are written to runs/signoff.csv only by make signoff-record, so that a sign-off leaves the checkout as
-  # it was.
-  run_check signoff signoff run signoff/$design.toml --out "$build/signoff"
-  verdict[signoff]=$(grep -o 'SIGNOFF [A-Z]*' "$out/signoff.log" | tail -1)
-  [ "${verdict[signoff]}" != "SIGNOFF PASS" ] || verdict[signoff]=pass
+if [ "$parts" = all ]; then
+  # SIGN-OFF COMMAND AND STRICT ANTENNA CHECK
+  # Both take most of an hour, so they run beside the own checks that need neither. The figures are written to
+  # runs/signoff.csv only by make signoff-record, so that a sign-off leaves the checkout as it was.
+  start_check signoff signoff run signoff/$design.toml --out "$build/signoff"
+  start_check antenna bash tests/antenna/run.sh "$build/final/$design.gds" "$design" "$out/antenna"
 
   # OWN CHECKS
   run_check scan bash tests/scan/run.sh "$netlist" "$out/scan" "$build/final/finish.rpt"
@@ -56,23 +69,21 @@ if [ "$parts" = all ]; then
   run_check constraints bash tests/constraints/run.sh "$odb" "$build/views" "$out/constraints"
   run_check topmetal bash tests/topmetal/run.sh "$build/final/$design.gds" "$design" "$out/topmetal"
   run_check utilization make -s check CHECK_ODB="$odb"
-  run_check ir_record openroad -python -no_init -no_splash -exit tests/ir/record.py "$build/signoff" "$odb" \
-    "$out/ir_record"
   # BIST through the SPI port on the routed netlist, once with the slow and once with the fast corner's SDF.
   run_check bist bash tests/bist/run.sh "$netlist" "$build/views/${design}_slow.sdf" "$out/bist"
   run_check bist_fast bash tests/bist/run.sh "$netlist" "$build/views/${design}_fast.sdf" "$out/bist_fast"
   run_check gating bash tests/gating/share.sh "$netlist"
+
+  collect signoff
+  verdict[signoff]=$(grep -o 'SIGNOFF [A-Z]*' "$out/signoff.log" | tail -1)
+  [ "${verdict[signoff]}" != "SIGNOFF PASS" ] || verdict[signoff]=pass
+  collect antenna
+
+  # CHECKS ON THE SIGN-OFF'S RESULTS
+  run_check ir_record openroad -python -no_init -no_splash -exit tests/ir/record.py "$build/signoff" "$odb" \
+    "$out/ir_record"
   # Decap left in the final layout against the charge of one cycle at the virus power (a report, no bar)
   run_check decap_report make -s decap-report
-
-  names+=(antenna)
-  echo "== antenna: waiting for the background run"
-  if wait "$antenna_pid"; then
-    verdict[antenna]=pass
-  else
-    verdict[antenna]=FAIL
-  fi
-  tail -3 "$out/antenna.log"
 fi
 
 # SELF-TESTS

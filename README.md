@@ -71,7 +71,7 @@ The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 Each stage writes its database and reports under `build/trc_chip/STAGE` and reruns only when the content of its inputs or settings changes.
 `make signoff` takes several hours. Global route runs on 8 threads, detailed route and the eco stage on 12, and the other stages on 4.
 
-The project's own checks, which `make signoff` runs after the sign-off command:
+The project's own checks, which `make signoff` runs beside the sign-off command (ir_record and decap_report after it, since they read its results):
 
 | Check | Script | What it holds |
 |---|---|---|
@@ -87,7 +87,7 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | ir_record | `tests/ir/record.py` | drop maps, worst instances, current per supply pad and current density from the sign-off's drop analysis |
 | decap_report | `make decap-report` | a report with no bar: decap cells and capacitance by region, and the charge of one cycle at the virus power |
 | topmetal | `tests/topmetal/run.sh` | TopMetal2 space beside wide lines (TM2.bR: 5 um beside a line wider than 5 um over a run of more than 50 um) on the final GDS, with the kit's rule values; the kit's deck writes this rule with shielded edges and misses two wide lines side by side |
-| antenna | `tests/antenna/run.sh` | the kit's antenna deck on the final GDS, with the metal and gates inside the SRAMs, made strict at run time: a driver's or diode's diffusion counts for a layer only once the metal up to that layer joins it to the gate, and no net counts as protected as a whole; any marker fails. It takes over half an hour and runs beside the sign-off command |
+| antenna | `tests/antenna/run.sh` | the kit's antenna deck on the final GDS, with the metal and gates inside the SRAMs, made strict at run time: a driver's or diode's diffusion counts for a layer only once the metal up to that layer joins it to the gate, and no net counts as protected as a whole. A metal ratio from 200 to 220, which that reading lets stand, is listed; every other marker fails. It takes over half an hour and runs beside the sign-off command |
 | utilization | `make check` | utilization of the core less SRAMs, halos and keep-out, the floorplan and scan targets, and no routed signal wire above Metal5 |
 
 The bist and bist_fast checks read the slow and fast SDF files that the views stage writes.
