@@ -6,6 +6,7 @@ Each row below is a fault that a case showed, the fix that the plan now carries,
 R11 to R15 came from a second reading of the plan; each of them held for the plan as it then stood.
 R16 to R23 came from a reading of the first full sign-off and of the repository after it.
 R24 to R30 came from a reading of release 1.0 and of a build of it begun empty.
+R34 and R35 came from a reading of the GDS of commit 970e52a, and R36 from the layout run that mended them.
 Runs named ``test=...`` are testbench runs; assertions sit in the RTL.
 
 .. list-table::
@@ -182,3 +183,18 @@ Runs named ``test=...`` are testbench runs; assertions sit in the RTL.
      - The delivered ``func.sdc`` and ``bist.sdc`` held ``test_mode`` and ``scan_en`` at 0 and budgeted the scan ports only with ``SIGNOFF_MODE`` set, so a timing tool without it timed the FIFO and SPI domains on ``clk``.
      - The files hold the functional mode on their own, and the flow sets ``repair_test_paths`` for its repair.
      - Own check constraints in ``make ci`` and on the views in ``make signoff``, with its self-test
+   * - R34
+     - serious
+     - The core ring's two TopMetal2 sides, 7 um wide, ran 2 um apart along the whole core, which breaks TM2.bR (5 um of space beside a line wider than 5 um over a run of more than 50 um). The kit's deck writes the rule with shielded edges, so it never reports two wide lines side by side, and the sign-off's DRC did not report it.
+     - The TopMetal2 sides are 5.5 um wide and 5 um apart and still end 18 um outside the core.
+     - Own check topmetal on the final GDS, with its self-test; run record "Ring spacing and SRAM pin antennas"
+   * - R35
+     - serious
+     - Measured on the GDS with the metal and gates inside the SRAMs, and with a driver counted only from the layer whose metal joins it, state bank 3's ``A_ADDR[6]`` reached an antenna ratio of 242 on Metal3 against 200, after a route that the flow's antenna checks passed. The router's check sees neither the inside of an SRAM nor where an SRAM output's driver joins, and each new route moves such faults to other nets.
+     - Before global routing a diode goes beside every SRAM input pin and beside every gate that an SRAM output drives.
+     - Own check antenna (the kit's antenna deck made strict) on the final GDS, with its self-test; run record "Ring spacing and SRAM pin antennas"
+   * - R36
+     - serious
+     - The eco stage's closing repair read the parasitics of the last ECO pass, from before the antenna rounds, so it missed what the rounds' diodes and reroutes did (setup -0.255 ns and 12 core pins over slew or capacitance after it, with nothing repaired), and its own reroutes could leave a net over the antenna ratio at the end of the stage.
+     - Antenna rounds, a fresh extraction and the closing repair repeat up to three times, and the stage ends on rounds and an extraction.
+     - Eco stage report; sign-off antenna, slack and electrical checks; run record "Ring spacing and SRAM pin antennas"

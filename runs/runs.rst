@@ -418,6 +418,16 @@ Area is standard-cell area without SRAMs and pads.
      - clean
      - 706,382
      - Capture reset with adc_clk stopped, tach latency and mode constraints
+   * - TopMetal2 ring spacing, SRAM pin diodes, closing repair after the antenna rounds
+     - 59e8764
+     - sign-off: 28 passed, clocks (one clock pin at 165.8 ps, in pending) and record (figures moved, written with ``--record``) failed
+     - +0.086 (sign-off)
+     - 0
+     - +0.099 (sign-off; +0.058 fast)
+     - 0
+     - clean
+     - 706,382
+     - Ring spacing and SRAM pin antennas
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.

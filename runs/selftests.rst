@@ -196,3 +196,42 @@ Mode constraints check
      - ``func: output port scan_out[5] has no maximum delay``
 
 It passed on the placed database in ``make ci`` of commit 891b655 and after it (``CONSTRAINTS SELFTEST PASS``). The check itself failed on the constraints of commit 582e9c5, as a timing tool read them with no variable (run record "Capture reset with adc_clk stopped, tach latency and mode constraints").
+
+TopMetal2 wide-line check
+-------------------------
+
+``tests/topmetal/selftest.sh`` writes two layouts with ``tests/cases/topmetal/make_cases.py``: two TopMetal2 lines 7 um wide and 100 um long, 2 um apart, and the same lines 5 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result seen
+   * - lines 2 um apart
+     - ``TM2.bR at (50.00, 8.00) um``, ``TOPMETAL FAIL 2 TM2.bR markers`` (one edge pair each way)
+   * - lines 5 um apart
+     - ``TOPMETAL PASS``
+
+The kit's ``topmetal2`` table with its recommended rules (``run_drc.py --table=topmetal2 --table=topmetal1``) passed the first layout, which is why the check is the project's own.
+The check also ran on the power grid stage's DEF streamed to GDS (pads from their LEF, SRAMs left out): on the grid of commit 970e52a it reported the ring gaps at (1070.16, 330.20) and (1070.16, 2209.96) um, and on that of commit 34223f5 none (``TOPMETAL PASS``).
+
+Strict antenna check
+--------------------
+
+``tests/antenna/selftest.sh`` writes three layouts with ``tests/cases/antenna/make_cases.py``: a gate of 0.2 x 1.0 um under a Metal1 stub and a 300 um Metal2 wire with no diffusion on its net, the same with a 133 um wire, and the long wire with a 1 x 1 um N+ diffusion joined to its Metal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result seen
+   * - gate under a 300 um Metal2 wire
+     - ``Ant.b_Metal2: gate at (1.00, 0.50) um, ratio 455.4 (sum_m1_m2), fails`` and the same ratio on every higher layer, ``ANTENNA FAIL 6 markers fail in 6 rules``
+   * - gate under a 133 um Metal2 wire
+     - ``ratio 204.9 (sum_m1_m2), stands`` on each layer, ``ANTENNA PASS``
+   * - the 300 um wire with the diffusion on its Metal1
+     - ``ANTENNA PASS``
+
+On real layouts the check failed on the GDS written from the route stage's database of commit d322df6, before the eco stage's antenna rounds (803 markers failing, 274 standing).
+
+``tests/antenna/run.sh`` also stops when one of its three changes to the copy of the kit's deck did not take, and when the report lacks one of the deck's rules. One probe ran, outside the self-test, with a copy of the kit's deck whose diode flag compared with 0.2 instead of 0.16: ``ANTENNA FAIL the diode flag was not changed``. The other two changes and the missing-rule test were not probed.

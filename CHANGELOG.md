@@ -8,6 +8,12 @@
 - The tach edge is decoded from the synchronizer output in the cycle it shows, so a reseed reaches every lane 9 cycles after the synchronized edge (was 10, counted from a register one cycle later). The assertion and the latency check count from the synchronizer (commit 49c27e7).
 - `func.sdc` and `bist.sdc` hold `test_mode` and `scan_en` at 0 and budget the scan ports with no environment variable; the flow sets `repair_test_paths` for its own repair. The new constraints check reads the delivered copies that way (commit 891b655).
 - The specification corrects three sentences and fills thirteen gaps (commit d8bd686).
+- The core ring's TopMetal2 sides are 5.5 um wide and 5 um apart (were 7 um and 2 um), which TM2.bR asks of wide TopMetal2 lines side by side; the new own check topmetal holds the rule on the final GDS (commits 34223f5 and 3da9d90).
+- Before global routing a diode goes beside every SRAM input and every gate that an SRAM output drives, because the router's antenna check sees neither the inside of an SRAM nor where its output driver joins; the new own check antenna runs the kit's antenna deck, made strict, on the final GDS (commits ae9c5a1 and d322df6).
+- The strict antenna check lists metal ratios from 200 to 220 as standing and fails on every other marker (commit 4557148).
+- Eco stage: antenna rounds, a fresh extraction and the closing repair repeat up to three times, and the stage ends on rounds and an extraction; the repair read the parasitics from before the rounds (commits 0a5668d and 0256c4f).
+- `make signoff` runs the sign-off command and the strict antenna check beside the other own checks (commit 59e8764).
+- The layout of commit 59e8764 misses the clock-pin slew limit on one pin (165.8 ps against 150 ps), listed in the pending list (run record "Ring spacing and SRAM pin antennas").
 
 ## 1.1 (commit 1edf0b7)
 
