@@ -146,8 +146,11 @@ check: $(CHECK_ODB)
 model:
 	python3 model/make_cases.py --out tests/cases
 
+# The model's cases are the folders with a config.hex; antenna/ and topmetal/ hold the layout checks' self-test cases.
+MODEL_CASES = $(sort $(dir $(wildcard tests/cases/*/config.hex)))
 model-check:
-	python3 model/trc_model.py check tests/cases/*/
+	@test -n "$(MODEL_CASES)" || { echo "no model cases under tests/cases"; exit 1; }
+	python3 model/trc_model.py check $(MODEL_CASES)
 
 # FOUR-STATE NETLIST CHECK
 xprop: $(BUILD)/synth/$(DESIGN).v
