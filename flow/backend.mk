@@ -156,8 +156,8 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 
 # ANTENNAS AND TIMING ECO ON THE ROUTED DATABASE
 # Each antenna round takes the decaps out beside the pins named by the checker, up to DECAP_CLEARANCE um to either
-# side and one row up and down, which leaves room for a diode. Each ECO pass repairs on extracted parasitics, clears
-# decaps in the same way around new and resized cells, and reroutes their nets.
+# side and one row up and down, which leaves room for a diode. Each ECO pass repairs on extracted parasitics, makes
+# room for new and resized cells beside their places, and reroutes their nets.
 # Three rounds left 2 of 125 nets over the ratio on the route of commit ab27613. A net that is still over the ratio
 # after a round's diode gets ANTENNA_BUFFER beside its violating pins in the next round.
 ANTENNA_ROUNDS = 5
@@ -168,6 +168,10 @@ ANTENNA_BUFFER = sg13g2_buf_8
 # the repair, so the stage ends on antenna rounds and an extraction.
 CLOSING_REPAIRS = 3
 DECAP_CLEARANCE = 8
+# A new or resized cell takes a free stretch of its row or of a row within ROOM_ROWS, within ROOM_REACH um, and the
+# cells in its way shift along their row by at most ROOM_REACH um (flow/room.tcl).
+ROOM_REACH = 10
+ROOM_ROWS = 2
 TIE_REACH = 30
 ECO_PASSES = 3
 ECO_REPAIR_DESIGN_ARGS = -slew_margin 20 -cap_margin 10
@@ -180,13 +184,13 @@ ECO_ROUTE_RETRIES = 2
 ECO_DONT_USE = sg13g2_buf_1
 ECO_STRONG_BUFFER = sg13g2_buf_8
 ECO_STRONG_INVERTER = sg13g2_inv_8
-ECO_SETTINGS = $(CTS_SETTINGS) ECO_REPAIR_DESIGN_ARGS ECO_SETUP_MARGIN ECO_STAGE_PATHS ECO_SLOW_STAGE_SLEW ECO_STAGE_BUFFER CAP_SCALE_slow CAP_SCALE_fast ECO_DONT_USE ECO_STRONG_BUFFER ECO_STRONG_INVERTER ANTENNA_BUFFER ECO_ROUTE_RETRIES REPAIR_DESIGN_ARGS ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS CLOSING_REPAIRS DECAP_CLEARANCE \
+ECO_SETTINGS = $(CTS_SETTINGS) ECO_REPAIR_DESIGN_ARGS ECO_SETUP_MARGIN ECO_STAGE_PATHS ECO_SLOW_STAGE_SLEW ECO_STAGE_BUFFER CAP_SCALE_slow CAP_SCALE_fast ECO_DONT_USE ECO_STRONG_BUFFER ECO_STRONG_INVERTER ANTENNA_BUFFER ECO_ROUTE_RETRIES REPAIR_DESIGN_ARGS ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS CLOSING_REPAIRS DECAP_CLEARANCE ROOM_REACH ROOM_ROWS \
                ECO_PASSES DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_THREADS RCX_RULES TIE_REACH TIE_CELLS MACRO_PIN_HALO
 export ROUTE_ODB = $(BUILD)/route/route.odb
-export CLOSING_REPAIRS ECO_REPAIR_DESIGN_ARGS ECO_SETUP_MARGIN ECO_STAGE_PATHS ECO_SLOW_STAGE_SLEW ECO_STAGE_BUFFER ANTENNA_ROUNDS ANTENNA_BUFFER ECO_ROUTE_RETRIES DECAP_CLEARANCE ECO_PASSES TIE_REACH ECO_DONT_USE ECO_STRONG_BUFFER ECO_STRONG_INVERTER
+export ROOM_REACH ROOM_ROWS CLOSING_REPAIRS ECO_REPAIR_DESIGN_ARGS ECO_SETUP_MARGIN ECO_STAGE_PATHS ECO_SLOW_STAGE_SLEW ECO_STAGE_BUFFER ANTENNA_ROUNDS ANTENNA_BUFFER ECO_ROUTE_RETRIES DECAP_CLEARANCE ECO_PASSES TIE_REACH ECO_DONT_USE ECO_STRONG_BUFFER ECO_STRONG_INVERTER
 
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/route.odb
-	$(call stamp,$(BUILD)/route/route.odb $(SDC) flow/eco.tcl flow/extract.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \
+	$(call stamp,$(BUILD)/route/route.odb $(SDC) flow/eco.tcl flow/room.tcl flow/extract.tcl flow/common.tcl $(KIT_VIEWS) $(FAST_VIEWS) \
 	  $(RCX_RULES),$(ECO_SETTINGS))
 
 $(BUILD)/eco/eco.odb: THREADS = $(DETAILED_ROUTE_THREADS)

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/room.tcl
 
 set stage_dir $::env(STAGE_DIR)
 
@@ -144,6 +145,9 @@ proc buffer_slow_stages {} {
     set buffer eco_stage_$count
     insert_buffer -buffer_cell $::env(ECO_STAGE_BUFFER) -load_pins $loads -location [list [to_um $x] [to_um $y]] \
       -buffer_name $buffer -net_name ${buffer}_net
+    # insert_buffer puts the buffer on the nearest free site, which can be far in a full row; it goes back to its
+    # driver, and the legalization makes room there.
+    [[ord::get_db_block] findInst $buffer] setLocation $x $y
     incr count
   }
   return $count
@@ -251,55 +255,39 @@ proc changed_insts {before} {
   return $changed
 }
 
-# Decap cells fill every gap, so new and resized cells get room by taking out the decaps that they overlap or come
-# within reach of. Fillers are never wired, so nothing is rerouted for them.
-proc clear_decaps_near {insts reach} {
-  set block [ord::get_db_block]
-  set margin [um $reach]
-  set row_height [um $::env(ROW_HEIGHT)]
-  set boxes {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $row_height}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $row_height}]]
-  }
-  set removed 0
-  foreach decap [$block getInsts] {
-    if {![string match DECAP_* [$decap getName]]} {
-      continue
-    }
-    set box [$decap getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        odb::dbInst_destroy $decap
-        incr removed
-        break
-      }
-    }
-  }
-  return $removed
-}
-
-# Only new and resized cells move in legalization. The cells that it moves anyway and the changed ones have their
-# wires taken out, and the router connects them again.
+# New and resized cells get room beside their places (flow/room.tcl), and the detailed placer then legalizes those
+# that found none, with every other cell locked. The cells moved and the changed ones have their wires taken out, and the router connects
+# them again. The largest move of a new or resized cell, from the nearest row site to where the repair put it, and of
+# any other cell are kept for the report.
 set free_legalizations 0
+set room_unplaced 0
+set largest_move(changed) {0 -}
+set largest_move(other) {0 -}
 proc legalize_and_reroute {before route_args} {
   set block [ord::get_db_block]
   set changed [changed_insts $before]
-  set removed [clear_decaps_near $changed $::env(DECAP_CLEARANCE)]
+  set entries {}
+  foreach inst $changed {
+    dict set entries [$inst getName] [$inst getLocation]
+  }
+  lassign [make_room $changed] placed unplaced removed starts
+  incr ::room_unplaced [llength $unplaced]
   set changed_names {}
   foreach inst $changed {
     dict set changed_names [$inst getName] 1
   }
+  set unplaced_names {}
+  foreach name $unplaced {
+    dict set unplaced_names $name 1
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $unplaced_names [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  # A cell that finds no room among the locked ones is legalized again with every cell free, and the cells that move
+  # A cell that finds no place among the locked ones is legalized again with every cell free, and the cells that move
   # are rerouted below with the rest. The placer reports that first failure (DPL-0036) as an error, which the stage's
   # log check would stop on, so the message is held back and the fallback is counted in the report.
   suppress_message DPL 36
@@ -315,6 +303,24 @@ proc legalize_and_reroute {before route_args} {
   supply_connections
   if {[catch {check_placement -verbose} result]} {
     fail "illegal placement after repair: $result"
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $changed_names $name]} {
+      set kind changed
+      set from [expr {[dict exists $starts $name] ? [dict get $starts $name] : [dict get $entries $name]}]
+    } elseif {[dict exists $before $name]} {
+      set kind other
+      set from [lindex [dict get $before $name] 1]
+    } else {
+      continue
+    }
+    lassign $from x0 y0
+    lassign [$inst getLocation] x y
+    set move [to_um [expr {abs($x - $x0) + abs($y - $y0)}]]
+    if {$move > [lindex $::largest_move($kind) 0]} {
+      set ::largest_move($kind) [list $move [plain_name $inst]]
+    }
   }
   set nets {}
   foreach inst [$block getInsts] {
@@ -439,6 +445,8 @@ proc buffer_antenna_pins {pins} {
     insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) \
       -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
       -location [list [to_um $x] [to_um $y]] -buffer_name $name -net_name ${name}_net
+    # Back beside the pin from the free site that insert_buffer found; the legalization makes room there.
+    [[ord::get_db_block] findInst $name] setLocation $x $y
   }
 }
 
@@ -610,8 +618,10 @@ for {set closing 0} {$closing < $::env(CLOSING_REPAIRS)} {incr closing} {
   }
   set before [snapshot]
   global_route -start_incremental
-  set sized [size_up_drivers $over]
+  # insert_buffer finds a legal site through the detailed placer, which must have run in the session. It runs before
+  # the sizing, since with the sized drivers overlapping their neighbours it would move cells with every cell free.
   detailed_placement
+  set sized [size_up_drivers $over]
   set stage_buffers [buffer_slow_stages]
   lassign [legalize_and_reroute $before $route_args] changed removed rerouted
   lappend closing_log "closing repair $closing: [llength $over] core pins over, $sized drivers sized up, $stage_buffers slow gates buffered on failing setup paths, $removed decap cells removed, $rerouted nets rerouted"
@@ -634,6 +644,8 @@ foreach line [concat [list $tie_log] $eco_log $closing_log] {
 }
 puts $report "after ECO:          $final_summary (extracted; capacitance times $::env(CAP_SCALE_slow) slow, $::env(CAP_SCALE_fast) fast)"
 puts $report "legalizations with every cell free $::free_legalizations, route retries $::route_retries"
+puts $report [format "largest legalization move: %.2f um of a new or resized cell (%s), %.2f um of another cell (%s), %d cells without room within reach" \
+  {*}$largest_move(changed) {*}$largest_move(other) $room_unplaced]
 puts $report "router markers $markers, antenna nets $antenna_nets"
 close $report
 if {$markers > 0} {
