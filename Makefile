@@ -146,7 +146,8 @@ check: $(CHECK_ODB)
 model:
 	python3 model/make_cases.py --out tests/cases
 
-# The model's cases are the folders with a config.hex; antenna/ and topmetal/ hold the layout checks' self-test cases.
+# The model's cases are the folders with a config.hex; antenna/, topmetal/ and eco_moves/ hold other checks' self-test
+# cases.
 MODEL_CASES = $(sort $(dir $(wildcard tests/cases/*/config.hex)))
 model-check:
 	@test -n "$(MODEL_CASES)" || { echo "no model cases under tests/cases"; exit 1; }
@@ -179,9 +180,12 @@ constraints: $(BUILD)/place/place.odb
 # SELF-TESTS
 # Those that need no routed layout run in CI, the others after the own checks of make signoff. make selftests runs
 # the latter again on what make signoff left in the build.
-.PHONY: latency-selftest gating-selftest decap-selftest selftests
+.PHONY: latency-selftest gating-selftest decap-selftest eco-moves-selftest selftests
 latency-selftest:
 	bash tests/latency/selftest.sh $(BUILD)/latency_selftest
+
+eco-moves-selftest:
+	bash tests/eco_moves/selftest.sh $(BUILD)/eco_moves_selftest
 
 gating-selftest: $(BUILD)/synth/$(DESIGN).v
 	bash tests/gating/selftest.sh $< $(BUILD)/gating_selftest
@@ -200,6 +204,7 @@ selftests:
 signoff-record: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/views.done
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff --record
 
-ci: model-check function size place check early xprop constraints latency-selftest gating-selftest decap-selftest
+ci: model-check function size place check early xprop constraints latency-selftest gating-selftest decap-selftest \
+    eco-moves-selftest
 
 include flow/backend.mk

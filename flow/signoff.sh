@@ -68,6 +68,8 @@ if [ "$parts" = all ]; then
   run_check latency bash tests/latency/run.sh "$out/latency"
   run_check constraints bash tests/constraints/run.sh "$odb" "$build/views" "$out/constraints"
   run_check topmetal bash tests/topmetal/run.sh "$build/final/$design.gds" "$design" "$out/topmetal"
+  run_check eco_moves bash tests/eco_moves/run.sh "$build/route/route.odb" "$build/eco/eco.odb" "$build/eco/eco.rpt" \
+    "$out/eco_moves"
   run_check utilization make -s check CHECK_ODB="$odb"
   # BIST through the SPI port on the routed netlist, once with the slow and once with the fast corner's SDF.
   run_check bist bash tests/bist/run.sh "$netlist" "$build/views/${design}_slow.sdf" "$out/bist"
@@ -87,8 +89,8 @@ if [ "$parts" = all ]; then
 fi
 
 # SELF-TESTS
-# The self-tests that need the routed layout, its views or the sign-off's folder. Those of latency, gating and xprop
-# run in make ci.
+# The self-tests that need the routed layout, its views or the sign-off's folder. Those of latency, gating, xprop and
+# eco_moves run in make ci.
 run_check selftest_scan bash tests/scan/selftest.sh "$netlist" "$out/selftest_scan" "$build/final/finish.rpt"
 run_check selftest_power bash tests/power/selftest.sh "$netlist" "$spef" "$out/selftest_power"
 run_check selftest_ports bash tests/ports/selftest.sh "$odb" "$out/selftest_ports"
