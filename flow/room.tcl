@@ -1,13 +1,11 @@
 # ROOM FOR NEW AND RESIZED CELLS
-# Near the SRAM pins the rows hold no decap wider than two sites, and a legalization with every other cell locked
-# carried a cell that had grown to the nearest gap wide enough for it: state bank 0's capture registers dout_q[2] and
-# dout_q[3], sized to sg13g2_sdfrbpq_2 in the eco stage of commit 59e8764, ended 410 and 344 um from their places,
-# the second 258 um from its clock leaf buffer. Each new or resized cell is placed here, from the row site nearest to
-# where the repair put it, on a free stretch within ROOM_REACH um along its row or a row within ROOM_ROWS, and the
-# cells in its way shift along their row by at most ROOM_REACH um into the gaps beside them. Decap cells count as free
-# space; those that a cell lands on are removed. Where no such stretch exists, the search is made again with two,
-# four and eight times the reach and rows, the shifts still at most ROOM_REACH um; a cell that finds nothing is left
-# to the detailed placer.
+# Decaps fill every gap of the rows, and near the SRAM pins none is wider than two sites, so a detailed placement with
+# every other cell locked carries a cell that grew or was added to the nearest gap wide enough for it, which can lie
+# hundreds of um away. Each new or resized cell is placed here instead, from the open row site nearest to where the
+# repair put it, on a free stretch within ROOM_REACH um along its row or a row within ROOM_ROWS, and the cells in its
+# way shift along their row by at most ROOM_REACH um. Decaps count as free space; those that a cell lands on are
+# removed. Where no stretch is found, the search is made again with two, four and eight times the reach and rows, the
+# shifts still at most ROOM_REACH um, and a cell that finds none is left to the detailed placer.
 
 # The stretches of each row, by the row's origin y, that no macro or hard placement blockage covers:
 # {x0 x1 orient spacing site_x0}, site_x0 being the row's first site, to which every place is aligned.

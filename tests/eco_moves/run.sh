@@ -5,8 +5,7 @@ eco_odb=${2:?usage: run.sh ROUTE_ODB ECO_ODB ECO_REPORT WORKDIR}
 report=${3:?usage: run.sh ROUTE_ODB ECO_ODB ECO_REPORT WORKDIR}
 work=${4:?usage: run.sh ROUTE_ODB ECO_ODB ECO_REPORT WORKDIR}
 fail() { echo "ECO MOVES FAIL $*"; exit 1; }
-# The room search of the eco stage reaches at most 20 um along a row and 4 rows (15.12 um) away, and shifts other
-# cells by at most 20 um; a cell moved farther was carried off by the legalizer.
+# Four times the reach of the eco stage's first room search and of its largest shift (flow/room.tcl, ROOM_REACH 10 um).
 limit=40
 
 command -v openroad > /dev/null || fail "openroad not found"
