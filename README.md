@@ -76,7 +76,7 @@ make signoff                     # everything above, then the sign-off command, 
 make signoff-record              # the sign-off command on the built layout, writing its figures to runs/signoff.csv
 make selftests                   # the self-tests of make signoff again, on the build that it left
 make decap-report                # decap by region before the eco stage and in the final layout, against one cycle's charge
-make ci                          # the CI checks: model, sign-off bench, coverage, mutants and size, placement, early sign-off, four-state simulation, mode constraints, self-tests of constraints, latency, gating and the decap refill
+make ci                          # the CI checks: model, sign-off bench, coverage, mutants and size, placement, early sign-off, four-state simulation, mode constraints, self-tests of constraints, latency, gating, the decap refill and the eco move check
 make model                       # regenerates tests/cases from the reference model
 ```
 
@@ -102,11 +102,12 @@ The project's own checks, which `make signoff` runs beside the sign-off command 
 | decap_report | `make decap-report` | a report with no bar: decap cells and capacitance by region, and the charge of one cycle at the virus power |
 | topmetal | `tests/topmetal/run.sh` | TopMetal2 space beside wide lines (TM2.bR: 5 um beside a line wider than 5 um over a run of more than 50 um) on the final GDS, with the kit's rule values; the kit's deck writes this rule with shielded edges and misses two wide lines side by side |
 | antenna | `tests/antenna/run.sh` | the kit's antenna deck on the final GDS, with the metal and gates inside the SRAMs, made strict at run time: a driver's or diode's diffusion counts for a layer only once the metal up to that layer joins it to the gate, and no net counts as protected as a whole. A metal ratio from 200 to 220, which that reading lets stand, is listed; every other marker fails. It takes over half an hour and runs beside the sign-off command |
+| eco_moves | `tests/eco_moves/run.sh` | no cell of the routed database ends more than 40 um from its place after the eco stage, and no new, resized or shifted cell moves more than 40 um in one of the stage's legalizations (eco.rpt) |
 | utilization | `make check` | utilization of the core less SRAMs, halos and keep-out, the floorplan and scan targets, and no routed signal wire above Metal5 |
 
 The bist and bist_fast checks read the slow and fast SDF files that the views stage writes.
 Each has a `selftest.sh` beside it that shows it failing on bad inputs; the scan self-test also renames a spare flop, which must then be reported as a scan flop in no chain. For `make check`, `tests/floorplan/selftest.sh` damages a routed database seven ways, each of which must fail its own item: a wire inside the keep-out, a wire on TopMetal1, an unplaced cell, an SRAM turned by a quarter, two pads swapped, a flop without scan, and a spare flop renamed out of the spares. Its utilization and routing_layers items were seen to fail on wrong settings.
-`make ci` runs the constraints check on `constraints/` with the placed database, and the self-tests of constraints, xprop, latency, gating and the decap refill, which need no routed layout, and `make signoff` runs the others after its own checks (`selftest_scan` and the like in its summary).
+`make ci` runs the constraints check on `constraints/` with the placed database, and the self-tests of constraints, xprop, latency, gating, the decap refill and eco_moves, which need no routed layout, and `make signoff` runs the others after its own checks (`selftest_scan` and the like in its summary).
 `make signoff` leaves `runs/signoff.csv` as it is, and its sign-off command compares the run's figures with that file. Only `make signoff-record` writes them.
 
 Release 1.0 stays buildable from its commit: `git checkout ebd4756`, an empty `build/`, then `make signoff`. Its `make signoff` still writes `runs/signoff.csv` with `--record`, so that checkout ends with the file changed.
