@@ -145,9 +145,6 @@ proc buffer_slow_stages {} {
     set buffer eco_stage_$count
     insert_buffer -buffer_cell $::env(ECO_STAGE_BUFFER) -load_pins $loads -location [list [to_um $x] [to_um $y]] \
       -buffer_name $buffer -net_name ${buffer}_net
-    # insert_buffer puts the buffer on the nearest free site, which can be far in a full row; it goes back to its
-    # driver, and the legalization makes room there.
-    [[ord::get_db_block] findInst $buffer] setLocation $x $y
     incr count
   }
   return $count
@@ -445,8 +442,6 @@ proc buffer_antenna_pins {pins} {
     insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) \
       -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
       -location [list [to_um $x] [to_um $y]] -buffer_name $name -net_name ${name}_net
-    # Back beside the pin from the free site that insert_buffer found; the legalization makes room there.
-    [[ord::get_db_block] findInst $name] setLocation $x $y
   }
 }
 
