@@ -594,7 +594,8 @@ proc antenna_rounds {route_args} {
 # A pass that buffers a long net can leave the new driver over its limit once the net is routed, and no pass
 # follows the last one (state bank 2's A_DIN[42] behind a sg13g2_buf_2 290 um away, 0.88 ns against 0.595 ns, on
 # the route of commit 3d5ca11). Such drivers are sized up in place after the antenna rounds, and the slow gates of
-# failing setup paths are buffered.
+# failing setup paths are buffered. The rounds' reroutes can also leave paths under the hold margin, which the repair
+# mends with hold buffers.
 # The rounds' diodes, buffers and reroutes change the parasitics, so the repair reads them extracted again: on the
 # eco stage of commit d322df6 the repair read the state before the rounds and found nothing, while the extraction
 # after it read -0.255 ns and 12 core pins over slew or capacitance. The repair's own reroutes can break the
@@ -604,11 +605,12 @@ for {set closing 0} {$closing < $::env(CLOSING_REPAIRS)} {incr closing} {
   antenna_rounds $route_args
   lappend closing_log "after the antenna rounds: [extracted_timing closing$closing]"
   set over [core_electrical_violations]
-  if {[llength $over] == 0 && [sta::worst_slack_cmd max] >= 0.0} {
+  set hold_met [expr {[sta::worst_slack_cmd min] >= [sta::time_ui_sta $::env(HOLD_MARGIN)]}]
+  if {[llength $over] == 0 && [sta::worst_slack_cmd max] >= 0.0 && $hold_met} {
     break
   }
   if {$closing == $::env(CLOSING_REPAIRS) - 1} {
-    lappend closing_log "closing repair: [llength $over] core pins over, no repair left"
+    lappend closing_log "closing repair: [llength $over] core pins over, hold margin [expr {$hold_met ? {met} : {missed}}], no repair left"
     break
   }
   set before [snapshot]
@@ -618,8 +620,13 @@ for {set closing 0} {$closing < $::env(CLOSING_REPAIRS)} {incr closing} {
   detailed_placement
   set sized [size_up_drivers $over]
   set stage_buffers [buffer_slow_stages]
+  set cells [llength [$block getInsts]]
+  if {!$hold_met} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_HOLD_ARGS)
+  }
+  set hold_buffers [expr {[llength [$block getInsts]] - $cells}]
   lassign [legalize_and_reroute $before $route_args] changed removed rerouted
-  lappend closing_log "closing repair $closing: [llength $over] core pins over, $sized drivers sized up, $stage_buffers slow gates buffered on failing setup paths, $removed decap cells removed, $rerouted nets rerouted"
+  lappend closing_log "closing repair $closing: [llength $over] core pins over, $sized drivers sized up, $stage_buffers slow gates buffered on failing setup paths, $hold_buffers hold buffers, $removed decap cells removed, $rerouted nets rerouted"
 }
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 
