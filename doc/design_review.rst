@@ -6,7 +6,7 @@ Each row below is a fault that a case showed, the fix that the plan now carries,
 R11 to R15 came from a second reading of the plan; each of them held for the plan as it then stood.
 R16 to R23 came from a reading of the first full sign-off and of the repository after it.
 R24 to R30 came from a reading of release 1.0 and of a build of it begun empty.
-R34 and R35 came from a reading of the GDS of commit 970e52a, and R36 from the layout run that mended them.
+R34 and R35 came from a reading of the GDS of commit 970e52a, R36 from the layout run that mended them, and R37 from that layout's sign-off.
 Runs named ``test=...`` are testbench runs; assertions sit in the RTL.
 
 .. list-table::
@@ -198,3 +198,8 @@ Runs named ``test=...`` are testbench runs; assertions sit in the RTL.
      - The eco stage's closing repair read the parasitics of the last ECO pass, from before the antenna rounds, so it missed what the rounds' diodes and reroutes did (setup -0.255 ns and 12 core pins over slew or capacitance after it, with nothing repaired), and its own reroutes could leave a net over the antenna ratio at the end of the stage.
      - Antenna rounds, a fresh extraction and the closing repair repeat up to three times, and the stage ends on rounds and an extraction.
      - Eco stage report; sign-off antenna, slack and electrical checks; run record "Ring spacing and SRAM pin antennas"
+   * - R37
+     - serious
+     - The eco stage legalized its new and resized cells with every other cell locked and the rows full of decaps, so a cell that grew went to the nearest gap wide enough for it: state bank 0's capture registers ``dout_q[2]`` and ``dout_q[3]``, sized to ``sg13g2_sdfrbpq_2``, ended 410 and 344 um from their places, and ``dout_q[3]/CLK`` read 165.8 ps of slew against 150 ps.
+     - Each new or resized cell takes an open stretch near its place, and the cells in its way shift along their row by at most 10 um; the detailed placer handles only the cells that find no stretch.
+     - Own check eco_moves (every cell within 40 um of its routed place, and the stage's largest legalization move), with its self-test; sign-off clocks check; run record "Room for new and resized cells in the eco stage"

@@ -73,30 +73,30 @@ Note the following about the timing views:
 Results
 -------
 
-The figures come from ``make signoff`` on commit 59e8764, on a build begun empty whose every stage ran on that commit's inputs, and from ``signoff run --record`` on the same build (run record "Ring spacing and SRAM pin antennas"). No ``--release`` run was made on this build. The README's targets table gives every figure.
-``make signoff`` itself ends with an error, because the sign-off command fails on one clock pin's slew and the own power check fails (open items below).
+The figures come from ``make signoff`` on commit ada275e, whose eco stage and later stages ran on that commit's inputs on the route database of the build of commit 59e8764 (stage inputs up to the route unchanged since), and from ``signoff run --record`` on the same build (run record "Room for new and resized cells in the eco stage"). No ``--release`` run was made on this build. The README's targets table gives every figure.
+``make signoff`` itself ends with an error, because the own power check fails (open items below).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Specification
-     - Build of commit 59e8764
+     - Build of commit ada275e
    * - Sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL in ``make signoff``: 28 passed, clocks (one pin, in pending) and record (figures moved with the diodes, written again with ``--record``) failed
+     - SIGNOFF PASS in ``make signoff`` (30 passed); record written again with ``--record``
    * - Setup, slow corner, func and bist
      - 7.30 ns, 0.22 ns uncertainty
-     - WNS +0.086 ns
+     - WNS +0.055 ns
    * - Hold, every mode
      - 50 ps at the fast corner
-     - +0.058 ns fast (+0.099 ns at the slow corner), passes
+     - +0.061 ns fast (+0.124 ns at the slow corner), passes
    * - Static IR drop at 1.25 times the virus power
      - 24 mV
-     - 5.96 mV (4.77 mV on VSS and 3.61 mV on VDD at the virus power)
+     - 5.95 mV (4.76 mV on VSS and 3.61 mV on VDD at the virus power)
    * - Virus against sustained standard-cell power
      - at least 1.3
-     - 1.072
+     - 1.071
    * - DRC, LVS, antenna, router markers
      - clean
      - clean
@@ -105,10 +105,10 @@ The figures come from ``make signoff`` on commit 59e8764, on a build begun empty
      - no marker; no failing marker, two gates standing at 201.0 and 200.2
    * - Slew, capacitance, fanout and clock-pin slew
      - the libraries' limits, 150 ps
-     - met but one clock pin, 165.8 ps at the typical corner (in pending)
+     - met; clock pins at most 78.4 ps at the typical corner
    * - Port-register skew (own check)
      - 100 ps
-     - 0.021 ns (ADC) and 0.018 ns (detector), slow
+     - 0.027 ns (ADC) and 0.016 ns (detector), slow
    * - Scan shift and BIST on the final netlist
      - pass
      - scan passes; BIST passes with the slow and with the fast SDF at 7.30 ns (12,937 cycles), the forced fault reported against SRAM 5 at address 0x2C in both
@@ -120,14 +120,13 @@ The figures come from ``make signoff`` on commit 59e8764, on a build begun empty
      - 44 groups, 924 cells with their ties, every logic cell within 156.5 um of a group
    * - Decap in the final layout
      - (report)
-     - 1.795 nF, 1.809 nF before the eco stage and 1.722 nF after it
+     - 1.794 nF, 1.809 nF before the eco stage and 1.739 nF after it
 
 Open items
 ----------
 
 Each stands in the pending list under ``signoff/`` with its figure.
 
-- Clock-pin slew: ``u_core.u_state_bank_0.u_sram.dout_q[3]_reg/CLK`` reads 165.8 ps at the typical corner against 150 ps. The eco stage sized the register and moved it about 250 um from its clock leaf; the ECO passes' legalizations, with the unchanged cells locked and the rows full of decaps, move single cells by up to 598 um.
 - Power: the virus draws 1.072 times the sustained workload's standard-cell power against at least 1.3 (1.071 in release 1.1, 1.069 in release 1.0), after sixteen recorded attempts (run record "Virus workload").
 - Utilization: 43.5% against the 53% starting target, because the outline is pad-limited.
 
@@ -135,7 +134,7 @@ The weaknesses that the run records list beside their figures stay open as well:
 
 - The third ECO pass's design repair stops on RSZ-0074, because the global router's copy of a lane 1 net's route in the session reaches 1 of its 4 loads; a new session on the same state repaired four nets inside the margins and no cell (run record "Eco stage repeatability").
 - The eco stage repeated in the three builds of release 1.1 and in a fourth run on the same routed database (not repeated since), but one of three release 1.0 builds parted at the closing repair's incremental route, and the cause in the router's state was not found. The global-route database itself can differ between builds in the numbering of the diodes' two pin-access patterns, which the route stage does not carry on.
-- The eco stage times the nets that a pass makes without wire, and its timing reads below the sign-off's (-0.055 ns in the eco report of commit 59e8764 against +0.086 ns at sign-off, -0.008 against +0.149 on commit d8bd686, -0.116 against +0.013 in release 1.1).
+- The eco stage times the nets that a pass makes without wire, and its timing reads below the sign-off's (-0.053 ns in the eco report of commit ada275e against +0.055 ns at sign-off, -0.055 against +0.086 on commit 59e8764, -0.116 against +0.013 in release 1.1).
 - The RTL's assertions fire from random starts before ``rst_n`` falls.
 - The strict antenna reading leaves two gates standing at 201.0 (inside state bank 1's SRAM) and 200.2 (``zone_port_68``), over the limit of 200 and under the 220 that may stand.
 
@@ -242,7 +241,7 @@ Both are generated by the views stage from the final database, not from the floo
 - The scan chain list gives every chain cell by cell from ``scan_in`` to ``scan_out``, with the shift cycle at each cell, its clock edge and the clock tree where it starts. Each chain is traced back from its output pad, and every clock is followed to the ``clk`` pad as ``test_mode`` sets the muxes. The stage fails when a chain does not reach its own input pad, when a scan flop is on no chain, or when a flop does not shift with ``scan_en`` high.
 - The scan description sums up the chains, the lockup latches with the registers on each side, the falling-edge registers and the tester settings in shift mode. The tester timing is read from the shift-mode SDC, and the stage fails when it differs from the port budgets in the sign-off configuration.
 
-In the build of commit 59e8764 the pad list holds 71 pads (19 west, 23 east, 11 south and 18 north), and the six chains hold 6,004 scan registers and take 1,000 or 1,001 shift cycles, with 6 lockup latches in all; the scan shift simulation of the final netlist passed on them.
+In the build of commit ada275e the pad list holds 71 pads (19 west, 23 east, 11 south and 18 north), and the six chains hold 6,004 scan registers and take 1,000 or 1,001 shift cycles, with 6 lockup latches in all; the scan shift simulation of the final netlist passed on them.
 
 Spare cells
 -----------

@@ -428,6 +428,16 @@ Area is standard-cell area without SRAMs and pads.
      - clean
      - 706,382
      - Ring spacing and SRAM pin antennas
+   * - room for new and resized cells in the eco stage, hold in the closing repair
+     - ada275e
+     - sign-off: SIGNOFF PASS (30 passed); record written again with ``--record``
+     - +0.055 (sign-off)
+     - 0
+     - +0.124 (sign-off; +0.061 fast)
+     - 0
+     - clean
+     - 706,382
+     - Room for new and resized cells in the eco stage
 
 Cell area is taken after placement.
 The WNS of the placed runs outside the clk group comes from ``det_data`` against ``det_clk`` with ideal clocks, which is judged after the clock tree.

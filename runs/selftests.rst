@@ -237,3 +237,29 @@ The self-test passed in ``make signoff`` of commit 59e8764 (``ANTENNA SELFTEST P
 On real layouts the check failed on the GDS written from the route stage's database of commit d322df6, before the eco stage's antenna rounds (803 markers failing, 274 standing).
 
 ``tests/antenna/run.sh`` also stops when one of its three changes to the copy of the kit's deck did not take, and when the report lacks one of the deck's rules. One probe ran, outside the self-test, with a copy of the kit's deck whose diode flag compared with 0.2 instead of 0.16: ``ANTENNA FAIL the diode flag was not changed``. The other two changes and the missing-rule test were not probed.
+
+Eco move check
+--------------
+
+``tests/eco_moves/selftest.sh`` writes six cases with ``tests/cases/eco_moves/make_cases.py``, each the places of a routed and an eco database and an eco report, and runs ``tests/eco_moves/check.py`` on them with the limit of 40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result seen
+   * - moves of at most 1.92 um, a decap moved far, a small largest-move line
+     - ``ECO MOVES PASS (at most 40 um)``
+   * - ``dout_q[3]`` moved as in the eco stage of commit 59e8764
+     - ``ECO MOVES FAIL 1 cells of the routed database moved more than 40 um, the largest 344.46 um (u_core.u_state_bank_0.u_sram.dout_q[3]_reg)``
+   * - a new cell moved 120 um in a legalization
+     - ``ECO MOVES FAIL a new or resized cell moved 120.00 um in a legalization (eco_stage_0)``
+   * - another cell shifted 41 um
+     - ``ECO MOVES FAIL a cell moved 41.00 um in a legalization (wire17777)``
+   * - no largest-move line in the report
+     - ``ECO MOVES FAIL ...: no single readable 'largest legalization move' line``
+   * - a place with a letter in its x
+     - ``ECO MOVES FAIL ...:4: unread line: wire17777 sg13g2_buf_4 5875x0 786240``
+
+The self-test runs in ``make ci`` and passed there on a clean clone of commit 42a7333.
+On real layouts the check failed on the route and eco databases of the build of commit 59e8764 (13 cells of the routed database moved more than 40 um, the largest 409.62 um, and no largest-move line) and passed on those of commits 2420a98 and ada275e.

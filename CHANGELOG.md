@@ -13,7 +13,9 @@
 - The strict antenna check lists metal ratios from 200 to 220 as standing and fails on every other marker (commit 4557148).
 - Eco stage: antenna rounds, a fresh extraction and the closing repair repeat up to three times, and the stage ends on rounds and an extraction; the repair read the parasitics from before the rounds (commits 0a5668d and 0256c4f).
 - `make signoff` runs the sign-off command and the strict antenna check beside the other own checks (commit 59e8764).
-- The layout of commit 59e8764 misses the clock-pin slew limit on one pin (165.8 ps against 150 ps), listed in the pending list (run record "Ring spacing and SRAM pin antennas").
+- Eco stage: each new or resized cell takes an open stretch of its row or a nearby row, within 10 um at first, and the cells in its way shift along their row by at most 10 um; the detailed placer handles only the cells that find none. The legalizations had carried resized cells up to 410 um, which left one clock pin at 165.8 ps of slew against 150 ps in the layout of commit 59e8764 (commits 88bfdde and 2420a98; run record "Room for new and resized cells in the eco stage").
+- Eco stage: the closing repair also mends hold when the antenna rounds leave it under the margin (commit ada275e).
+- The new own check eco_moves fails when the eco stage moves a cell of the routed database, or a cell in one of its legalizations, by more than 40 um; its self-test runs in `make ci` (commit 1bb9fb6).
 
 ## 1.1 (commit 1edf0b7)
 

@@ -4,7 +4,7 @@ trc_chip is the eight-track timing-recovery chip of a serpentine tape drive, bui
 It takes two 6-bit ADC samples per 100 MHz `adc_clk` cycle, recovers symbol timing on every track with an interpolator, a Mueller-Muller detector and a PI loop per track and a shared velocity loop, swaps each wrap's loop state in ten SRAM macros at every turnaround, and sends retimed samples to the detector chip on an 18-bit bus with a forwarded 68.5 MHz clock.
 The core runs at 137 MHz (7.30 ns) with two timing lanes, inside a 71-pad ring.
 
-![Final layout after the eco stage and fill, written by the finish stage (make signoff of commit 59e8764)](doc/final.png)
+![Final layout after the eco stage and fill, written by the finish stage (make signoff of commit ada275e)](doc/final.png)
 
 The specification is the plan with its interface specification, and the design review and the integration notes stand beside them in [doc/](doc/).
 The table of runs and the run records are in [runs/](runs/).
@@ -14,9 +14,9 @@ The table of runs and the run records are in [runs/](runs/).
 Release 1.1 is commit 1edf0b7 (CHANGELOG.md). It adds 44 groups of spare cells and a metal revision field in ID for fixes in metal alone, puts decaps back after the eco stage and reports them, and writes GDS files without dates.
 Since then three faults were mended and the chip was laid out again: a capture reset set just before `adc_clk` stops drops only the first two words after the restart, a reseed reaches every lane 9 cycles after the tach synchronizer's output, and the delivered `func.sdc` and `bist.sdc` hold the functional mode with no environment variable (CHANGELOG.md, run record "Capture reset with adc_clk stopped, tach latency and mode constraints").
 Two faults in the GDS that the sign-off command does not show were then mended, and the chip was laid out once more: the core ring's TopMetal2 sides now keep the 5 um of TM2.bR, and every SRAM input and every gate that an SRAM drives has an antenna diode. Two new own checks hold both rules on the final GDS (run record "Ring spacing and SRAM pin antennas").
-`make signoff` on commit 59e8764, on a build begun empty in the same series of runs whose every stage ran on that commit's inputs, ended in the sign-off command's SIGNOFF FAIL: 28 checks passed, and clocks and record failed. One clock pin of 6,010 reads 165.8 ps of slew at the typical corner against 150 ps, because the eco stage moved a resized SRAM output register 250 um from its clock leaf; it stands in the pending list under [signoff/](signoff/), not mended. The record figures moved with the diodes (cell area and IR margin) and were written again with `signoff run --record`. No `--release` run was made on this build.
-Of the project's own checks all pass but power (1.072 against 1.3), which stays open in the pending list with the pad-limited utilization (43.5% against 53%). So `make signoff` ends with an error.
-No second build from an empty `build/` ran on this commit; release 1.1's three builds showed the flow repeatable on its inputs.
+The eco stage now makes room for each new or resized cell beside its place, so no cell is carried far from its clock leaf or its nets; the own check eco_moves holds every cell within 40 um of its routed place (run record "Room for new and resized cells in the eco stage").
+`make signoff` on commit ada275e ended in the sign-off command's SIGNOFF PASS (30 passed). Its eco stage and every stage after it ran on that commit's inputs, on the route database of the build of commit 59e8764, whose stage inputs up to the route are unchanged since; no build from an empty `build/` was made on this commit. The record figures were written again with `signoff run --record` on the same build. No `--release` run was made.
+Of the project's own checks all pass but power (1.071 against 1.3), which stays open in the pending list with the pad-limited utilization (43.5% against 53%). So `make signoff` ends with an error.
 
 The RTL was frozen at commit ab57ab8, changed for a sign-off finding at commit 1141e16, and changed again for the metal revision field at commit cb316a2, the freeze commit of release 1.1, and for the capture reset and the tach edge at commits f2abe31 and 49c27e7.
 The outline is fixed at the pad-limited minimum: die 2140 x 2540 um, core 1459.68 x 1859.76 um.
@@ -24,7 +24,7 @@ Figures before detailed routing rest on estimated parasitics.
 
 ## Known issues
 
-Faults against the kit's rules that the sign-off command does not show, with their state in the layout of commit 59e8764:
+Faults against the kit's rules that the sign-off command does not show, with their state in the layout of commit ada275e:
 
 | Name | State |
 |---|---|
@@ -35,35 +35,36 @@ The misses of the sign-off command and of the own checks stand in the pending li
 
 ## Targets and results
 
-The figures below come from `make signoff` on commit 59e8764 (run record "Ring spacing and SRAM pin antennas").
+The figures below come from `make signoff` on commit ada275e (run record "Room for new and resized cells in the eco stage"); synthesis, placement and routing are those of the build of commit 59e8764, whose stage inputs up to the route are unchanged.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS +0.086 ns in func and bist (sign-off, extracted) | `make signoff`, 59e8764 |
-| Hold | 50 ps at the fast corner | +0.058 ns fast, every mode (+0.099 ns on an ADC input at the slow corner), passes the sign-off's hold check | `make signoff`, 59e8764 |
-| Recovery and removal | met | met | `make signoff`, 59e8764 |
-| Retimed samples | at least 198 MS/s (locked goal) | 200.77 MS/s; the virus holds 205.38 in 19,700 cycles | `make signoff`, 59e8764 |
-| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,444 cells without buffers and ties (29,941 after synthesis, with 318 clock gates), 924 spare cells added in placement | `make signoff`, 59e8764 |
-| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, 59e8764 |
-| Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make signoff`, 59e8764 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | `make signoff`, 59e8764 |
-| Latency budgets | 9 cycles from a synchronized tach edge, 7 from a timing error | 9 cycles from the synchronizer's output, 4 from a timing error | own check, 59e8764 (RTL only) |
+| Core clock | 137 MHz (7.30 ns), slow corner 1.08 V 125 C | setup WNS +0.055 ns in func and bist (sign-off, extracted) | `make signoff`, ada275e |
+| Hold | 50 ps at the fast corner | +0.061 ns fast, every mode (+0.124 ns at the slow corner), passes the sign-off's hold check | `make signoff`, ada275e |
+| Recovery and removal | met | met | `make signoff`, ada275e |
+| Retimed samples | at least 198 MS/s (locked goal) | 200.77 MS/s; the virus holds 205.38 in 19,700 cycles | `make signoff`, ada275e |
+| Lanes | 2 to 4, nearest about 31,000 instances | 2 lanes, 27,444 cells without buffers and ties (29,941 after synthesis, with 318 clock gates), 924 spare cells added in placement | `make signoff`, ada275e |
+| Synthesized size | at most 1.5 x 62,000 cells (locked ceiling) | size check passes | `make signoff`, ada275e |
+| Coverage | 90% lines and branches | 99.1% of lines, 97.1% of branches | `make signoff`, ada275e |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | `make signoff`, ada275e |
+| Latency budgets | 9 cycles from a synchronized tach edge, 7 from a timing error | 9 cycles from the synchronizer's output, 4 from a timing error | own check, ada275e (RTL only) |
 | Starting utilization | 53% | 43.5% (pad-limited core, listed in pending) | placement, 59e8764 |
-| Virus power | at least 1.3 x the sustained standard-cell power | 1.072 x (49.01 against 45.74 mW) on the final netlist with extracted parasitics (listed in pending) | own check, 59e8764 |
-| Clock gating | every enabled register group | 318 gates, 92.0% of flop clock pins behind a gate | own check, 59e8764 |
-| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist; spare flops stand outside the chains | own check, 59e8764 |
-| BIST on the final netlist | every SRAM passes, a forced fault is reported | passes with the slow and with the fast SDF at 7.30 ns (12,937 cycles), the forced fault reported against SRAM 5 at address 0x2C in both | own check, 59e8764 |
-| Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make signoff`, 59e8764 |
-| Static IR drop | 24 mV at 1.25 x virus power | 3.61 mV on VDD and 4.77 mV on VSS, so 5.96 mV at 1.25 x | `make signoff`, 59e8764 |
-| Slew, capacitance, fanout | the libraries' limits | met | `make signoff`, 59e8764 |
-| Clock-pin slew | 150 ps | 165.8 ps at the typical corner on one of 6,010 pins, `dout_q[3]_reg` of state bank 0's SRAM wrapper (listed in pending) | `make signoff`, 59e8764 |
-| DRC, LVS, antennas | clean | clean, no net over the antenna ratio in `check_antennas` | `make signoff`, 59e8764 |
-| TopMetal2 wide-line space (TM2.bR) | 5 um beside lines over 5 um wide | no marker on the final GDS | own check topmetal, 59e8764 |
-| Antennas read strictly on the GDS | ratio 200, to 220 may stand | no failing marker; two gates stand at 201.0 and 200.2 | own check antenna, 59e8764 |
-| Port-register skew | 100 ps at the ADC and detector port registers | 0.021 and 0.018 ns, slow corner | own check, 59e8764 |
+| Virus power | at least 1.3 x the sustained standard-cell power | 1.071 x (49.01 against 45.74 mW) on the final netlist with extracted parasitics (listed in pending) | own check, ada275e |
+| Clock gating | every enabled register group | 318 gates, 92.0% of flop clock pins behind a gate | own check, ada275e |
+| Scan | six chains, every flop | 1,000 or 1,001 registers in each chain, all six flushed on the final netlist; spare flops stand outside the chains | own check, ada275e |
+| BIST on the final netlist | every SRAM passes, a forced fault is reported | passes with the slow and with the fast SDF at 7.30 ns (12,937 cycles), the forced fault reported against SRAM 5 at address 0x2C in both | own check, ada275e |
+| Die and core | pad-limited | die 2140 x 2540 um, core 1459.68 x 1859.76 um | `make signoff`, ada275e |
+| Static IR drop | 24 mV at 1.25 x virus power | 3.61 mV on VDD and 4.76 mV on VSS, so 5.95 mV at 1.25 x | `make signoff`, ada275e |
+| Slew, capacitance, fanout | the libraries' limits | met | `make signoff`, ada275e |
+| Clock-pin slew | 150 ps | 78.4 ps at the typical corner, worst of 6,010 pins | `make signoff`, ada275e |
+| Eco stage moves | no cell carried away from its place | every cell within 10.08 um of its routed place; largest legalization move 26.64 um of a new cell, 7.68 um of a shifted one (at most 40 um) | own check eco_moves, ada275e |
+| DRC, LVS, antennas | clean | clean, no net over the antenna ratio in `check_antennas` | `make signoff`, ada275e |
+| TopMetal2 wide-line space (TM2.bR) | 5 um beside lines over 5 um wide | no marker on the final GDS | own check topmetal, ada275e |
+| Antennas read strictly on the GDS | ratio 200, to 220 may stand | no failing marker; two gates stand at 201.0 and 200.2 | own check antenna, ada275e |
+| Port-register skew | 100 ps at the ADC and detector port registers | 0.027 and 0.016 ns, slow corner | own check, ada275e |
 | Spare cells | (release 1.1) | 44 groups, 704 gates and flops, 2.6% of the logic cells, every logic cell within 156.5 um of a group | placement report, d8bd686 |
 | Repeatability | (release 1.1) | three builds of release 1.1 begun empty gave the same final database, DEF, GDS and netlist; not repeated since | builds of 67c5526 and 1edf0b7 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: clocks (one clock pin, in pending) and record (figures moved, written again with `--record`); no `--release` run | `make signoff`, 59e8764 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 passed); record written again with `--record`; no `--release` run | `make signoff`, ada275e |
 
 ## Use
 
