@@ -153,7 +153,7 @@ No ``--release`` run was made.
 
 Of the own checks all passed but power (1.071).
 Port skew 0.027 ns (ADC) and 0.016 ns (detector) at the slow corner; scan, BIST with both SDF files (fault reported against SRAM 5, word 44), topmetal and the constraints check passed.
-SELFTESTS_LINE
+Every self-test after the own checks passed (scan, power, ports, floorplan, IR, topmetal, antenna and BIST); the eco_moves self-test passed in ``make ci`` on a clean clone of commit ec252eb.
 
 Not run or not shown
 --------------------

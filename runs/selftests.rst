@@ -212,7 +212,7 @@ TopMetal2 wide-line check
    * - lines 5 um apart
      - ``TOPMETAL PASS``
 
-The self-test passed in ``make signoff`` of commit 59e8764 (``TOPMETAL SELFTEST PASS``).
+The self-test passed in ``make signoff`` of commits 59e8764 and ada275e (``TOPMETAL SELFTEST PASS``).
 The kit's ``topmetal2`` table with its recommended rules (``run_drc.py --table=topmetal2 --table=topmetal1``) passed the first layout, which is why the check is the project's own.
 The check also ran on the power grid stage's DEF streamed to GDS (pads from their LEF, SRAMs left out): on the grid of commit 970e52a it reported the ring gaps at (1070.16, 330.20) and (1070.16, 2209.96) um, and on that of commit 34223f5 none (``TOPMETAL PASS``).
 
@@ -233,7 +233,7 @@ Strict antenna check
    * - the 300 um wire with the diffusion on its Metal1
      - ``ANTENNA PASS``
 
-The self-test passed in ``make signoff`` of commit 59e8764 (``ANTENNA SELFTEST PASS``).
+The self-test passed in ``make signoff`` of commits 59e8764 and ada275e (``ANTENNA SELFTEST PASS``).
 On real layouts the check failed on the GDS written from the route stage's database of commit d322df6, before the eco stage's antenna rounds (803 markers failing, 274 standing).
 
 ``tests/antenna/run.sh`` also stops when one of its three changes to the copy of the kit's deck did not take, and when the report lacks one of the deck's rules. One probe ran, outside the self-test, with a copy of the kit's deck whose diode flag compared with 0.2 instead of 0.16: ``ANTENNA FAIL the diode flag was not changed``. The other two changes and the missing-rule test were not probed.
@@ -261,5 +261,5 @@ Eco move check
    * - a place with a letter in its x
      - ``ECO MOVES FAIL ...:4: unread line: wire17777 sg13g2_buf_4 5875x0 786240``
 
-The self-test runs in ``make ci`` and passed there on a clean clone of commit 42a7333.
+The self-test runs in ``make ci`` and passed there on clean clones of commits 42a7333 and ec252eb.
 On real layouts the check failed on the route and eco databases of the build of commit 59e8764 (13 cells of the routed database moved more than 40 um, the largest 409.62 um, and no largest-move line) and passed on those of commits 2420a98 and ada275e.
